@@ -1,0 +1,186 @@
+Sandfish-SSA design review
+==========================
+
+The plan was reviewed before design work by working concrete cases through
+it: pin and area counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the hazards of the
+design itself. Rows R1 to R14 come from that review, and rows S1 to S6 from
+a second review of the fixed plan, which took the merge, the tracker and the
+resets through further cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Label 4 points to 2, and a segment of this rotation joins 2 into 1.
+       A previous entry labelled 4 then resolves to 2, which is no longer a
+       root, and its continuation goes to a dead feature entry.
+     - serious
+     - Resolve to the root one read per step, forwarding unions in flight at
+       each step, and write the root back. The index pass also follows
+       chains.
+     - +test=merge_cases, union chain inside one rotation
+   * - R2
+     - A scratch over bins 500 to 511 and 0 to 10 gets start 0 and end 511
+       from min and max, a full circle, so its class and record are wrong.
+     - serious
+     - Store a start and a 10-bit length, and combine arcs modulo 512 as
+       the shortest arc that covers both.
+     - +test=wrap, components across bin 0 including a three-bin pit
+   * - R3
+     - The queue fills from the head of the previous list, so a current
+       segment at bins 0 to 10 does not meet the previous one at bins 500 to
+       511, and one scratch gives two records.
+     - serious
+     - Read the tail and head words into wrap registers at each index, test
+       segments at bin 0 and bin 511 against them, and close those
+       components after both ends are tested.
+     - +test=wrap, scratch across the index in both directions
+   * - R4
+     - A union with a closure between its operations reads only the loser.
+       The winner's new value is neither in the SRAM nor forwarded, or is
+       read in the cycle in which port B writes it.
+     - serious
+     - Forward from the adder and write stages, read both winner and loser,
+       and count a union as two operations.
+     - +test=merge_cases, back-to-back operations on one root with a
+       closure and a union between them
+   * - R5
+     - Four one-track pits leave the window in one cycle, and the feature
+       pipeline, taking one per cycle, writes the fourth record late.
+     - serious
+     - The window retires one closing component per cycle, and closure to
+       FIFO write takes at most 9 cycles.
+     - latency assertion in every bench run, +test=merge_cases with a row
+       of pits that close together
+   * - R6
+     - L powers up random, a restart leaves open components that do not
+       close, and a doubled index overwrites held components, so labels
+       leak until all segments are dropped.
+     - serious
+     - Initialization pass after rst_n and adc_rst_n, index holdoff, and
+       wrap components closed before their list is reused.
+     - +test=resets from a random start state with adc_rst_n repeated in
+       mid-traffic, +test=overflow with a doubled index
+   * - R7
+     - ring_rst_n alone after an odd number of loads makes a request that
+       nobody sent, and rst_n alone leaves settings that depend on earlier
+       loads.
+     - serious
+     - rst_n restores the defaults and cancels a pending update, and the
+       host reloads after it. The toggle rule was changed again by S6.
+     - +test=ring and +test=resets, each reset alone after odd and even
+       loads and in each cycle of the handshake
+   * - R8
+     - A bright particle's scatter sum wraps to a small value, so the ratio
+       calls it a pit. The planned fields also did not fit 96 bits.
+     - serious
+     - Saturating accumulators with a flag in the record, fields of 24, 24,
+       20, 9, 10, 6 and 1 bits, and the first track derived at closure.
+     - +test=merge_cases, a saturating particle and a component over more
+       than 63 rotations
+   * - R9
+     - A scratch crossing 64 previous components keeps the merge busy far
+       longer than the 33 cycles that 16 FIFO entries cover at 0.43
+       samples per cycle, and samples are dropped at full scan rate.
+     - serious
+     - Bound the busy time per segment, add an 8-entry segment queue, and
+       set the operating range at 8 or more samples per bin.
+     - +test=workload, dense-defect disk with the 64-component scratch and
+       no dropped sample
+   * - R10
+     - The SRAM supply pins are Metal4 bars that run parallel to Metal5 on
+       a rotated macro, so eight of the ten macros get no supply.
+     - serious
+     - Vertical TopMetal1 straps per rotated macro inside the short-bar
+       band, with stacked vias to Metal4. S0 and S1 keep Metal5 straps.
+     - floorplan run, supply connection and power grid checks
+   * - R11
+     - SRAM inputs need 0.76 to 1.05 ns of hold, about 0.7 ns more than a
+       flop gives, and the read margin is about 1.0 ns, not 1.2 ns.
+     - minor
+     - Delay cells on the SRAM inputs, counted in the cell estimate, and
+       SRAM clock pins balanced with the flops.
+     - routed run, hold at the slow and fast corners
+   * - R12
+     - A stop raised just before a record boundary is seen two or three
+       edges later, and one more record starts.
+     - minor
+     - The specification allows a record to start up to two out_clk
+       periods after out_stop rises.
+     - +test=output, out_stop at each phase of the boundary
+   * - R13
+     - rst_n in mid-record leaves a record of fewer than four beats,
+       against the framing rule.
+     - minor
+     - The specification states that a cut record is short and that the
+       host drops it.
+     - +test=output and +test=resets, rst_n during each beat
+   * - R14
+     - The output registers run on clk and the host captures on out_clk, so
+       a single-cycle check leaves about 1 ns.
+     - minor
+     - Output registers enabled on every second clk edge, with a two-cycle
+       exception backed by a testbench assertion.
+     - assertion in every bench run, routed run with output timing at both
+       corners
+   * - S1
+     - 256 one-bin previous components lie under one segment. At two
+       cycles per union and one per entry beyond the queue the merge takes
+       754 cycles, the queues fill and samples are dropped, against 64
+       cycles required at W = 4.
+     - serious
+     - Queue feature operations behind the window, or test previous
+       entries while the run is open. Status to be filled from the run
+       records.
+     - +test=merge_cases with the 256-component case, +test=workload
+   * - S2
+     - Labels of joined components stay taken until the whole component
+       closes, so a long scratch that joins many components empties the
+       label pool.
+     - serious
+     - The index pass frees each label that was already a non-root at the
+       previous pass.
+     - +test=overflow, long components with no dropped segment
+   * - S3
+     - Flagged samples did not update the background, so a step larger
+       than the threshold is not learned and the bin stays flagged.
+     - serious
+     - Flagged samples update the background with their value clamped to
+       the threshold.
+     - +test=workload, background step
+   * - S4
+     - When a rotation ends before bin 511, the half of a defect before the
+       index does not contain bin 511 and is not joined to the half after
+       it.
+     - serious
+     - A run open at the index carries open_end, which counts as containing
+       bin 511.
+     - +test=wrap, short rotation
+   * - S5
+     - adc_rst_n cleared flops in the clk domain asynchronously while they
+       fed the running core, which could corrupt its state.
+     - serious
+     - A reset's assertion into another domain passes two flops and clears
+       that logic synchronously.
+     - +test=resets, adc_rst_n alone in mid-traffic and in each cycle of a
+       FIFO transfer, and the sign-off clock-domain crossing check
+   * - S6
+     - ring_rst_n alone cleared the request toggle, which created or lost an
+       update.
+     - serious
+     - The request toggle is cleared by rst_n through two flops in ring_clk
+       and not by ring_rst_n.
+     - +test=ring and +test=resets, ring_rst_n alone after odd and even
+       loads
+
+The review also recomputed the pads per edge, the DDR and output windows,
+the clk insertion, the floorplan at a 2.0 mm core, the insertion of the
+falling adc_clk edge, and the IR and EM margins at the estimated peak
+current, and found them within their targets, so they were left unchanged.

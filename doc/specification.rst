@@ -1,0 +1,1072 @@
+Sandfish-SSA specification
+==========================
+
+Sandfish-SSA is a disk surface-inspection analyzer in IHP SG13G2. It takes
+four 12-bit laser channels from the scan head's ADC (channels 0 and 1 are
+scatter, channels 2 and 3 are reflectivity), learns the background of the disk
+surface in each of 512 angle bins, flags the samples that stand out, joins
+them across rotations into defect components, classifies each closed
+component as a pit, a particle, a scratch or other, and sends a 64-bit record
+of it to the host FPGA. The chip is one flat level named ``sandfish`` with
+about 32,000 cells, ten SRAMs and a 75-pad ring. The core clock runs at
+117.5 MHz.
+
+This document is the plan of the chip, with its floorplan and clocking. What
+you see at the pads and in the ring registers (port timing, register fields,
+the record layout and the outcome wherever two requests meet) is given in
+*Sandfish-SSA interface*. Every figure here is a derivation or an estimate
+from the kit's data. Measured results are kept in the run records.
+
+
+Data flow and rates
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 14 42
+
+   * - Stage
+     - Module
+     - Clock
+     - Rate
+   * - DDR capture, encoder synchronizers, FIFO write
+     - ``capture``
+     - adc_clk
+     - one four-channel sample per adc_clk cycle (50 MS/s)
+   * - Asynchronous FIFO, 16 entries of 50 bits
+     - ``sample_fifo``
+     - adc_clk, clk
+     - Gray pointers through two-flop synchronizers
+   * - Angle bin, background tracking, flagging
+     - ``tracker``
+     - clk
+     - one sample per cycle, stalled only by backpressure
+   * - Run detection, segment records
+     - ``segment``
+     - clk
+     - one segment per run of flagged bins
+   * - Segment queue, 8 entries
+     - ``segment_queue``
+     - clk
+     - absorbs merge bursts
+   * - Overlap test, label resolve, feature update
+     - ``merge``
+     - clk
+     - W previous segments tested per cycle
+   * - Decision tree, record format
+     - ``classify``
+     - clk
+     - one record per closed component
+   * - Defect FIFO, 512 records of 64 bits
+     - ``defect_fifo``
+     - clk
+     - one write and one read per cycle
+   * - 16-bit output with forwarded clock
+     - ``output``
+     - clk, out_clk
+     - four beats per record at 58.75 MHz
+   * - Threshold and status ring
+     - ``ring``
+     - ring_clk
+     - shift, then update
+
+The core takes 117.5 / 50 = 2.35 cycles for each sample, so it can absorb
+stalls and catch up at one sample per cycle. A long merge first fills the
+segment queue. Only when the queue is full does the segment unit stall the
+tracker, which then stops reading the sample FIFO. The ADC stream has no
+backpressure. Every place where data can be lost drops the item and counts
+it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Event
+     - Item dropped
+     - Counter
+   * - A sample meets a full sample FIFO
+     - the sample (its encoder tags wait for the next sample)
+     - dropped_samples
+   * - An index comes within the holdoff
+     - the index (the sample is kept)
+     - ignored_indexes
+   * - A run segment meets an empty label pool, or comes during the initialization pass
+     - the segment
+     - dropped_segments
+   * - A restart finds open components
+     - the components
+     - discarded_components
+   * - A record meets a full defect FIFO
+     - the record
+     - dropped_records
+
+Every record written to the defect FIFO is counted in records_written. The
+counters are read over the ring. The testbench's workload run reports the
+dropped samples, which must be 0, and the scan rate, which must be at least
+50 MS/s.
+
+The compare window W (parameter ``MERGE_WINDOW``, planned at 4) is the main
+sizing parameter. Values from 2 to 8 are accepted, and the value is set after
+the first synthesis to bring the design nearest 32,000 cells.
+
+
+Operating range
+---------------
+
+The design is specified for 8 or more samples per bin. The ring settings
+below act as the nearest value inside their range:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Setting
+     - Range
+     - Values outside act as
+   * - samples_per_bin
+     - 8 to 255
+     - 0 to 7 act as 8
+   * - avg_shift
+     - 1 to 8
+     - 0 acts as 1, 9 to 15 act as 8
+   * - learn_rotations
+     - 1 to 15
+     - 0 acts as 1
+
+The other settings take every value of their field. A rotation may be shorter
+or longer than 512 bins. A short rotation ends at the index with its last run
+open (see `Segments`_), and in a long one bin 511 takes all the remaining
+samples.
+
+
+Pad ring
+--------
+
+The ring has 57 signal pads, six VDD and six VSS core supply pads, and three
+IOVDD and three IOVSS pads. Inputs use ``sg13g2_IOPadIn`` and outputs
+``sg13g2_IOPadOut16mA``. Supplies use ``sg13g2_IOPadVdd``,
+``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``.
+Every pad is 80 um wide and 180 um deep, and the corners take
+``sg13g2_Corner``. A signal pad instance is named ``u_pad_<port>`` (bus bits
+``u_pad_adc_data_<n>``, ``u_pad_out_data_<n>``). A supply pad instance is
+named ``u_pad_vdd_<edge><n>`` and likewise ``vss``, ``iovdd`` and ``iovss``,
+where the edge is ``n``, ``e``, ``s`` or ``w`` and ``n`` counts from 0 in pad
+order along that edge.
+
+Pads are listed in order along each edge. The north and south edges run from
+west to east, and the east and west edges from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - Edge
+     - Pads
+     - Order
+   * - West
+     - 24
+     - adc_data[6] to adc_data[10], IOVSS w0, adc_data[11] to adc_data[14],
+       VSS w0, adc_clk, VDD w0, adc_frame, adc_data[15] to adc_data[18],
+       IOVDD w0, adc_data[19] to adc_data[23]
+   * - South
+     - 16
+     - adc_data[5] down to adc_data[0], IOVSS s0, VDD s0, VSS s0, enc_index,
+       enc_step, adc_rst_n, rst_n, ring_rst_n, VSS s1, VDD s1
+   * - East
+     - 23
+     - out_data[0] to out_data[3], IOVSS e0, out_data[4] to out_data[7],
+       VSS e0, out_valid, out_clk, out_stop, VDD e0, out_data[8] to
+       out_data[11], IOVDD e0, out_data[12] to out_data[15]
+   * - North
+     - 12
+     - ring_clk, ring_din, ring_update, ring_dout, VDD n0, VSS n0, clk,
+       VSS n1, VDD n1, IOVDD n0, test_mode, scan_en
+
+Every edge has at least one VDD and one VSS core pad, and the supply pads
+stand between signal groups. The ADC bus continues around the south-west
+corner in bit order. adc_clk is pad 12 of the west edge and out_clk pad 12 of
+the east edge, in the middle of their groups. Each edge is divided into equal
+slots with one pad in each. The north edge has one empty slot at its east
+end, so clk, in slot 7 of 13, sits on the midpoint where the core clock trunk
+starts. The eight scan inputs share adc_data[7:0] and the eight scan outputs
+share out_data[7:0].
+
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 24 36
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - clk
+     - pad clk
+     - 8.51 ns (func), 40 ns (shift, capture)
+     - core, SRAMs, FIFO read side, output
+   * - adc_clk
+     - pad adc_clk
+     - 20 ns, data on both edges
+     - DDR capture, encoder synchronizers, FIFO write side
+   * - ring_clk
+     - pad ring_clk
+     - 100 ns
+     - ring shift register, shadow, request toggle
+   * - out_clk
+     - divider flop on clk, forwarded to pad out_clk
+     - 17.02 ns
+     - generated clock at the output port
+
+The three input clocks are asynchronous to each other. ring_clk must run
+freely, during resets too. Setup uncertainty is 0.25 ns and hold uncertainty
+50 ps for all clocks, in functional and shift modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - clk, adc_clk, ring_clk, out_clk
+   * - shift
+     - 1
+     - 1
+     - clk at 25 MHz, scan data on adc_data[7:0] and out_data[7:0]
+   * - capture
+     - 1
+     - 0
+     - clk at 25 MHz, stuck-at capture with every domain on clk
+
+In test mode a ``clock_mux`` at the root of the adc_clk tree and another at
+the root of the ring_clk tree select clk, so all flops shift and capture
+on the core clock pad. The reset synchronizers pass their reset pin straight
+to the flops in test mode.
+
+The signals that cross between clocks are listed below. Each crossing is
+bounded by a maximum delay with clock latency ignored and has no hold check.
+None is cut by clock groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - From, to
+     - Method
+   * - FIFO write pointer, dropped_samples
+     - adc_clk, clk
+     - Gray code through two flops
+   * - FIFO read pointer
+     - clk, adc_clk
+     - Gray code through two flops
+   * - Update request toggle
+     - ring_clk, clk
+     - two flops
+   * - Shadow register
+     - ring_clk, clk
+     - held stable while a request is pending
+   * - Acknowledge toggle
+     - clk, ring_clk
+     - two flops
+   * - Status snapshot
+     - clk, ring_clk
+     - held stable from the acknowledge to the next update
+   * - rst_n, adc_rst_n as cross-domain resets
+     - to adc_clk, clk, ring_clk
+     - two flops, applied synchronously
+   * - enc_index, enc_step
+     - pad, adc_clk
+     - two flops
+   * - out_stop
+     - pad, clk
+     - two flops
+
+
+Resets
+------
+
+Every reset is asserted asynchronously in its own domain and released through
+a ``reset_sync`` (two flops) in that domain. Where a reset reaches a domain
+that keeps running on another reset, its assertion also passes two flops and
+clears that logic synchronously. A reset therefore does not clear a running
+flop of another domain asynchronously.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - rst_n
+     - all clk logic (active settings return to their defaults, the
+       acknowledge toggle clears, a pending update is cancelled, the output
+       stops), the FIFO write side and dropped_samples (synchronously in
+       adc_clk), the ring's request toggle and update_ignored (synchronously
+       in ring_clk)
+     - SRAM contents, the ring shift register, the shadow
+   * - adc_rst_n
+     - capture, the FIFO write side and dropped_samples (asynchronously),
+       the FIFO read side (synchronously in clk), the current rotation in
+       the core
+     - learned background, settings, all other counters, the track counter,
+       the learning state
+   * - ring_rst_n
+     - ring shift register, the ring side's acknowledge synchronizer and
+       pending flag
+     - request toggle, update_ignored, shadow, active settings
+
+**rst_n alone** restarts the core. The tracker waits for the next index and
+relearns the background as described under `Tracker`_. The merge runs its
+initialization pass. The output drops out_valid at once and holds out_clk
+low, and the records in the defect FIFO are lost. A pending ring update is
+cancelled, and you must reload the ring after rst_n.
+
+**adc_rst_n alone** restarts the capture side. Its synchronized level in clk
+(``restart``, high for two cycles or more) makes the tracker, the segment
+unit, the segment queue and the merge drop the current rotation. The tracker
+waits for the next index, and the merge discards its open components and runs
+its initialization pass. Learning does not start again.
+
+**ring_rst_n alone** clears the shift register, so a status snapshot not yet
+shifted out is lost. An update that is pending survives and is taken by the
+core as usual, because the request toggle and the shadow are kept. On leaving
+reset the ring loads the synchronized acknowledge before it accepts an
+update, so a ring reset alone neither creates nor loses an update.
+
+While a domain is in reset its port accepts nothing. No sample enters while
+the capture or the core is in reset, out_valid is low while the core is in
+reset, and ring shifts and updates are ignored while the ring or the core is
+in reset. The edge on which each port takes transfers again is given in
+*Sandfish-SSA interface*, section Resets at the ports. All clocks must run
+during all resets.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held for at least four cycles of the slowest clock that it
+reaches, plus the handshake that it must clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 74
+
+   * - Reset
+     - Minimum
+     - Derivation
+   * - rst_n
+     - 1.0 us
+     - It reaches ring_clk (100 ns) to clear the request toggle. Four ring_clk
+       cycles (400 ns) plus the request crossing into clk (three clk cycles,
+       26 ns) and the acknowledge crossing back into ring_clk (three ring_clk
+       cycles, 300 ns) make 726 ns, rounded up to 1.0 us.
+   * - adc_rst_n
+     - 200 ns
+     - It reaches adc_clk (20 ns) directly and clk through two flops. Four
+       adc_clk cycles (80 ns), the clear of the FIFO read side (three clk
+       cycles, 26 ns) and the cleared pointers crossing each way (three
+       adc_clk and three clk cycles, 86 ns) make 192 ns, rounded up to
+       200 ns.
+   * - ring_rst_n
+     - 1.0 us
+     - It reaches only ring_clk. Four ring_clk cycles (400 ns) plus the
+       acknowledge synchronizer settling again (three ring_clk cycles,
+       300 ns) make 700 ns, rounded up to 1.0 us.
+
+
+Capture and sample FIFO
+-----------------------
+
+Each adc_clk period carries one sample in two halves. The half after the
+rising edge holds channels 0 and 1 and is captured on the falling edge. The
+half after the falling edge holds channels 2 and 3 and is captured on the
+next rising edge. adc_frame is sampled with the first half, and a sample is
+valid when adc_frame was high. The pin assignment and window are given in
+*Sandfish-SSA interface*, section ADC input.
+
+The kit has no negative-edge flop, so the falling-edge capture flops are
+rising-edge flops behind a ``clock_inv``. The capture flops sit at the west
+pads on a shallow tree.
+
+enc_index and enc_step pass two-flop synchronizers in adc_clk, and their
+rising edges are detected. Each detected edge becomes a tag bit (``index``,
+``step``) on the next valid sample. A tag waits for a valid sample and is not
+lost, also when its sample is dropped.
+
+The sample FIFO holds 16 entries of ``sample_t`` (50 bits). A valid sample
+that finds it full is dropped and counted in dropped_samples, a 16-bit
+saturating counter in adc_clk that reaches clk as a Gray-coded count.
+
+
+Tracker
+-------
+
+The tracker discards samples until it accepts an index after rst_n or after a
+restart. It accepts that first index at once. Later indexes are accepted only
+when at least index_holdoff samples have entered the tracker since the last
+accepted index, counting the index sample as sample 0, so an index tag on
+sample n of the rotation is accepted when n >= index_holdoff. Other indexes
+are ignored and counted in ignored_indexes. A rotation runs from one accepted
+index to the next, and ``rotation_active`` is low from rst_n or a restart to
+the first accepted index.
+
+The track counter (16 bits, saturating) counts the step tags of all samples
+that reach the tracker since rst_n. A restart does not clear it. The index
+carries track[11:0] as it stands after the index sample.
+
+Rotation 1 is the one that follows the first accepted index after rst_n. The
+tracker is in learning from rst_n to the end of rotation learn_rotations.
+
+The index sample is the first sample of bin 0. The bin advances every
+samples_per_bin samples and stops at 511.
+
+Background state
+~~~~~~~~~~~~~~~~
+
+Each bin holds, for each channel, a mean M and a deviation D of 16 bits each,
+unsigned, in 12.4 fixed point. A word of T0 is {D1, M1, D0, M0} in bits
+[63:48], [47:32], [31:16] and [15:0], and a word of T1 holds channels 3 and 2
+in the same way. The state of the next bin is prefetched and the
+state of the finished bin is written back, so each SRAM sees one read and one
+write per bin.
+
+At the first sample of a bin the thresholds are fixed for the whole bin, with
+k = k_quarter and floor from the settings::
+
+    margin = min(4095, ((k * D) >> 6) + floor)
+    mean12 = M >> 4
+    hi     = mean12 + margin
+    lo     = mean12 - margin          (signed, may be negative)
+
+Channel c is flagged when x > hi or x < lo. A sample is flagged when any
+channel is flagged and learning is 0.
+
+Each sample updates the state of all four channels, with s = avg_shift and
+arithmetic shifts that round toward minus infinity::
+
+    xc   = clamp(x, lo, hi)   when learning is 0, else x
+    X    = xc << 4
+    diff = X - M                              (signed, 17 bits)
+    M'   = M + (diff >>> s)
+    D'   = D + ((|diff| - D) >>> s)
+
+The clamp lets a flagged sample move the background toward the threshold, so
+a lasting step in the surface is learned instead of flagged for good.
+
+In rotation 1 after rst_n the first sample of each bin replaces the state
+with M = X and D = 0 and makes no other update. At the index that ends
+rotation 1, the bins that rotation 1 did not reach are written with the state
+of the last bin reached. The power-up contents of T0 and T1 therefore do not
+reach a flag.
+
+For each sample the tracker passes on the bin, a first-of-bin flag, an
+index flag (first sample of a rotation), the flagged bit, the four raw
+channel values and the track of the rotation.
+
+
+Segments
+--------
+
+A bin is flagged when any of its samples is flagged. A run starts at a
+flagged bin and bridges up to ``gap`` unflagged bins. It ends after gap + 1
+unflagged bins, or at an accepted index, in which case the segment carries
+``open_end = 1``. A restart discards an open run.
+
+A segment holds its first and last flagged bins and, for each channel, the
+peak (largest raw value) and the sum (24-bit saturating) over the flagged
+samples of the run. A sample flagged on any channel adds all four of its
+channels. Segments are at least one bin long and at least two bins apart, so
+a rotation has at most 256 of them. At each accepted index the segment unit
+sends, after the run that the index closed, an index entry (``SEG_INDEX``)
+carrying the track of the new rotation. A run that crosses the index is
+split there, and the merge joins the halves.
+
+
+Merge
+-----
+
+Components
+~~~~~~~~~~
+
+A segment of rotation r + 1 joins the component of each segment of rotation
+r that it touches. Two segments touch when their bin ranges share a bin, or
+when one contains bin 0 and the other contains bin 511. A segment with
+open_end counts as containing bin 511. Segments of one rotation join each
+other only through a component that they both touch.
+
+A component closes when no segment of the rotation after its last segment
+touches any of its segments. Its features then go to the classifier. The
+record of a component whose last segment lies in rotation r is written at the
+latest once the merge has processed the index that ends rotation r + 1.
+
+Features
+~~~~~~~~
+
+The feature table holds one entry of ``features_t`` (96 bits) for each root
+label, over F0, F1 and F2 at one address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Field
+     - Bits
+     - Value
+   * - scatter
+     - 24
+     - sum of sum[0] + sum[1] over the segments, saturating
+   * - reflectivity
+     - 24
+     - sum of sum[2] + sum[3] over the segments, saturating
+   * - area
+     - 20
+     - sum of (last - first + 1) over the segments, saturating
+   * - start, length
+     - 9, 10
+     - the angle arc, length 1 to 512 (see `Arcs`_)
+   * - rotations
+     - 6
+     - min(63, last rotation - first rotation + 1)
+   * - saturated
+     - 1
+     - set when scatter, reflectivity or area exceeded its maximum, or a
+       channel peak of any segment was 4095 (a rotation count held at 63
+       does not set it)
+
+Arcs
+~~~~
+
+An arc (a, la) covers la bins from bin a upward, modulo 512. When arc B =
+(b, lb) joins the arc A = (a, la) held by the entry that receives the result
+(the component for a segment, the winner for a union), the result is the
+shorter of the two candidates below, and A's candidate on a tie::
+
+    d  = (b - a) mod 512      L1 = min(512, max(la, d + lb))   start a
+    e  = (a - b) mod 512      L2 = min(512, max(lb, e + la))   start b
+
+A scratch over bins 500 to 511 and 0 to 10 thus keeps start 500 and length
+23, not a full circle.
+
+Labels
+~~~~~~
+
+Labels are 9 bits. The label table L (512 x 16) holds for each label its
+parent, or the free-list link while the label is free, and bookkeeping bits.
+A label read from the previous list is resolved to its root by following
+parents, one port A read per step, with all unions in flight forwarded at
+each step, and the root is written back into the label's entry.
+
+The resolve loop takes the lowest root among the overlapping entries and the
+current segment's running label, writes the union (the loser points to the
+winner), and forwards it to the window and the queue in the same cycle. This
+loop must close in one clock period, because each segment's label depends on
+the last. A segment that touches no component takes a new label from the
+free list. When the list is empty the segment is dropped and counted in
+dropped_segments.
+
+Index pass
+~~~~~~~~~~
+
+At each index a background pass rewrites each live label to point at its
+root, following chains, so no chain outlives a rotation. The same pass frees
+each label that was already a non-root at the previous index pass, which it
+records in one bookkeeping bit. Such a label can only be carried by entries
+of the list that the index has just retired, so freeing it is safe, and the
+labels of a long component return to the pool while it is still open. The
+pass uses the ports of L in cycles that the merge leaves idle. A rotation of
+512 bins at 8 samples per bin lasts about 9,600 cycles, against an estimated
+1,300 cycles of merge work at most, so the pass finishes well before the next
+index.
+
+Initialization pass
+~~~~~~~~~~~~~~~~~~~
+
+After rst_n and after a restart the merge runs an initialization pass. It
+discards the open components and counts them in discarded_components,
+empties both segment lists, and links all 512 labels as free, with 512 writes
+on port B of L. During the pass the merge takes each queue entry and drops
+it. A dropped run segment is counted in dropped_segments, and a dropped index
+entry is not counted. A run segment that arrives after the pass but before
+the next index entry is merged against the empty previous list.
+
+Wrap registers
+~~~~~~~~~~~~~~
+
+At each index the tail word and the head word of the new previous list are
+read first into two wrap registers. Current segments that contain bin 0 are
+also tested against the tail register, and current segments that contain bin
+511 (or have open_end) against the head register. A component held in a
+wrap register closes only after both ends of the rotation have been tested.
+
+Prefetch queue and window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The previous list (one 64-bit word per segment with its first bin, last bin,
+open_end and label) is read one word per cycle into a prefetch queue of 4W
+entries, filled ahead while the window is idle. The window tests W queued
+entries against the current segment in each cycle.
+
+Feature pipeline
+~~~~~~~~~~~~~~~~
+
+A feature operation reads an entry on port A of F0 to F2, registers the SRAM
+output, adds and compares in 24-bit adders and min/max logic, and writes on
+port B one cycle later. Results in flight at the adder stage and at the write
+stage are forwarded to a following operation on the same root. A read of an
+address that port B writes in the same cycle is not made, and the value
+comes from the forwarding path. A segment is one operation. A union is two,
+reading the winner and the loser, so its result does not depend on what ran
+before it. A closure is one.
+
+Closure
+~~~~~~~
+
+A component closes when its last previous segment leaves the window with no
+continuation. The window retires at most one closing component per cycle and
+holds the others for the following cycles. A closure enters the feature
+pipeline in the cycle in which it is retired, ahead of segment operations,
+and frees its root label. From that cycle its record reaches the defect FIFO
+within 9 cycles, inside the specification's limit of 10 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles, at most
+   * - Closure to the classifier input (``close_valid``), with the two-cycle
+       feature read
+     - 4
+   * - Classifier input to the record (``record_valid``)
+     - 4
+   * - Record to the write into D0 and D1
+     - 1
+
+Merge busy time
+~~~~~~~~~~~~~~~
+
+Run one after another, the operations of one segment keep the merge busy
+for one cycle per W queued entries, one cycle per previous entry beyond the
+queue, two cycles per union and one cycle per closure.
+
+The dimensioning case is a scratch crossing 64 separate components of the
+previous rotation, at 8 samples per bin and W = 4. The queue holds 16
+entries (4 cycles), 48 entries lie beyond it (48 cycles), and 63 unions take
+126 cycles, 178 cycles in all. In that time 178 / 2.35 = 76 samples arrive,
+which is 9.5 bins. Segments are at least two bins apart, so at most five
+segments arrive, the 8-entry segment queue absorbs them, and no sample waits
+in the sample FIFO. The dense-defect workload of the testbench includes this
+case.
+
+Costs counted this way miss the specification when one segment touches many
+small components. Take 256 one-bin components of the previous rotation
+(bins 0, 2, ..., 510) under one current segment over all 512 bins. Counted
+this way the segment costs 4 + 240 + 2 x 255 = 754 cycles, in which 321 samples (40 bins)
+arrive. If the next segments come every two bins, eight of them fill the
+queue within 16 bins (301 cycles), the sample FIFO fills 38 cycles later, and
+samples are dropped for the rest of the merge.
+
+The specification therefore requires that, with window W, a segment touching
+up to W components merges in one cycle, and each further W components cost
+one more cycle. For the case above with W = 4 that is 64 cycles, in which 27
+samples arrive, and the queue absorbs the one or two segments that they can
+form. To meet it the merge queues feature operations behind the window
+instead of stalling for them, or tests the previous entries while the run is
+still open. The busy time achieved, and the method used, are given in the run
+records.
+
+
+Classifier
+----------
+
+A fixed decision tree gives the class from the features and the ring
+settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Step
+     - Test
+     - Class
+   * - 1
+     - length >= scratch_length or rotations >= scratch_rotations
+     - scratch
+   * - 2
+     - otherwise, scatter * ratio_den >= reflectivity * ratio_num
+     - particle
+   * - 3
+     - otherwise, area <= pit_area
+     - pit
+   * - 4
+     - otherwise
+     - other
+
+The ratio test compares cross products, so no divider is used. The record
+holds the class, the saturated flag, start and length, the first track
+((close_last_track - rotations + 1) mod 4096, where close_last_track is the
+track of the rotation that holds the component's last segment), the
+rotations, min(1023, area), and scatter and reflectivity in a shortened
+7-bit form. The layout and the shortened form are given in *Sandfish-SSA
+interface*, section Defect record.
+
+
+Defect FIFO and output
+----------------------
+
+The defect FIFO holds 512 records in D0 (record bits 63:32) and D1 (record
+bits 31:0). It is written on port A and read on port B, one record each per
+cycle at most. A record that finds it full is dropped and counted in
+dropped_records. The read side does not read while the FIFO is empty, and
+the write side does not write while it is full, so the two ports do not meet
+on one address.
+
+The output sends each record as four 16-bit beats on out_data at the out_clk
+rate, framed by out_valid, with out_stop as host backpressure. The framing,
+the out_stop latency and a record cut by rst_n are given in *Sandfish-SSA
+interface*, section Defect output. The output registers change only on every
+second clk edge, so the paths to the output pads are two-cycle paths against
+out_clk. That exception rests on a testbench assertion that out_data and
+out_valid change only on the clk edges at which out_clk rises.
+
+
+Ring and settings
+-----------------
+
+ring_din shifts into a 256-bit register on ring_clk, and ring_dout is its
+bit 0, so devices can be chained. A high ring_update on a rising edge copies
+the shift register into the 104-bit shadow register, loads the status
+snapshot into the shift register and toggles the request, which passes two
+flops into clk. The core takes the request at the next accepted index, or at
+once while no rotation is in progress. Taking it copies the shadow into the
+active settings, copies the current status into the snapshot register and
+toggles the acknowledge, which passes two flops back into ring_clk. New
+settings therefore apply to the whole rotation that starts at the accepted
+index.
+
+While the request differs from the synchronized acknowledge, an update is
+pending. A further ring_update in that time is ignored and sets
+update_ignored. The flag goes into bit 112 of the status loaded at the next
+accepted update and is cleared there. The shadow has no reset and changes only at an accepted
+update, so it is stable while the core copies it, and a ring reset cannot
+corrupt a copy.
+
+The request toggle is cleared by rst_n, through two flops in ring_clk, and
+is not touched by ring_rst_n. The acknowledge toggle is cleared by rst_n.
+After rst_n both toggles are zero, so no update is pending, and after
+ring_rst_n the request keeps its value and the pending state follows the
+acknowledge again once its synchronizer has settled.
+
+The status loaded into the shift register at an update is the snapshot taken
+when the previous update was taken, so it trails the counters by one update.
+The fields and the way to read the current status are given in
+*Sandfish-SSA interface*, section Ring.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 42
+
+   * - Name
+     - Macro (size in um)
+     - Unit
+     - Port use
+   * - T0, T1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34)
+     - tracker
+     - one read (prefetch) and one write (write-back) per bin, in different
+       cycles
+   * - S0, S1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist (784.48 x 191.34)
+     - segment, merge
+     - ping-pong, one written as the current list and one read as the
+       previous list, swapped at the index
+   * - L
+     - RM_IHPSG13_2P_512x16_c2_bm_bist (402.61 x 219.77)
+     - merge
+     - A: resolve reads, B: union, root and free-list writes
+   * - F0, F1, F2
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77)
+     - merge
+     - A: read, B: write, in lockstep at one address
+   * - D0, D1
+     - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77)
+     - defect_fifo
+     - A: write, B: read
+
+Each macro sits behind a wrapper (``sram_sp_512x64``, ``sram_dp_512x32``,
+``sram_dp_512x16``) that ties the BIST pins inactive and A_DLY and B_DLY to
+1, as the datasheet asks. The memories are not in the scan chains and have no
+built-in test in this design. None of them is reset. The tracker overwrites
+T0 and T1 in its first rotation and the initialization pass rebuilds L.
+S0, S1, F0 to F2, D0 and D1 are read only where they have been written, so
+power-up contents do not reach an output.
+
+
+Timing budgets
+--------------
+
+Targets are met at the slow corner (1.08 V, 125 C) with OCV, and hold also at
+the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Path
+     - Budget
+   * - SRAM output to flop
+     - The clock-to-output is 6.4 ns (512x64) to 6.7 ns (512x32). With the
+       5% derate, 0.25 ns uncertainty and about 0.2 ns of flop setup,
+       8.51 - 1.05 x 6.7 - 0.25 - 0.2 = 1.0 ns is left for the wire. Every
+       SRAM output is registered by a flop placed at the macro's pins, with
+       no logic between.
+   * - Flop to SRAM input, hold
+     - The SRAM inputs need 0.76 ns (address) to 1.05 ns (data and mask) of
+       hold. A flop's clock-to-output gives about 0.35 ns, so up to
+       1.05 + 0.05 - 0.35 = 0.75 ns of delay is added on those pins. That is
+       one or two delay cells on each of about 600 SRAM inputs, counted in
+       the cell estimate.
+   * - Flop to flop, flop to SRAM input
+     - About 6 ns at the slow corner after the scan flop and clock gate
+       penalties. SRAM input setup is up to about 0.9 ns. The 24-bit adders
+       of the feature pipeline need a fast carry structure.
+   * - Placed design
+     - Within 5% of the period at the slow corner, with scan flops, clock
+       gates, derates and uncertainty, before routing starts.
+   * - ADC capture
+     - The ADC window leaves data stable for 10 - 4.5 + 1.0 = 6.5 ns of
+       each 10 ns half period at the pins. The capture clock arrives up to 3.3 ns
+       after its pin edge while the data path from the pad is short, so hold
+       is the binding side, and hold repair delays the data to centre the
+       window on the capture edge.
+   * - Output
+     - Two-cycle path against out_clk. The host's 7.5 ns setup leaves
+       17.02 - 7.5 = 9.52 ns from the launching out_clk edge to valid data
+       at the pads, and its 0 ns hold allows no change before that edge.
+   * - Ring
+     - Single-cycle paths of 100 ns. The 40 ns budgets at the ring pins
+       leave 60 ns inside the chip for each direction.
+
+
+Floorplan
+---------
+
+The die is square. Its side follows from 53% utilization, counting standard
+cells and macros over the core area, once synthesis gives the cell area. The
+outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Estimate
+     - Measured figure
+   * - SRAM area (4 x 0.1501 + 5 x 0.1507 + 0.0885 mm2)
+     - 1.442 mm2
+     - exact, from the macro sizes
+   * - Standard cell area (32,000 cells with the hold delay cells)
+     - 0.70 mm2
+     - from the synthesis run record
+   * - Core area, (1.442 + 0.70) / 0.53
+     - 4.04 mm2, side 2.01 mm
+     - from the floorplan run record
+   * - Die side, core plus about 340 um a side
+     - 2.7 mm
+     - from the floorplan run record
+
+The 340 um on each side of the core is the 180 um pad cell, the 70 um bond
+pad and about 90 um for the core power ring gap and the seal ring. The
+longest pad row (west, 24 pads of 80 um) is 1.92 mm and fits beside a 2.0 mm
+core, so the core and not the pad count sets the die.
+
+The data flow runs from the ADC pads in the west to the output pads in the
+east, and the memories are placed in that order, each with its pins facing
+the logic that uses it. The kit's SRAMs have their pins on one long edge, so
+eight of the ten macros are rotated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 42 22
+
+   * - Group
+     - Memories
+     - Place
+     - Pins face
+   * - capture
+     - none
+     - band along the west core edge, next to the ADC pads
+     - 
+   * - tracker
+     - T0, T1
+     - column about 150 um in from the west core edge
+     - east
+   * - segment lists
+     - S0, S1
+     - row along the north core edge, unrotated
+     - south
+   * - merge
+     - F2 and L (west), F0 and F1 (east)
+     - two columns facing across the merge channel in the middle
+     - the channel
+   * - defect FIFO
+     - D0, D1
+     - column along the east core edge
+     - west
+
+The stacks fit the 2.01 mm core. The tracker column is 2 x 784.48 + 40 =
+1,609 um tall, the S row is 1,609 um wide and 191 um tall, and the merge
+columns are 1,128 um (F2, L) and 1,411 um (F0, F1) tall below it. Across
+the core the columns take 150 + 191 + 220 + 275 + 220 + 220 = 1,276 um,
+which leaves about 730 um for the capture band, the logic and the gaps.
+
+The channel between the facing merge columns carries the critical loops and
+is 250 to 300 um wide. Gaps between macros are at least 40 um and get partial
+placement blockages, so the placer does not pack them and choke global
+routing at their mouths. The logic is kept near its memories, and the free
+area is left for routing and repair.
+
+
+Power grid
+----------
+
+The grid is a core ring on TopMetal1 and TopMetal2 joined to the core supply
+pins of the pad ring, wide horizontal TopMetal2 straps, vertical TopMetal1
+straps with tracks reserved between them for the clock trunks, and Metal1
+rails on the standard cell rows. TopMetal2 carries power only.
+
+Each SRAM's supply pins are Metal4 bars at its pin edge. An unrotated macro
+(S0, S1) takes horizontal Metal5 straps across them. On a rotated macro the
+bars run east to west, parallel to Metal5, so it takes vertical TopMetal1
+straps placed for that macro, with one VDD strap inside the band where the
+short VDD bars lie (38.8 um from the pin edge in the 512x64, 47.0 um in the
+two-port macros) and stacked vias down to Metal4.
+
+A TopMetal2 line wider than 5 um keeps 5 um to a parallel neighbour that
+runs beside it for more than 50 um, in straps and rings too.
+
+Budgets
+~~~~~~~
+
+Peak power is that of the testbench's dense-defect workload at full scan
+rate. The static IR drop limit is 2% per rail at 1.25 times peak, and the
+drop scales with the current, so the limit is 1.6% at peak, 19.2 mV at
+1.2 V. The LEF DC current limits are derated for fifteen years of continuous
+service in a warm cabinet. Every grid wire and via must carry less than 60%
+of its LEF DC limit at 1.25 times peak, which is 48% at peak.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Layer
+     - LEF DC limit
+     - Allowed at 1.25 times peak (60%)
+   * - Metal1
+     - 1 mA/um
+     - 0.6 mA/um, 0.26 mA on a 0.44 um rail
+   * - Metal4, Metal5
+     - 2 mA/um
+     - 1.2 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 9.0 mA/um
+   * - TopMetal2
+     - 16 mA/um
+     - 9.6 mA/um
+   * - Via1 to Via4
+     - 0.4 mA a cut
+     - 0.24 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.84 mA a cut
+   * - TopVia2
+     - 10 mA a cut
+     - 6.0 mA a cut
+
+The peak current is estimated at 75 to 100 mA. The sizes below use 100 mA
+and are estimates until the workload run gives the peak.
+
+* Six VDD pads share 125 mA at 1.25 times peak, about 21 mA each, so a
+  strap or ring segment that carries one pad's current is at least 2.2 um
+  of TopMetal2 or 2.3 um of TopMetal1.
+* Cells draw up to 100 mA / 0.70 mm2 = 1.4e-4 mA/um2. A Metal1 rail fed from
+  both sides by straps at pitch P carries 1.25 x 1.4e-4 x 3.78 x P / 2 mA at
+  1.25 times peak, which stays under 0.26 mA for P up to 780 um. Its drop at
+  peak is about 2.1e-8 x P^2 V (P in um), under 2 mV for P up to 300 um.
+* A horizontal TopMetal2 strap 10 um wide at a 100 um pitch, fed from both
+  ends across the 2.0 mm core, carries 5 mA at peak with a drop of about
+  1.8 mV.
+
+The strap widths and pitches chosen, and the drop and current density
+measured at 1.25 times peak, are given in the run records.
+
+
+Clock tree
+----------
+
+Insertion delay from the pad to all flops and SRAM clock pins is at most
+3.5 ns at the slow corner for clk and adc_clk, and skew is at most 0.6 ns.
+The SRAM clock pins are balanced with the flops inside the skew target.
+
+Every clock net from the pad down to the last buffer level is routed at no
+less than twice minimum width, which is 3.28 um on TopMetal1 for the trunks
+and 0.40 um on Metal4 and Metal5 below them. The clk trunk runs on TopMetal1
+from the north pad to the core centre, about 1.25 mm, in the tracks reserved
+between the TopMetal1 power straps. Its insertion is estimated at 2.5 ns.
+
+The falling edge of adc_clk comes closest to the limit, because the input
+pad's fall delay is up to 1.1 ns, and its insertion is estimated at 3.0 to
+3.3 ns. The capture flops therefore sit at the ADC pads on a shallow tree.
+The out_clk divider flop and the output data flops are placed at the east
+pads so that out_clk and out_data leave through matched paths. ring_clk has
+no insertion limit.
+
+
+Scan
+----
+
+All flops are scan flops, and each register bank of 16 bits or more that
+shares an enable is clock-gated with ``clock_gate``, whose test enable is
+scan_en. Eight chains, balanced in length, are stitched by placement and
+shifted at 25 MHz through the clk pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Rule
+   * - Chain n (0 to 7)
+     - scan-in adc_data[n], scan-out out_data[n]
+   * - Scan outputs
+     - a ``scan_end`` buffer per chain, driven onto out_data[7:0] while
+       test_mode is 1
+   * - Falling-edge capture flops
+     - come first in their chain
+   * - Different clock trees in one chain
+     - joined by a lockup latch
+   * - Synchronizers
+     - no chain ends on a first synchronizer stage
+   * - Resets
+     - driven from the pins while test_mode is 1
+
+
+RTL freeze
+----------
+
+The RTL is not yet frozen. The die outline, which the sign-off limits take
+at RTL freeze, is therefore still open, and the estimates above stand until
+synthesis and the floorplan run replace them.
