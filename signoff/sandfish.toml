@@ -41,3 +41,14 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+# tester budgets in the test modes, which the specification leaves to the project
+[[timing.port]]
+name = ["adc_data*", "adc_frame", "enc_index", "enc_step", "rst_n", "adc_rst_n", "ring_rst_n", "out_stop", "ring_din", "ring_update"]
+modes = ["shift", "capture"]
+input_ns = [5.0, 10.0]
+
+[[timing.port]]
+name = ["out_data*", "out_valid", "out_clk", "ring_dout"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 10.0]
