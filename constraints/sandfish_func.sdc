@@ -57,6 +57,11 @@ set_multicycle_path -setup -start 2 -from [get_clocks clk] -to $record_outputs
 # clk period later.
 set_multicycle_path -hold -start 1 -from [get_clocks clk] -to $record_outputs
 
+# Forwarded clock port
+# Time the divider-to-pad path of out_clk as data against clk, so that the forwarded clock's own delay is
+# bounded to one core period and the port is not left unconstrained.
+set_output_delay 0.0 -clock clk [get_ports out_clk]
+
 # Threshold ring
 set ring_inputs [get_ports {ring_din ring_update}]
 set_input_delay -clock ring_clk -max 40.0 $ring_inputs
@@ -66,6 +71,9 @@ set_output_delay -clock ring_clk -min 0.0 [get_ports ring_dout]
 
 # Asynchronous inputs
 set async_inputs [get_ports {rst_n adc_rst_n ring_rst_n enc_index enc_step out_stop}]
+# Reference the pins to clk at zero delay so that their paths are timed at all. The bound below replaces
+# the clk relation, so the choice of reference clock does not matter.
+set_input_delay 0.0 -clock clk $async_inputs
 # The resets assert asynchronously and release through reset synchronizers, and enc_index, enc_step and
 # out_stop enter two-flop synchronizers. Bound each pin-to-flop path to one core period.
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
