@@ -333,7 +333,8 @@ if {$looped == [llength $scan]} {
   report "scan chains" [expr {$looped == 0 && $heads == 8}] "$heads chains, $looped flops unstitched"
 }
 
-# Signal layers in the settings and in any routed wires
+# Signal layers in the settings
+# Routed wires are held to the layers by the routing-layer check on the final layout.
 set config [open $config_file]
 set text [read $config]
 close $config
@@ -342,19 +343,6 @@ regexp -line {^export MAX_ROUTING_LAYER\s*=\s*(\S+)} $text -> top_layer
 report "signal layers" [expr {[info exists bottom_layer] && [info exists top_layer]
   && $bottom_layer eq "Metal1" && $top_layer eq "Metal5"}] \
   "[expr {[info exists bottom_layer] ? $bottom_layer : {none}}] to [expr {[info exists top_layer] ? $top_layer : {none}}]"
-set high 0
-set top_level [[[$db getTech] findLayer Metal5] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      incr high
-    }
-  }
-}
-report "signal wires up to Metal5" [expr {$high == 0}] "$high wires above"
 
 if {$failures > 0} {
   puts "floorplan: $failures checks failed"

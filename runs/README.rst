@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are from the slow corner
+(slow_1p08V_125C) in func mode unless a column says otherwise. Cells are
+counted without buffers and ties. A dash means the stage was not reached or
+the figure was not measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - 001
+     - 6b64e6a
+     - synthesis, window 4
+     - -1.49 (ideal clocks, no repair)
+     - -222
+     - -
+     - -
+     - -
+     - 25,566
+     - `001 <001-first-synthesis.rst>`_
+   * - 002
+     - 554d12f
+     - detailed placement, window 4
+     - +0.74
+     - 0
+     - -
+     - 0.099 (placement density)
+     - -
+     - 25,566
+     - `002 <002-first-placement.rst>`_
+   * - 003
+     - this record's commit
+     - detailed placement, window 6
+     - +0.12
+     - 0
+     - -
+     - 0.099 (placement density)
+     - -
+     - 31,707
+     - `003 <003-window-6.rst>`_

@@ -1,0 +1,408 @@
+#!/usr/bin/env python3
+"""Supply current density and static drop"""
+
+import argparse
+import csv
+import json
+import math
+import os
+import re
+import struct
+import subprocess
+import sys
+import zlib
+from collections import defaultdict
+
+import numpy
+
+SCALE = 1.25
+DENSITY_SHARE = 0.60
+DROP_LIMIT_PCT = 2.0
+
+# Lifetime derating of the kit's limits
+# The LEF values are those of the SG13G2 Process Specification (section 2.15, Maximum Current Densities), which
+# give 0.01% failures after 11 years at 105 C. The part must last 15 years, and its junction is taken at 125 C,
+# the slow corner, because the cabinet's temperature is not specified. Black's equation with n = 2 and
+# Ea = 0.7 eV, usual for aluminium lines, then gives a factor of 0.50.
+REFERENCE_YEARS = 11.0
+REFERENCE_KELVIN = 105.0 + 273.15
+MISSION_YEARS = 15.0
+MISSION_KELVIN = 125.0 + 273.15
+ACTIVATION_EV = 0.7
+CURRENT_EXPONENT = 2.0
+BOLTZMANN_EV = 8.617e-5
+
+CUT_LAYERS = {
+    ("Metal1", "Metal2"): "Via1",
+    ("Metal2", "Metal3"): "Via2",
+    ("Metal3", "Metal4"): "Via3",
+    ("Metal4", "Metal5"): "Via4",
+    ("Metal5", "TopMetal1"): "TopVia1",
+    ("TopMetal1", "TopMetal2"): "TopVia2",
+}
+BIN_UM = 50.0
+TOLERANCE_UM = 0.01
+INNER_MARGIN_UM = 30.0
+
+
+def fail(message):
+    print(f"grid: FAIL {message}")
+    sys.exit(1)
+
+
+def lifetime_derate():
+    temperature = math.exp(ACTIVATION_EV / BOLTZMANN_EV * (1.0 / MISSION_KELVIN - 1.0 / REFERENCE_KELVIN))
+    return (REFERENCE_YEARS / MISSION_YEARS * temperature) ** (1.0 / CURRENT_EXPONENT)
+
+
+def read_limits(lef_path):
+    """DC limits in mA per um of width (wires) or mA per cut (vias)"""
+    # The process specification gives the cut layers' values per via. LEF would read them per square micron,
+    # which would be about 28 times tighter for Via1, so they are applied per cut.
+    if not os.path.exists(lef_path):
+        fail(f"missing technology LEF {lef_path}")
+    limits = {}
+    layer = None
+    with open(lef_path) as stream:
+        for line in stream:
+            line = line.split("#")[0].strip()
+            start = re.match(r"^LAYER\s+(\S+)", line)
+            if start:
+                layer = start.group(1)
+                continue
+            if re.match(r"^END\s+", line):
+                layer = None
+                continue
+            density = re.match(r"^DCCURRENTDENSITY\s+AVERAGE\s+([0-9.eE+-]+)\s*;", line)
+            if density and layer:
+                limits[layer] = float(density.group(1))
+    for layer in ["Metal1", "Metal5", "TopMetal1", "TopMetal2", "Via1", "TopVia1", "TopVia2"]:
+        if layer not in limits:
+            fail(f"{lef_path} gives no DCCURRENTDENSITY for {layer}")
+    return limits
+
+
+def read_shapes(path):
+    wires = defaultdict(lambda: defaultdict(list))
+    vias = defaultdict(lambda: defaultdict(list))
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            fields = line.split()
+            try:
+                if fields[0] == "W" and len(fields) == 7:
+                    net, layer = fields[1], fields[2]
+                    box = tuple(float(value) for value in fields[3:7])
+                    wires[net][layer].append(box)
+                elif fields[0] == "V" and len(fields) == 11:
+                    net, cut = fields[1], fields[2]
+                    box = tuple(float(value) for value in fields[5:9])
+                    vias[net][cut].append({"box": box, "cuts": int(fields[9]), "current": 0.0, "segments": 0})
+                else:
+                    raise ValueError
+            except (ValueError, IndexError):
+                fail(f"cannot read line {number} of {path}: {line.strip()}")
+    return wires, vias
+
+
+def bin_index(boxes_by_layer, grow):
+    """Spatial bins of boxes for each layer"""
+    index = {}
+    for layer, boxes in boxes_by_layer.items():
+        bins = defaultdict(list)
+        for item in boxes:
+            box = item["box"] if isinstance(item, dict) else item
+            for column in range(int((box[0] - grow) // BIN_UM), int((box[2] + grow) // BIN_UM) + 1):
+                for row in range(int((box[1] - grow) // BIN_UM), int((box[3] + grow) // BIN_UM) + 1):
+                    bins[(column, row)].append(item)
+        index[layer] = bins
+    return index
+
+
+def inside(box, x, y, grow):
+    return box[0] - grow <= x <= box[2] + grow and box[1] - grow <= y <= box[3] + grow
+
+
+def read_rows(path, columns):
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    with open(path, newline="") as stream:
+        reader = csv.reader(stream)
+        header = [name.strip() for name in next(reader, [])]
+        if header != columns:
+            fail(f"{path} has columns {header}, expected {columns}")
+        for number, row in enumerate(reader, 2):
+            if len(row) != len(columns):
+                fail(f"cannot read line {number} of {path}: {row}")
+            yield number, row
+
+
+def number_of(text, path, number):
+    try:
+        value = float(text)
+    except ValueError:
+        fail(f"cannot read the number '{text}' on line {number} of {path}")
+    if not math.isfinite(value):
+        fail(f"value '{text}' on line {number} of {path}")
+    return value
+
+
+def colour(values, low, high):
+    """Blue to red through cyan, green and yellow, for values between low and high"""
+    share = numpy.clip((values - low) / (high - low), 0.0, 1.0)
+    red = numpy.clip(1.5 - numpy.abs(4.0 * share - 3.0), 0.0, 1.0)
+    green = numpy.clip(1.5 - numpy.abs(4.0 * share - 2.0), 0.0, 1.0)
+    blue = numpy.clip(1.5 - numpy.abs(4.0 * share - 1.0), 0.0, 1.0)
+    return (numpy.stack([red, green, blue], axis=-1) * 255).astype(numpy.uint8)
+
+
+def write_png(path, grid, low, high):
+    """Heat map with north up, empty bins black, values over the top white, and a scale bar on the right"""
+    rows, columns = grid.shape
+    image = numpy.zeros((rows, columns + 30, 3), dtype=numpy.uint8)
+    filled = ~numpy.isnan(grid)
+    values = numpy.where(filled, grid, low)
+    picture = colour(values, low, high)
+    picture[~filled] = 0
+    picture[filled & (values > high)] = 255
+    image[:, :columns] = picture[::-1]
+    scale = numpy.linspace(high, low, rows)[:, None].repeat(20, axis=1)
+    image[:, columns + 10:] = colour(scale, low, high)
+    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(image.shape[0]))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    header = struct.pack(">IIBBBBB", image.shape[1], image.shape[0], 8, 2, 0, 0, 0)
+    with open(path, "wb") as stream:
+        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("ir", help="folder with NET.current.csv and NET.voltage.csv of the sign-off IR run")
+    parser.add_argument("--def", dest="def_file", default="build/flow/results/ihp-sg13g2/sandfish/base/6_final.def")
+    parser.add_argument("--report", help="report.json of the same run (default: beside the ir folder)")
+    parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                      "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
+    parser.add_argument("--supply", type=float, default=1.2, help="VDD of the power corner in volts")
+    parser.add_argument("--out", default="build/checks/grid")
+    parser.add_argument("--pixels", type=int, default=600)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+    failures = 0
+
+    # Workload power behind the currents
+    report_path = arguments.report or os.path.join(os.path.dirname(os.path.abspath(arguments.ir.rstrip("/"))), "report.json")
+    if not os.path.exists(report_path):
+        fail(f"missing sign-off report {report_path}")
+    with open(report_path) as stream:
+        figures = json.load(stream).get("figures", {})
+    if "power_mw" not in figures:
+        fail(f"{report_path} has no power_mw figure")
+    print(f"grid: workload power {figures['power_mw']} mW, scaled by {SCALE} to {SCALE * float(figures['power_mw']):.2f} mW")
+
+    # Limits
+    derate = lifetime_derate()
+    lef_limits = read_limits(arguments.lef)
+    print(f"grid: lifetime derating {derate:.3f} (11 years at 105 C to {MISSION_YEARS:.0f} years at {MISSION_KELVIN - 273.15:.0f} C), "
+          f"limit {DENSITY_SHARE:.0%} of the derated LEF value")
+    limits = {layer: DENSITY_SHARE * derate * value for layer, value in lef_limits.items()}
+
+    # Supply shapes from the layout
+    shapes_path = os.path.join(arguments.out, "shapes.txt")
+    environment = dict(os.environ, GRID_DEF=arguments.def_file, GRID_SHAPES=shapes_path)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "grid_shapes.tcl")
+    print(f"grid: reading supply shapes of {arguments.def_file}")
+    if os.path.exists(shapes_path):
+        os.remove(shapes_path)
+    result = subprocess.run(["openroad", "-no_init", "-exit", script], env=environment, capture_output=True, text=True)
+    for line in result.stdout.splitlines():
+        if line.startswith(("grid:", "layout:")):
+            print(line)
+    if result.returncode != 0 or not os.path.exists(shapes_path):
+        fail(f"reading the layout failed with exit code {result.returncode}")
+    wires, vias = read_shapes(shapes_path)
+
+    extent = [math.inf, math.inf, -math.inf, -math.inf]
+    for net in wires:
+        for boxes in wires[net].values():
+            for box in boxes:
+                extent = [min(extent[0], box[0]), min(extent[1], box[1]), max(extent[2], box[2]), max(extent[3], box[3])]
+    if not math.isfinite(extent[0]):
+        fail("the layout has no supply wires")
+    size = max(extent[2] - extent[0], extent[3] - extent[1])
+    pixel_um = size / arguments.pixels
+
+    def pixel(x, y):
+        column = min(arguments.pixels - 1, max(0, int((x - extent[0]) / pixel_um)))
+        row = min(arguments.pixels - 1, max(0, int((y - extent[1]) / pixel_um)))
+        return row, column
+
+    density_map = numpy.full((arguments.pixels, arguments.pixels), numpy.nan)
+    for net in ["VDD", "VSS"]:
+        if net not in wires:
+            fail(f"the layout has no wires on {net}")
+
+        # Wires: current over width, each segment inside the widest grid shape that holds both ends
+        wire_index = bin_index(wires[net], TOLERANCE_UM)
+        via_index = bin_index(vias[net], TOLERANCE_UM)
+        worst = {}
+        judged = defaultdict(int)
+        outside = defaultdict(int)
+        inner_judged = defaultdict(int)
+        inner_outside = defaultdict(int)
+        grid_boxes = [box for layer in ("TopMetal1", "TopMetal2") for box in wires[net].get(layer, [])]
+        if not grid_boxes:
+            fail(f"the layout has no TopMetal1 or TopMetal2 wires on {net}")
+        inner = (min(box[0] for box in grid_boxes) + INNER_MARGIN_UM, min(box[1] for box in grid_boxes) + INNER_MARGIN_UM,
+                 max(box[2] for box in grid_boxes) - INNER_MARGIN_UM, max(box[3] for box in grid_boxes) - INNER_MARGIN_UM)
+        over = 0
+        path = os.path.join(arguments.ir, f"{net}.current.csv")
+        print(f"grid: reading {path}")
+        columns = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location",
+                   "Node1 Y location", "Current"]
+        for number, row in read_rows(path, columns):
+            layer0, layer1 = row[0], row[3]
+            x0, y0, x1, y1 = (number_of(row[index], path, number) for index in (1, 2, 4, 5))
+            current = abs(number_of(row[6], path, number)) * 1e3 * SCALE
+            if layer0 == layer1:
+                key = (int(x0 // BIN_UM), int(y0 // BIN_UM))
+                width = 0.0
+                for box in wire_index.get(layer0, {}).get(key, []):
+                    if inside(box, x0, y0, TOLERANCE_UM) and inside(box, x1, y1, TOLERANCE_UM):
+                        if abs(y1 - y0) < TOLERANCE_UM:
+                            across = box[3] - box[1]
+                        elif abs(x1 - x0) < TOLERANCE_UM:
+                            across = box[2] - box[0]
+                        else:
+                            across = min(box[2] - box[0], box[3] - box[1])
+                        width = max(width, across)
+                central = inside(inner, x0, y0, 0.0) and inside(inner, x1, y1, 0.0)
+                if width == 0.0:
+                    outside[layer0] += 1
+                    inner_outside[layer0] += central
+                    continue
+                inner_judged[layer0] += central
+                if layer0 not in limits:
+                    fail(f"no DC limit for {layer0}")
+                ratio = current / width / limits[layer0]
+                judged[layer0] += 1
+                if ratio > worst.get(layer0, (0.0,))[0]:
+                    worst[layer0] = (ratio, current / width, width, x0, y0, x1, y1)
+                if ratio > 1.0:
+                    over += 1
+                    if over <= 10:
+                        print(f"grid: {net} {layer0} at ({x0:.2f}, {y0:.2f}) carries {current / width:.3f} mA/um, "
+                              f"limit {limits[layer0]:.3f}")
+                spot = pixel((x0 + x1) / 2, (y0 + y1) / 2)
+                density_map[spot] = numpy.nanmax([density_map[spot], ratio])
+                continue
+
+            # Vias: all segments between two layers that land in one via array add up
+            cut = CUT_LAYERS.get((layer0, layer1)) or CUT_LAYERS.get((layer1, layer0))
+            if cut is None:
+                fail(f"segment between {layer0} and {layer1} on line {number} of {path} joins no adjacent layers")
+            found = None
+            for x, y in ((x0, y0), (x1, y1)):
+                for via in via_index.get(cut, {}).get((int(x // BIN_UM), int(y // BIN_UM)), []):
+                    if inside(via["box"], x, y, TOLERANCE_UM):
+                        found = via
+                        break
+                if found:
+                    break
+            if found is None:
+                outside[cut] += 1
+                continue
+            found["current"] += current
+            found["segments"] += 1
+
+        for cut, items in vias[net].items():
+            if cut not in limits:
+                fail(f"no DC limit for {cut}")
+            for via in items:
+                if via["segments"] == 0:
+                    continue
+                judged[cut] += 1
+                allowed = limits[cut] * via["cuts"]
+                ratio = via["current"] / allowed
+                box = via["box"]
+                if ratio > worst.get(cut, (0.0,))[0]:
+                    worst[cut] = (ratio, via["current"], via["cuts"], box[0], box[1], box[2], box[3])
+                if ratio > 1.0:
+                    over += 1
+                    if over <= 10:
+                        print(f"grid: {net} {cut} array of {via['cuts']} at ({box[0]:.2f}, {box[1]:.2f}) carries "
+                              f"{via['current']:.3f} mA, limit {allowed:.3f}")
+                spot = pixel((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+                density_map[spot] = numpy.nanmax([density_map[spot], ratio])
+
+        # Results by layer
+        for layer in sorted(judged, key=lambda name: list(lef_limits).index(name) if name in lef_limits else 99):
+            ratio = worst.get(layer, (0.0,))[0]
+            passed = ratio <= 1.0
+            failures += not passed
+            if layer.startswith(("Via", "TopVia")):
+                detail = (f"{judged[layer]} arrays, worst {worst[layer][1]:.3f} mA through {worst[layer][2]} cuts"
+                          if layer in worst else f"{judged[layer]} arrays, no current")
+            else:
+                detail = (f"{judged[layer]} segments, worst {worst[layer][1]:.3f} mA/um on {worst[layer][2]:.2f} um"
+                          if layer in worst else f"{judged[layer]} segments, no current")
+            print(f"grid: {'PASS' if passed else 'FAIL'} {net} {layer} current density: {ratio:.1%} of the limit "
+                  f"({limits[layer]:.3f} {'mA per cut' if layer.startswith(('Via', 'TopVia')) else 'mA/um'}), {detail}")
+        skipped = sum(outside.values())
+        print(f"grid: {net} {skipped} segments lie inside cell, pad or memory pins and are not judged: "
+              + ", ".join(f"{layer} {count}" for layer, count in sorted(outside.items())))
+        # Match the current file to the layout
+        # Away from the pads, every top-metal segment of the same layout lies on a grid wire.
+        for layer in ["Metal1", "TopMetal1", "TopMetal2"]:
+            share = inner_judged[layer] / max(1, inner_judged[layer] + inner_outside[layer])
+            if judged.get(layer, 0) == 0 or layer != "Metal1" and share < 0.99:
+                fail(f"{net} {layer}: only {share:.1%} of the segments of the current file inside the core ring lie on "
+                     f"grid wires of {arguments.def_file}, so the two are not of the same layout")
+
+        # Static drop at 1.25 times peak
+        path = os.path.join(arguments.ir, f"{net}.voltage.csv")
+        print(f"grid: reading {path}")
+        drop_map = numpy.full((arguments.pixels, arguments.pixels), numpy.nan)
+        worst_drop = (-1.0, "")
+        pins = 0
+        for number, row in read_rows(path, ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]):
+            x, y, voltage = (number_of(row[index], path, number) for index in (3, 4, 5))
+            if net == "VDD":
+                if voltage > arguments.supply + 1e-6:
+                    fail(f"{row[0]}/{row[1]} is at {voltage} V, above the {arguments.supply} V supply")
+                drop = (arguments.supply - voltage) * SCALE
+            else:
+                if voltage < -1e-6:
+                    fail(f"{row[0]}/{row[1]} is at {voltage} V, below ground")
+                drop = voltage * SCALE
+            pins += 1
+            spot = pixel(x, y)
+            percent = 100.0 * drop / arguments.supply
+            drop_map[spot] = numpy.nanmax([drop_map[spot], percent])
+            if drop > worst_drop[0]:
+                worst_drop = (drop, f"{row[0]}/{row[1]}")
+        if pins == 0:
+            fail(f"{path} lists no pin")
+        percent = 100.0 * worst_drop[0] / arguments.supply
+        passed = percent <= DROP_LIMIT_PCT
+        failures += not passed
+        print(f"grid: {'PASS' if passed else 'FAIL'} {net} static drop at {SCALE} times peak: {1e3 * worst_drop[0]:.2f} mV "
+              f"({percent:.2f}%) at {worst_drop[1]}, over {pins} pins, limit {DROP_LIMIT_PCT}%")
+        image = os.path.join(arguments.out, f"{net}_drop.png")
+        write_png(image, drop_map, 0.0, DROP_LIMIT_PCT)
+        print(f"grid: drop map {image}, blue 0% to red {DROP_LIMIT_PCT}% of {arguments.supply} V, white over, {pixel_um:.1f} um per pixel")
+
+    image = os.path.join(arguments.out, "current_density.png")
+    write_png(image, density_map, 0.0, 1.0)
+    print(f"grid: current density map {image}, worst of VDD and VSS, blue 0 to red 100% of the limit, white over")
+
+    if failures:
+        print(f"grid: {failures} checks failed")
+        sys.exit(1)
+    print("grid: every check passed")
+
+
+if __name__ == "__main__":
+    main()

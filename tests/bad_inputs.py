@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+"""Faulty inputs for the layout checks"""
+
+import argparse
+import csv
+import os
+import re
+import shutil
+import sys
+
+
+def fail(message):
+    print(f"bad inputs: {message}")
+    sys.exit(1)
+
+
+def read(path):
+    if not os.path.exists(path):
+        fail(f"missing {path}")
+    with open(path) as stream:
+        return stream.read()
+
+
+def write(path, text):
+    os.makedirs(os.path.dirname(path), exist_ok=True)
+    with open(path, "w") as stream:
+        stream.write(text)
+    print(f"bad inputs: wrote {path}")
+
+
+def swapped_pads(definition):
+    """Two ADC pads on the west edge trade places, so the bus is out of order"""
+    places = {}
+    for name in ("u_pad_adc_data_10", "u_pad_adc_data_12"):
+        match = re.search(rf"^(\s*- {name} \S+ \+ FIXED )(\( \d+ \d+ \) \S+)", definition, re.M)
+        if not match:
+            fail(f"no placement of {name}")
+        places[name] = match
+    first, second = places["u_pad_adc_data_10"], places["u_pad_adc_data_12"]
+    definition = definition.replace(first.group(0), first.group(1) + "@SECOND@")
+    definition = definition.replace(second.group(0), second.group(1) + first.group(2))
+    return definition.replace("@SECOND@", second.group(2))
+
+
+def close_strap(definition):
+    """A second TopMetal2 strap 4 um beside the first one, over its whole length"""
+    match = re.search(r"^(\s*NEW TopMetal2 (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) \d+ \))", definition, re.M)
+    if not match:
+        fail("no TopMetal2 strap in the DEF")
+    width, start, y, end = (int(value) for value in match.group(2, 3, 4, 5))
+    shifted = y + width + 4000
+    extra = f"\n      NEW TopMetal2 {width} + SHAPE STRIPE ( {start} {shifted} ) ( {end} {shifted} )"
+    return definition.replace(match.group(1), match.group(1) + extra, 1)
+
+
+def signal_on_top_metal(definition):
+    """A TopMetal2 wire on the first signal net"""
+    match = re.search(r"^NETS \d+ ;\n(\s*- \S+ .*?)( \+ USE SIGNAL ;)", definition, re.M | re.S)
+    if not match:
+        fail("no signal net in the DEF")
+    wire = " + ROUTED TopMetal2 ( 1000000 1000000 ) ( 1200000 * )"
+    return definition.replace(match.group(0), match.group(0).replace(match.group(2), wire + match.group(2)), 1)
+
+
+def heavy_straps(source, target):
+    """Every TopMetal2 segment of VDD carries ten times its current"""
+    os.makedirs(target, exist_ok=True)
+    for net in ("VDD", "VSS"):
+        for kind in ("current", "voltage"):
+            name = f"{net}.{kind}.csv"
+            if not os.path.exists(os.path.join(source, name)):
+                fail(f"missing {os.path.join(source, name)}")
+            if (net, kind) != ("VDD", "current"):
+                shutil.copy(os.path.join(source, name), os.path.join(target, name))
+    with open(os.path.join(source, "VDD.current.csv"), newline="") as stream:
+        rows = list(csv.reader(stream))
+    changed = 0
+    for row in rows[1:]:
+        if row[0] == row[3] == "TopMetal2":
+            row[6] = f"{10 * float(row[6]):.4e}"
+            changed += 1
+    if changed == 0:
+        fail("no TopMetal2 segment in VDD.current.csv")
+    with open(os.path.join(target, "VDD.current.csv"), "w", newline="") as stream:
+        csv.writer(stream).writerows(rows)
+    print(f"bad inputs: wrote {target}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--ir", required=True)
+    parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--out", default="build/checks/bad")
+    arguments = parser.parse_args()
+
+    definition = read(arguments.def_file)
+    write(os.path.join(arguments.out, "swapped_pads.def"), swapped_pads(definition))
+    write(os.path.join(arguments.out, "close_strap.def"), close_strap(definition))
+    write(os.path.join(arguments.out, "signal_on_top_metal.def"), signal_on_top_metal(definition))
+    heavy_straps(arguments.ir, os.path.join(arguments.out, "ir", "ir"))
+    report = os.path.join(os.path.dirname(os.path.abspath(arguments.ir.rstrip("/"))), "report.json")
+    shutil.copy(report, os.path.join(arguments.out, "ir", "report.json"))
+
+    # Add a clock slew limit that no tree meets
+    folder = os.path.join(arguments.out, "constraints")
+    os.makedirs(folder, exist_ok=True)
+    for name in os.listdir(arguments.constraints):
+        if name.endswith(".sdc"):
+            shutil.copy(os.path.join(arguments.constraints, name), folder)
+    with open(os.path.join(folder, "sandfish_func.sdc"), "a") as stream:
+        stream.write("\n# Clock tree slew\nset_max_transition 0.01 -clock_path [get_clocks {clk adc_clk}]\n")
+    print(f"bad inputs: wrote {folder}")
+
+
+if __name__ == "__main__":
+    main()
