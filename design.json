@@ -33,14 +33,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "adc_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "ring_clk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "adc_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sandfish_tb",
@@ -52,7 +76,18 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=wrap",
+      "+test=merge",
+      "+test=labels",
+      "+test=background",
+      "+test=output",
+      "+test=ring",
+      "+test=overflow",
+      "+test=resets_core",
+      "+test=resets_adc",
+      "+test=resets_ring",
+      "+test=resets_all"
     ]
   },
   "spec": "doc/specification.rst",
@@ -63,7 +98,15 @@
     "RM_IHPSG13_2P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/sandfish_func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sandfish_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
