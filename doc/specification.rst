@@ -553,7 +553,8 @@ shorter of the two candidates below, and A's candidate on a tie::
     e  = (a - b) mod 512      L2 = min(512, max(lb, e + la))   start b
 
 A scratch over bins 500 to 511 and 0 to 10 thus keeps start 500 and length
-23, not a full circle.
+23, not a full circle. An arc that reaches the whole circle (length 512) is
+given start 0, so that its record does not depend on which label won.
 
 Labels
 ~~~~~~
@@ -562,7 +563,9 @@ Labels are 9 bits. The label table L (512 x 16) holds for each label its
 parent, or the free-list link while the label is free, and bookkeeping bits.
 A label read from the previous list is resolved to its root by following
 parents, one port A read per step, with all unions in flight forwarded at
-each step, and the root is written back into the label's entry.
+each step. The root is not written back into the label's entry, so a chain
+costs one read per step each time it is followed until the index pass frees
+its labels.
 
 The resolve loop takes the lowest root among the overlapping entries and the
 current segment's running label, writes the union (the loser points to the
@@ -575,16 +578,25 @@ dropped_segments.
 Index pass
 ~~~~~~~~~~
 
-At each index a background pass rewrites each live label to point at its
-root, following chains, so no chain outlives a rotation. The same pass frees
-each label that was already a non-root at the previous index pass, which it
-records in one bookkeeping bit. Such a label can only be carried by entries
-of the list that the index has just retired, so freeing it is safe, and the
-labels of a long component return to the pool while it is still open. The
-pass uses the ports of L in cycles that the merge leaves idle. A rotation of
-512 bins at 8 samples per bin lasts about 9,600 cycles, against an estimated
-1,300 cycles of merge work at most, so the pass finishes well before the next
-index.
+At each index a background pass walks the label table, one label per cycle,
+on the ports of L that the merge leaves idle. It does two things.
+
+* It closes components. Each feature entry keeps a 2-bit tag of the last
+  rotation in which a segment joined it. A root whose last segment lies two
+  rotations back has had no continuation in the rotation that the index has
+  just ended, so the pass retires it and its record goes to the classifier.
+* It frees labels. Each label entry keeps a 2-bit union tag. A label that was
+  already a non-root at the previous pass can only be named by the list that
+  the index has just retired, so the pass returns it to the free list, and
+  the labels of a long component come back while it is still open.
+
+The pass does not rewrite chains, so a label resolves through its chain by
+one read per step until it is freed. The next index entry waits until the
+pass has finished. The pass reads one label per cycle, and a closure costs
+about 8 cycles. A rotation that closes 256 components therefore holds the
+next index for about 3,500 cycles (measured on the output run of the
+testbench), and the records of such a burst reach the defect FIFO up to about
+30 us after the index that ends their last rotation.
 
 Initialization pass
 ~~~~~~~~~~~~~~~~~~~
@@ -629,11 +641,10 @@ before it. A closure is one.
 Closure
 ~~~~~~~
 
-A component closes when its last previous segment leaves the window with no
-continuation. The window retires at most one closing component per cycle and
-holds the others for the following cycles. A closure enters the feature
-pipeline in the cycle in which it is retired, ahead of segment operations,
-and frees its root label. From that cycle its record reaches the defect FIFO
+A component closes in the index pass after the rotation in which no segment
+continued it (see Index pass). The pass retires at most one closing component
+per cycle. A closure enters the feature pipeline in the cycle in which it is
+retired, ahead of segment operations, and frees its root label. From that cycle its record reaches the defect FIFO
 within 9 cycles, inside the specification's limit of 10 cycles.
 
 .. list-table::
