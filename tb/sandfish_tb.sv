@@ -1,0 +1,1447 @@
+// Sandfish top-level testbench
+
+`timescale 1ns / 1ps
+
+module sandfish_tb;
+
+  import sandfish_pkg::*;
+  import sandfish_model_pkg::*;
+
+  localparam real ADC_PERIOD = 20.0;
+  localparam real RING_PERIOD = 100.0;
+  localparam real CLK_PERIOD = 8.51;
+
+  // defect styles
+  localparam int STYLE_PIT = 0;
+  localparam int STYLE_PARTICLE = 1;
+  localparam int STYLE_BRIGHT = 2;
+  localparam int STYLE_DARK = 3;
+  localparam int STYLE_LIGHT = 4;
+  localparam int STYLE_SOLID = 5;
+
+  typedef struct {
+    int first;
+    int last;
+    int style;
+  } defect_t;
+
+  typedef struct {
+    bit valid;
+    bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel;
+    bit index_level;
+    bit step_level;
+    bit index_tag;
+    bit step_tag;
+    int mark;
+  } slot_t;
+
+  typedef struct {
+    record_t record;
+    realtime started;
+  } received_record_t;
+
+  string test_name;
+  int seed;
+  int errors;
+  real clk_period;
+  real clk_half;
+
+  // pins
+  logic clk = 0;
+  logic adc_clk = 0;
+  logic ring_clk = 0;
+  logic [23:0] adc_data = '0;
+  logic adc_frame = 0;
+  logic enc_index = 0;
+  logic enc_step = 0;
+  logic rst_n = 0;
+  logic adc_rst_n = 0;
+  logic ring_rst_n = 0;
+  wire [15:0] out_data;
+  wire out_clk;
+  wire out_valid;
+  logic out_stop = 0;
+  logic ring_din = 0;
+  wire ring_dout;
+  logic ring_update = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+
+  sandfish dut (
+    .clk(clk),
+    .adc_clk(adc_clk),
+    .adc_data(adc_data),
+    .adc_frame(adc_frame),
+    .enc_index(enc_index),
+    .enc_step(enc_step),
+    .rst_n(rst_n),
+    .adc_rst_n(adc_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .out_data(out_data),
+    .out_clk(out_clk),
+    .out_valid(out_valid),
+    .out_stop(out_stop),
+    .ring_clk(ring_clk),
+    .ring_din(ring_din),
+    .ring_dout(ring_dout),
+    .ring_update(ring_update),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  sandfish_model model;
+
+  // report a mismatch and go on
+  function automatic void fail(string text);
+    errors++;
+    $display("%t ERROR %s", $realtime, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("%t %s: %s", $realtime, test_name, text);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Clocks
+
+  initial begin
+    clk_period = CLK_PERIOD;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    clk_half = clk_period / 2.0;
+    #0.77;
+    forever begin
+      clk = 1;
+      #(clk_half);
+      clk = 0;
+      #(clk_half);
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      adc_clk = 1;
+      #(ADC_PERIOD / 2.0);
+      adc_clk = 0;
+      #(ADC_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #41.3;
+    forever begin
+      ring_clk = 1;
+      #(RING_PERIOD / 2.0);
+      ring_clk = 0;
+      #(RING_PERIOD / 2.0);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // ADC stimulus
+
+  slot_t slots[$];
+  defect_t no_defects[$];
+  int last_mark;
+  bit feed_model;
+  bit frame_noise;
+  bit pending_index_tag;
+  bit pending_step_tag;
+  int noise_amplitude;
+  int background_slope = 1;
+  int background_offset;
+  int samples_per_bin = 8;
+  longint samples_sent;
+  realtime last_sample_time;
+
+  // measured scan rate window
+  bit rate_window;
+  longint rate_samples;
+  realtime rate_first;
+  realtime rate_last;
+
+  function automatic int background(int bin, int channel);
+    return 700 + 300 * channel + background_offset + background_slope * ((bin * 37 + channel * 11) % 90);
+  endfunction
+
+  function automatic void push_slot(slot_t s);
+    slots.push_back(s);
+  endfunction
+
+  function automatic void push_idle(int count, bit index_level = 0, bit step_level = 0);
+    slot_t s = '{default: '0};
+    s.index_level = index_level;
+    s.step_level = step_level;
+    for (int i = 0; i < count; i++)
+      push_slot(s);
+  endfunction
+
+  // Frame is low around every index edge, so the tag lands on a known sample
+  // whatever the synchronizer latency is.
+  function automatic void push_index(bit step = 1);
+    push_idle(3);
+    push_idle(3, 1, step);
+    push_idle(3);
+    pending_index_tag = 1;
+    pending_step_tag = step;
+  endfunction
+
+  function automatic void push_sample(bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel, bit step_level = 0);
+    slot_t s = '{default: '0};
+    s.valid = 1;
+    s.channel = channel;
+    s.step_level = step_level;
+    s.index_tag = pending_index_tag;
+    s.step_tag = pending_step_tag;
+    pending_index_tag = 0;
+    pending_step_tag = 0;
+    push_slot(s);
+  endfunction
+
+  function automatic int clip12(int value);
+    if (value < 0)
+      return 0;
+    if (value > 4095)
+      return 4095;
+    return value;
+  endfunction
+
+  // defect samples: which positions of a bin carry the defect
+  function automatic bit defect_position(int style, int position);
+    case (style)
+      STYLE_LIGHT:
+        return position == 3;
+      STYLE_SOLID:
+        return 1;
+      default:
+        return position >= 2 && position <= 5;
+    endcase
+  endfunction
+
+  function automatic void apply_defect(input int style, input int bin, ref int value[CHANNELS]);
+    case (style)
+      STYLE_PIT: begin
+        value[0] += 260;
+        value[1] += 240;
+        value[2] -= 300;
+        value[3] -= 280;
+      end
+      STYLE_PARTICLE: begin
+        value[0] = 3400 + (bin % 7) * 20;
+        value[1] = 3300;
+        value[2] -= 200;
+        value[3] -= 150;
+      end
+      STYLE_BRIGHT: begin
+        value[0] = 4095;
+        value[1] = 4095;
+        value[2] = 4095;
+        value[3] -= 100;
+      end
+      STYLE_DARK: begin
+        value[2] -= 520;
+        value[3] -= 480;
+      end
+      STYLE_LIGHT: begin
+        value[0] += 900;
+        value[1] += 300;
+      end
+      STYLE_SOLID: begin
+        value[0] += 400;
+        value[1] += 400;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void push_bins(int first_bin, int bin_count, defect_t defects[$] = no_defects);
+    for (int b = first_bin; b < first_bin + bin_count; b++)
+      for (int p = 0; p < samples_per_bin; p++) begin
+        int value [CHANNELS];
+        bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel;
+        for (int c = 0; c < CHANNELS; c++) begin
+          value[c] = background(b, c);
+          if (noise_amplitude > 0)
+            value[c] += $urandom_range(0, 2 * noise_amplitude) - noise_amplitude;
+        end
+        foreach (defects[d])
+          if (b >= defects[d].first && b <= defects[d].last && defect_position(defects[d].style, p))
+            apply_defect(defects[d].style, b, value);
+        for (int c = 0; c < CHANNELS; c++)
+          channel[c] = clip12(value[c]);
+        push_sample(channel);
+      end
+  endfunction
+
+  function automatic void push_rotation(int bin_count, defect_t defects[$] = no_defects, bit step = 1);
+    push_index(step);
+    push_bins(0, bin_count, defects);
+  endfunction
+
+  function automatic defect_t defect(int first, int last, int style);
+    defect_t d;
+    d.first = first;
+    d.last = last;
+    d.style = style;
+    return d;
+  endfunction
+
+  task automatic wait_slots();
+    while (slots.size() > 0)
+      @(posedge adc_clk);
+  endtask
+
+  task automatic wait_ns(real time_ns);
+    #(time_ns);
+  endtask
+
+  // Data changes 1.0 to 4.5 ns after each adc_clk edge, as the ADC launches it.
+  initial begin : adc_driver
+    forever begin
+      slot_t s;
+      real delay;
+      @(posedge adc_clk);
+      s = '{default: '0};
+      if (slots.size() > 0)
+        s = slots.pop_front();
+      if (s.mark != 0)
+        last_mark = s.mark;
+      delay = 1.0 + $urandom_range(0, 3500) / 1000.0;
+      #(delay);
+      adc_data <= {s.channel[1], s.channel[0]};
+      adc_frame <= s.valid;
+      enc_index <= s.index_level;
+      enc_step <= s.step_level;
+      if (s.valid) begin
+        samples_sent++;
+        last_sample_time = $realtime;
+        if (rate_window) begin
+          if (rate_samples == 0)
+            rate_first = $realtime;
+          rate_samples++;
+          rate_last = $realtime;
+        end
+        if (feed_model)
+          model.sample(s.channel, s.index_tag, s.step_tag, $realtime);
+      end
+      @(negedge adc_clk);
+      delay = 1.0 + $urandom_range(0, 3500) / 1000.0;
+      #(delay);
+      adc_data <= {s.channel[3], s.channel[2]};
+      adc_frame <= frame_noise ? 1'($urandom_range(0, 1)) : s.valid;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Host output side
+
+  received_record_t received[$];
+  int partial_records;
+  bit cut_allowed;
+  bit output_checks;
+  realtime last_out_rise;
+  realtime previous_out_rise;
+  realtime last_clk_rise;
+  realtime stop_rise;
+  realtime output_change_times[$];
+  int late_starts;
+  int record_starts;
+
+  always @(posedge clk)
+    last_clk_rise = $realtime;
+
+  // out_clk moves only on a rising clk edge
+  always @(out_clk)
+    if (output_checks && rst_n === 1'b1 && $realtime != last_clk_rise)
+      fail($sformatf("out_clk changed at %0t, away from a clk edge", $realtime));
+
+  always @(posedge out_clk) begin
+    previous_out_rise = last_out_rise;
+    last_out_rise = $realtime;
+  end
+
+  always @(out_data or out_valid)
+    if (output_checks && rst_n === 1'b1)
+      output_change_times.push_back($realtime);
+
+  // out_data and out_valid may change only as out_clk rises
+  always @(negedge out_clk) begin
+    foreach (output_change_times[i])
+      if (output_change_times[i] != last_out_rise)
+        fail($sformatf("out_data or out_valid changed at %0t, not at the out_clk rise at %0t",
+                       output_change_times[i], last_out_rise));
+    output_change_times.delete();
+  end
+
+  // The host takes what was stable before each rising edge of out_clk.
+  initial begin : host_capture
+    logic [15:0] beats[$];
+    logic held_valid;
+    logic [15:0] held_data;
+    realtime started;
+    forever begin
+      @(negedge out_clk);
+      held_valid = out_valid;
+      held_data = out_data;
+      @(posedge out_clk);
+      if (!output_checks)
+        continue;
+      if (held_valid === 1'b1) begin
+        if (beats.size() == 0) begin
+          started = previous_out_rise;
+          record_starts++;
+          if (out_stop_high_since(started))
+            late_starts++;
+        end
+        beats.push_back(held_data);
+        if (beats.size() > 4) begin
+          fail("out_valid high for more than four beats");
+          beats.delete();
+        end
+      end else begin
+        if (held_valid !== 1'b0)
+          fail("out_valid unknown");
+        if (beats.size() == 4) begin
+          received_record_t r;
+          r.record = {beats[0], beats[1], beats[2], beats[3]};
+          r.started = started;
+          if ($isunknown(r.record))
+            fail("received record has unknown bits");
+          received.push_back(r);
+        end else if (beats.size() > 0) begin
+          partial_records++;
+          if (!cut_allowed)
+            fail($sformatf("record of %0d beats", beats.size()));
+        end
+        beats.delete();
+      end
+    end
+  end
+
+  // A record may still start up to two out_clk cycles after out_stop rises.
+  function automatic bit out_stop_high_since(realtime started);
+    if (out_stop !== 1'b1)
+      return 0;
+    if (started > stop_rise + 2.0 * 2.0 * clk_period + 0.01) begin
+      fail($sformatf("record started at %0t, over two out_clk cycles after out_stop rose at %0t",
+                     started, stop_rise));
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic set_out_stop(bit value);
+    if (value && !out_stop)
+      stop_rise = $realtime;
+    out_stop = value;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Scoreboard
+
+  // Records queue behind one another on the pins, so the margin covers the
+  // pipeline and a burst of about a hundred records.
+  localparam real LATENCY_MARGIN = 10000.0;
+
+  expected_record_t optional[$];
+  bit latency_checks = 1;
+  int matched;
+  int class_count [4];
+
+  // compare received records with the model as a multiset
+  function automatic void match_records();
+    while (received.size() > 0) begin
+      received_record_t r = received.pop_front();
+      bit found = 0;
+      foreach (model.records[i])
+        if (model.records[i].record == r.record) begin
+          if (latency_checks && r.started > model.deadline(model.records[i].closed_at) + LATENCY_MARGIN)
+            fail($sformatf("record %016h started at %0t, over %0.0f ns after the index that ends its closing rotation",
+                           r.record, r.started, LATENCY_MARGIN));
+          model.records.delete(i);
+          found = 1;
+          break;
+        end
+      if (!found)
+        foreach (optional[i])
+          if (optional[i].record == r.record) begin
+            optional.delete(i);
+            found = 1;
+            break;
+          end
+      if (found) begin
+        matched++;
+        class_count[r.record.kind]++;
+      end else
+        fail($sformatf("unexpected record %016h (%s)", r.record, record_text(r.record)));
+    end
+  endfunction
+
+  function automatic void expect_all_matched();
+    match_records();
+    foreach (model.records[i])
+      fail($sformatf("missing record %016h (%s), closed at %0t", model.records[i].record,
+                     record_text(model.records[i].record), model.records[i].closed_at));
+    model.records.delete();
+  endfunction
+
+  // records that may have been lost to a reset
+  function automatic void forgive_records();
+    match_records();
+    foreach (model.records[i])
+      optional.push_back(model.records[i]);
+    model.records.delete();
+  endfunction
+
+  task automatic wait_output_idle(real quiet_ns = 3000.0);
+    realtime last_activity = $realtime;
+    while ($realtime - last_activity < quiet_ns) begin
+      @(posedge clk);
+      if (out_valid === 1'b1)
+        last_activity = $realtime;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Ring host and a second device on the chain
+
+  settings_t settings;
+  bit chain;
+  bit [RING_BITS-1:0] second_shift;
+  bit [SETTINGS_BITS-1:0] second_shadow;
+  bit [STATUS_BITS-1:0] second_status;
+  logic dut_dout_sampled;
+  bit update_ignored_live;
+  int updates_sent;
+
+  always @(posedge ring_clk) begin
+    #60;
+    dut_dout_sampled = ring_dout;
+  end
+
+  always @(posedge ring_clk)
+    if (chain) begin
+      if (ring_update) begin
+        second_shadow <= second_shift[SETTINGS_BITS-1:0];
+        second_shift <= {{(RING_BITS - STATUS_BITS){1'b0}}, second_status};
+      end else
+        second_shift <= {dut_dout_sampled, second_shift[RING_BITS-1:1]};
+    end
+
+  // The ring shifts on every edge without ring_update, so a frame follows an
+  // update edge at once when the snapshot is to be read. The host drives 20 ns
+  // after a rising edge and reads 90 ns after it.
+  realtime last_ring_edge;
+
+  always @(posedge ring_clk)
+    last_ring_edge = $realtime;
+
+  task automatic ring_align();
+    realtime since = $realtime - last_ring_edge;
+    if (since > 20.0) begin
+      @(posedge ring_clk);
+      #20;
+    end else
+      #(20.0 - since);
+  endtask
+
+  task automatic ring_shift(input bit bits_in[$], output bit bits_out[$]);
+    bits_out.delete();
+    ring_align();
+    foreach (bits_in[i]) begin
+      ring_din = bits_in[i];
+      ring_update = 0;
+      #70;
+      bits_out.push_back(chain ? second_shift[0] : ring_dout);
+      @(posedge ring_clk);
+      #20;
+    end
+  endtask
+
+  task automatic ring_pulse_update();
+    ring_align();
+    ring_update = 1;
+    @(posedge ring_clk);
+    updates_sent++;
+    #20;
+    ring_update = 0;
+  endtask
+
+  function automatic void frame_bits(bit [RING_BITS-1:0] word, ref bit bits[$]);
+    for (int i = 0; i < RING_BITS; i++)
+      bits.push_back(word[i]);
+  endfunction
+
+  function automatic bit [RING_BITS-1:0] frame_word(bit bits[$], int offset);
+    bit [RING_BITS-1:0] word;
+    for (int i = 0; i < RING_BITS; i++)
+      word[i] = bits[offset + i];
+    return word;
+  endfunction
+
+  function automatic settings_t far_settings(settings_t value);
+    return value ^ {13{8'h5a}};
+  endfunction
+
+  // shift one frame per device, the far device's first
+  task automatic ring_frame(settings_t value, output bit [RING_BITS-1:0] seen_near,
+                            output bit [RING_BITS-1:0] seen_far, input settings_t far_value = '0);
+    bit bits_in[$];
+    bit bits_out[$];
+    if (chain)
+      frame_bits({{(RING_BITS - SETTINGS_BITS){1'b0}}, far_value}, bits_in);
+    frame_bits({{(RING_BITS - SETTINGS_BITS){1'b0}}, value}, bits_in);
+    ring_shift(bits_in, bits_out);
+    seen_near = frame_word(bits_out, chain ? RING_BITS : 0);
+    seen_far = chain ? frame_word(bits_out, 0) : '0;
+  endtask
+
+  // load settings with an update; the model sees the request as the core does
+  task automatic ring_load(settings_t value, bit expect_ignored = 0);
+    bit [RING_BITS-1:0] near_word;
+    bit [RING_BITS-1:0] far_word;
+    ring_frame(value, near_word, far_word, far_settings(value));
+    ring_pulse_update();
+    if (expect_ignored)
+      update_ignored_live = 1;
+    else begin
+      update_ignored_live = 0;
+      settings = value;
+      model.request_settings(value, $realtime);
+    end
+  endtask
+
+  // wait until the model took the pending request, then let the acknowledge return
+  task automatic wait_taken(int takes_before);
+    while (model.takes == takes_before)
+      @(posedge adc_clk);
+    #(6 * RING_PERIOD);
+  endtask
+
+  // An update loads the snapshot of the last take before it; shift it out.
+  task automatic read_snapshot(output status_t seen, output status_t want, output realtime taken,
+                              output int track_before);
+    bit [RING_BITS-1:0] near_word;
+    bit [RING_BITS-1:0] far_word;
+    want = model.snapshot;
+    taken = model.take_time;
+    track_before = model.snapshot_track_before;
+    ring_frame(settings, near_word, far_word, far_settings(settings));
+    ring_pulse_update();
+    want.update_ignored = update_ignored_live;
+    update_ignored_live = 0;
+    model.request_settings(settings, $realtime);
+    ring_frame(settings, near_word, far_word, far_settings(settings));
+    seen = near_word[STATUS_BITS-1:0];
+    if (chain && far_word[STATUS_BITS-1:0] != second_status)
+      fail($sformatf("second device status read back %h, expected %h", far_word[STATUS_BITS-1:0],
+                     second_status));
+  endtask
+
+  // Read the counters now: one update is taken first, then its snapshot is read.
+  // A running rotation takes an update only at its next index, so the caller
+  // gives the length of a blank rotation that ends it.
+  task automatic read_status(string where, input int blank_bins = 0);
+    status_t seen;
+    status_t want;
+    realtime taken;
+    int track_before;
+    int takes_before = model.takes;
+    ring_load(settings);
+    if (!model.waiting && model.pending_valid && blank_bins > 0) begin
+      push_rotation(blank_bins, no_defects, 0);
+      wait_slots();
+    end
+    wait_taken(takes_before);
+    read_snapshot(seen, want, taken, track_before);
+    check_status(seen, want, taken, track_before, where);
+  endtask
+
+  int records_written_offset;
+  int expected_dropped_records;
+  int expected_dropped_samples = 0;
+  int last_dropped_samples;
+  bit any_dropped_samples;
+
+  // compare a snapshot with the model at the take it was copied from
+  function automatic void check_status(status_t seen, status_t want, realtime taken, int track_before, string where);
+    int written_low = model.closed_before(taken - 2000.0) + records_written_offset;
+    int written_high = model.closed_before(taken + 10.0) + records_written_offset;
+    note($sformatf("status at %s: samples dropped %0d, indexes ignored %0d, segments dropped %0d, records dropped %0d, components discarded %0d, records written %0d, track %0d, update ignored %0d, learning %0d",
+                   where, seen.dropped_samples, seen.ignored_indexes, seen.dropped_segments, seen.dropped_records,
+                   seen.discarded_components, seen.records_written, seen.track, seen.update_ignored, seen.learning));
+    last_dropped_samples = seen.dropped_samples;
+    if (any_dropped_samples) begin
+      if (seen.dropped_samples == 0)
+        fail($sformatf("%s: dropped_samples is 0 after an overload", where));
+    end else if (seen.dropped_samples != expected_dropped_samples)
+      fail($sformatf("%s: dropped_samples %0d, expected %0d", where, seen.dropped_samples, expected_dropped_samples));
+    if (seen.ignored_indexes != want.ignored_indexes)
+      fail($sformatf("%s: ignored_indexes %0d, expected %0d", where, seen.ignored_indexes, want.ignored_indexes));
+    if (seen.dropped_segments != want.dropped_segments)
+      fail($sformatf("%s: dropped_segments %0d, expected %0d", where, seen.dropped_segments, want.dropped_segments));
+    if (seen.discarded_components != want.discarded_components)
+      fail($sformatf("%s: discarded_components %0d, expected %0d", where, seen.discarded_components,
+                     want.discarded_components));
+    if (seen.dropped_records != expected_dropped_records)
+      fail($sformatf("%s: dropped_records %0d, expected %0d", where, seen.dropped_records, expected_dropped_records));
+    if (seen.records_written < written_low - expected_dropped_records ||
+        seen.records_written > written_high - expected_dropped_records)
+      fail($sformatf("%s: records_written %0d, expected %0d to %0d", where, seen.records_written,
+                     written_low - expected_dropped_records, written_high - expected_dropped_records));
+    if (seen.track != want.track && seen.track != track_before)
+      fail($sformatf("%s: track %0d, expected %0d", where, seen.track, want.track));
+    if (seen.update_ignored != want.update_ignored)
+      fail($sformatf("%s: update_ignored %0d, expected %0d", where, seen.update_ignored, want.update_ignored));
+    if (seen.learning != want.learning)
+      fail($sformatf("%s: learning %0d, expected %0d", where, seen.learning, want.learning));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  realtime rst_release;
+
+  // hold the pin low for the given time, starting at an arbitrary phase
+  task automatic pulse_rst(real length_ns, real phase_ns = 0.0);
+    #(phase_ns);
+    rst_n = 0;
+    feed_model = 0;
+    cut_allowed = 1;
+    #(length_ns);
+    rst_n = 1;
+    rst_release = $realtime;
+  endtask
+
+  // a fresh core after rst_n: model, counters and expectations
+  function automatic void model_after_rst(realtime released);
+    forgive_records();
+    model.core_reset();
+    model.set_pass_window(released + 512 * clk_period, released + 600 * clk_period + 2000.0);
+    settings = SETTINGS_DEFAULT;
+    records_written_offset = 0;
+    expected_dropped_records = 0;
+    expected_dropped_samples = 0;
+    any_dropped_samples = 0;
+    update_ignored_live = 0;
+    samples_per_bin = 8;
+  endfunction
+
+  // all three resets from power-up
+  task automatic power_up(real length_ns = 1200.0);
+    rst_n = 0;
+    adc_rst_n = 0;
+    ring_rst_n = 0;
+    feed_model = 0;
+    #(length_ns);
+    ring_rst_n = 1;
+    #13.7;
+    adc_rst_n = 1;
+    #5.3;
+    rst_n = 1;
+    rst_release = $realtime;
+    model_after_rst(rst_release);
+    #300;
+    output_checks = 1;
+    cut_allowed = 0;
+  endtask
+
+  // bring the core up with new settings and learn the background
+  task automatic start_core(settings_t value, int bin_count, int learning_rotations = 1,
+                            int first_rotation_bins = BINS);
+    int takes_before = model.takes;
+    settings_t e = effective(value);
+    ring_load(value);
+    wait_taken(takes_before);
+    samples_per_bin = e.samples_per_bin;
+    feed_model = 1;
+    push_rotation(first_rotation_bins);
+    for (int r = 1; r < learning_rotations; r++)
+      push_rotation(bin_count);
+  endtask
+
+  function automatic settings_t short_settings();
+    settings_t s = SETTINGS_DEFAULT;
+    s.index_holdoff = 256;
+    s.learn_rotations = 1;
+    return s;
+  endfunction
+
+  // blank rotations close every component; then compare everything
+  task automatic finish_test(int bin_count, int blank_rotations = 2);
+    for (int r = 0; r < blank_rotations; r++)
+      push_rotation(bin_count);
+    wait_slots();
+    wait_output_idle();
+    read_status("end", bin_count);
+    wait_output_idle();
+    expect_all_matched();
+    if (model.uncertain_indexes > 0)
+      fail($sformatf("%0d index entries fell inside the initialization pass window", model.uncertain_indexes));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // R9 burst: 64 separate pits, then one scratch over all of them
+  function automatic void r9_pits(ref defect_t defects[$]);
+    for (int k = 0; k < 64; k++)
+      defects.push_back(defect(300 + 3 * k, 300 + 3 * k, STYLE_PIT));
+  endfunction
+
+  // random defects of the dense workload, away from the R9 window and bin 0
+  function automatic void random_defects(ref defect_t defects[$], input int low, input int high, input int pits,
+                                         input int particles);
+    for (int i = 0; i < pits; i++) begin
+      int first = $urandom_range(low, high - 3);
+      defects.push_back(defect(first, first + $urandom_range(0, 2), ($urandom_range(0, 1) == 0) ? STYLE_PIT : STYLE_DARK));
+    end
+    for (int i = 0; i < particles; i++) begin
+      int first = $urandom_range(low, high - 2);
+      defects.push_back(defect(first, first + $urandom_range(0, 1), ($urandom_range(0, 5) == 0) ? STYLE_BRIGHT : STYLE_PARTICLE));
+    end
+  endfunction
+
+  task automatic test_workload();
+    settings_t s = SETTINGS_DEFAULT;
+    int rotations = 6;
+    real rate;
+    note("dense-defect disk at full scan rate, 512 bins of 8 samples");
+    noise_amplitude = 6;
+    power_up();
+    start_core(s, BINS, 2);
+    for (int r = 0; r < rotations; r++) begin
+      defect_t defects[$];
+      // drifting scratches live over every rotation
+      defects.push_back(defect(20 + 2 * r, 60 + 2 * r, STYLE_LIGHT));
+      defects.push_back(defect(150 - r, 170 - r, STYLE_LIGHT));
+      if (r == 2)
+        r9_pits(defects);
+      else if (r == 3)
+        defects.push_back(defect(300, 490, STYLE_LIGHT));
+      else
+        random_defects(defects, 300, 500, 14, 4);
+      random_defects(defects, 70, 140, 6, 2);
+      random_defects(defects, 180, 290, 8, 3);
+      if (r == 3)
+        rate_window = 1;
+      push_rotation(BINS, defects);
+      wait_slots();
+      rate_window = 0;
+      match_records();
+      note($sformatf("rotation %0d of %0d done, %0d records matched", r + 1, rotations, matched));
+    end
+    finish_test(BINS);
+    rate = rate_samples * 1000.0 / (rate_last - rate_first + ADC_PERIOD);
+    $display("FIGURE dropped_samples %0d", last_dropped_samples);
+    $display("FIGURE scan_rate_msps %0.1f", rate);
+  endtask
+
+  // angle wrap: a three-bin pit, scratches across the index both ways, a short rotation
+  task automatic test_wrap();
+    settings_t s = short_settings();
+    note("angle wrap in both directions and a short rotation");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, BINS);
+    note("three-bin pit over bins 511, 0 and 1");
+    push_rotation(BINS, '{defect(511, 511, STYLE_PIT)});
+    push_rotation(64, '{defect(0, 1, STYLE_PIT)});
+    push_rotation(64);
+    note("scratch over bins 500 to 511 and 0 to 10, moving forward");
+    push_rotation(BINS, '{defect(500, 511, STYLE_LIGHT)});
+    push_rotation(BINS, '{defect(0, 10, STYLE_LIGHT), defect(500, 511, STYLE_LIGHT)});
+    push_rotation(64, '{defect(0, 10, STYLE_LIGHT)});
+    push_rotation(64);
+    note("scratch moving backward over the index");
+    push_rotation(64, '{defect(3, 6, STYLE_LIGHT)});
+    push_rotation(BINS, '{defect(0, 3, STYLE_LIGHT), defect(510, 511, STYLE_LIGHT)});
+    push_rotation(BINS, '{defect(506, 511, STYLE_LIGHT)});
+    push_rotation(64);
+    note("rotation ending at bin 509 with a defect from bin 508 across the index to bin 2");
+    push_rotation(510, '{defect(508, 509, STYLE_PIT)});
+    push_rotation(64, '{defect(0, 2, STYLE_PIT)});
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    wait_output_idle();
+    read_status("after the wrap cases", 64);
+    expect_all_matched();
+
+    note("rotations of 40 bins");
+    for (int r = 0; r < 6; r++)
+      push_rotation(40, '{defect(5 + 4 * r, 6 + 4 * r, STYLE_PIT)});
+    push_rotation(40);
+    push_rotation(40);
+    wait_slots();
+    wait_output_idle();
+    read_status("after rotations of 40 bins", 64);
+    expect_all_matched();
+
+    // The first rotation after rst_n is short, so the tracker fills the bins
+    // it did not reach while the next rotation's samples arrive.
+    note("first rotation after rst_n of 64 bins");
+    pulse_rst(1000.0);
+    model_after_rst(rst_release);
+    #500;
+    cut_allowed = 0;
+    start_core(s, 64, 1, 64);
+    push_rotation(64, '{defect(10, 11, STYLE_PIT), defect(40, 40, STYLE_PARTICLE)});
+    finish_test(64);
+  endtask
+
+  // union chains, a U with closures in between, and one segment over 256 components
+  task automatic test_merge();
+    settings_t s = short_settings();
+    status_t seen;
+    s.gap = 0;
+    note("union chain, U bottom with closures, 256 components under one segment");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, BINS);
+    note("union chain across rotations");
+    push_rotation(64, '{defect(2, 3, STYLE_LIGHT)});
+    push_rotation(64, '{defect(2, 3, STYLE_LIGHT), defect(50, 52, STYLE_LIGHT)});
+    push_rotation(64, '{defect(2, 3, STYLE_LIGHT), defect(10, 40, STYLE_LIGHT), defect(50, 52, STYLE_LIGHT)});
+    push_rotation(64, '{defect(2, 3, STYLE_LIGHT), defect(10, 11, STYLE_LIGHT), defect(20, 21, STYLE_LIGHT),
+                        defect(38, 52, STYLE_LIGHT)});
+    push_rotation(64, '{defect(2, 11, STYLE_LIGHT), defect(20, 21, STYLE_LIGHT)});
+    push_rotation(64);
+    note("row of pits closing as a U bottom joins two arms");
+    push_rotation(64, '{defect(2, 2, STYLE_PIT), defect(4, 4, STYLE_DARK), defect(6, 6, STYLE_PIT),
+                        defect(8, 8, STYLE_PARTICLE), defect(12, 13, STYLE_LIGHT), defect(30, 31, STYLE_LIGHT)});
+    push_rotation(64, '{defect(12, 31, STYLE_LIGHT)});
+    push_rotation(64);
+    wait_slots();
+    match_records();
+    note("256 one-bin components, one segment over the rotation, then a segment every 16 samples");
+    begin
+      defect_t pits[$];
+      defect_t every_other[$];
+      for (int b = 0; b < BINS; b += 2) begin
+        pits.push_back(defect(b, b, STYLE_PIT));
+        every_other.push_back(defect(b, b, STYLE_LIGHT));
+      end
+      push_rotation(BINS, pits);
+      push_rotation(BINS, '{defect(0, BINS - 1, STYLE_LIGHT)});
+      push_rotation(BINS, every_other);
+    end
+    finish_test(BINS);
+  endtask
+
+  // a scratch over about 100 short rotations with specks joined into it
+  task automatic test_labels();
+    settings_t s = short_settings();
+    int rotations = 102;
+    s.gap = 0;
+    note("long scratch at bins 0 to 9 with 16 specks joined every third rotation");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, 64);
+    for (int r = 0; r < rotations; r++) begin
+      defect_t defects[$];
+      case (r % 3)
+        0: defects.push_back(defect(0, 9, STYLE_LIGHT));
+        1: begin
+          defects.push_back(defect(0, 9, STYLE_LIGHT));
+          for (int k = 0; k < 16; k++)
+            defects.push_back(defect(14 + 2 * k, 14 + 2 * k, STYLE_PIT));
+        end
+        default: defects.push_back(defect(0, 44, STYLE_LIGHT));
+      endcase
+      if (r % 10 == 5)
+        defects.push_back(defect(46, 46, STYLE_PARTICLE));
+      push_rotation(64, defects);
+      if (r % 20 == 9) begin
+        read_status($sformatf("rotation %0d", r + 1));
+        match_records();
+        note($sformatf("rotation %0d of %0d, %0d records matched", r + 1, rotations, matched));
+      end
+    end
+    note("new defects after the long scratch");
+    push_rotation(64);
+    push_rotation(64, '{defect(20, 21, STYLE_PIT), defect(30, 30, STYLE_PARTICLE)});
+    finish_test(64);
+  endtask
+
+  // a lasting step of the surface is learned again
+  task automatic test_background();
+    settings_t s = short_settings();
+    note("background step of +60 after learning");
+    noise_amplitude = 3;
+    power_up();
+    start_core(s, 64);
+    push_rotation(64, '{defect(10, 11, STYLE_PIT), defect(40, 40, STYLE_PARTICLE)});
+    push_rotation(64);
+    background_offset = 60;
+    for (int r = 0; r < 4; r++)
+      push_rotation(64);
+    wait_slots();
+    match_records();
+    note($sformatf("step learned, %0d records matched", matched));
+    push_rotation(64, '{defect(20, 22, STYLE_PIT), defect(50, 50, STYLE_DARK)});
+    push_rotation(64, '{defect(21, 22, STYLE_PIT)});
+    finish_test(64);
+  endtask
+
+  // defect FIFO full, then out_stop at every phase of a record boundary
+  task automatic test_output();
+    settings_t s = short_settings();
+    int total;
+    realtime out_period;
+    s.gap = 0;
+    note("defect FIFO filled behind out_stop, then out_stop swept over record boundaries");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, BINS);
+    latency_checks = 0;
+    set_out_stop(1);
+    for (int r = 0; r < 3; r++) begin
+      defect_t pits[$];
+      for (int b = r % 2; b < BINS; b += 2)
+        pits.push_back(defect(b, b, (b % 6 == 0) ? STYLE_PARTICLE : STYLE_PIT));
+      push_rotation(BINS, pits);
+    end
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    #5000;
+    total = model.records_closed;
+    expected_dropped_records = (total > 512) ? total - 512 : 0;
+    note($sformatf("%0d records closed behind out_stop, %0d should be dropped", total, expected_dropped_records));
+    if (received.size() != 0)
+      fail($sformatf("%0d records left while out_stop was high", received.size()));
+
+    // sweep the stop over the end of a record in steps of a quarter out_clk cycle
+    out_period = 2.0 * clk_period;
+    set_out_stop(0);
+    for (int i = 0; i < 24; i++) begin
+      realtime started;
+      @(posedge out_clk iff out_valid === 1'b1);
+      started = $realtime;
+      #(4.0 * out_period - 2.0 * out_period + i * (out_period / 4.0 + 0.13));
+      set_out_stop(1);
+      #(6.0 * out_period);
+      if (out_valid === 1'b1)
+        #(5.0 * out_period);
+      if (out_valid === 1'b1)
+        fail("out_valid still high six out_clk cycles after out_stop rose");
+      #(3.0 * out_period);
+      set_out_stop(0);
+    end
+    wait_output_idle();
+    match_records();
+    if (model.records.size() != expected_dropped_records)
+      fail($sformatf("%0d records missing, %0d were expected to be dropped", model.records.size(),
+                     expected_dropped_records));
+    model.records.delete();
+    note($sformatf("%0d records received of %0d closed", matched, total));
+    finish_test(64);
+  endtask
+
+  // two devices on the ring, update_ignored, ignored indexes and other settings
+  task automatic test_ring();
+    settings_t s = short_settings();
+    settings_t next;
+    status_t seen;
+    status_t want;
+    realtime taken;
+    int track_before;
+    note("ring through a second device, with settings away from their defaults");
+    chain = 1;
+    second_status = {$urandom(), $urandom(), $urandom(), $urandom()};
+    noise_amplitude = 5;
+    s.samples_per_bin = 10;
+    s.gap = 2;
+    s.avg_shift = 3;
+    s.k_quarter = 8;
+    s.floor = 30;
+    s.ratio_num = 3;
+    s.ratio_den = 2;
+    s.pit_area = 6;
+    s.scratch_length = 20;
+    s.scratch_rotations = 4;
+    s.learn_rotations = 2;
+    s.index_holdoff = 300;
+    power_up();
+    start_core(s, 64, 2);
+    if (second_shadow != far_settings(s))
+      fail("second device shadow does not hold its frame");
+    push_rotation(64, '{defect(5, 6, STYLE_PIT), defect(20, 29, STYLE_PARTICLE), defect(40, 40, STYLE_DARK)});
+    push_rotation(64, '{defect(20, 29, STYLE_LIGHT), defect(50, 52, STYLE_PIT)});
+    push_rotation(64, '{defect(22, 27, STYLE_LIGHT)});
+    push_rotation(64, '{defect(23, 26, STYLE_LIGHT)});
+    push_rotation(64, '{defect(24, 25, STYLE_LIGHT)});
+    push_rotation(64);
+    wait_slots();
+    read_status("after the first defects", 64);
+
+    note("early indexes are ignored and counted");
+    push_rotation(16);
+    push_rotation(64);
+    push_index(0);
+    push_bins(0, 2);
+    push_rotation(64);
+    wait_slots();
+
+    note("a second update before the first is taken is ignored");
+    next = s;
+    next.pit_area = 20;
+    next.ratio_num = 1;
+    next.gap = 1;
+    next.samples_per_bin = 8;
+    ring_load(next);
+    ring_load(s, 1);
+    samples_per_bin = 8;
+    push_rotation(64, '{defect(10, 12, STYLE_PIT), defect(30, 30, STYLE_DARK), defect(45, 46, STYLE_PARTICLE)}, 0);
+    wait_slots();
+    #(6 * RING_PERIOD);
+    read_snapshot(seen, want, taken, track_before);
+    check_status(seen, want, taken, track_before, "update taken after an ignored one");
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    if (second_shadow != far_settings(settings))
+      fail("second device shadow does not hold its last frame");
+    finish_test(64);
+  endtask
+
+  // slots carry marks, so a test can act at a known point of a rotation
+
+  task automatic wait_mark(int mark);
+    while (last_mark != mark)
+      @(posedge adc_clk);
+  endtask
+
+  function automatic void push_mark(int mark);
+    slot_t s = '{default: '0};
+    s.mark = mark;
+    push_slot(s);
+  endfunction
+
+  // adc_rst_n alone: the model drops the rotation and its open components
+  task automatic pulse_adc_rst(real length_ns, real phase_ns);
+    realtime asserted;
+    #(phase_ns);
+    adc_rst_n = 0;
+    asserted = $realtime;
+    feed_model = 0;
+    slots.delete();
+    pending_index_tag = 0;
+    pending_step_tag = 0;
+    model.restart();
+    #(length_ns);
+    adc_rst_n = 1;
+    model.set_pass_window(asserted + 512 * clk_period, $realtime + 600 * clk_period + 2000.0);
+    any_dropped_samples = 0;
+    expected_dropped_samples = 0;
+    push_idle(4);
+    feed_model = 1;
+  endtask
+
+  task automatic test_overflow();
+    settings_t s = short_settings();
+    note("sample FIFO overflow, discarded components and segments dropped in the initialization pass");
+    noise_amplitude = 0;
+    background_slope = 0;
+    power_up();
+    start_core(s, 64);
+    push_rotation(64, '{defect(10, 11, STYLE_PIT)});
+    push_rotation(64);
+    wait_slots();
+
+    note("core clock slowed below the sample rate for 4 us");
+    push_index();
+    push_bins(0, 8);
+    push_mark(1);
+    push_bins(8, 56);
+    push_rotation(64, '{defect(30, 31, STYLE_PIT)});
+    wait_mark(1);
+    clk_half = 30.0;
+    #4000;
+    clk_half = clk_period / 2.0;
+    any_dropped_samples = 1;
+    wait_slots();
+    read_status("after the overflow", 64);
+
+    note("adc_rst_n with open components, then segments inside the initialization pass");
+    push_rotation(64, '{defect(5, 7, STYLE_LIGHT), defect(30, 32, STYLE_PIT)});
+    push_index();
+    push_bins(0, 50, '{defect(5, 7, STYLE_LIGHT), defect(40, 41, STYLE_PIT)});
+    push_mark(2);
+    push_bins(50, 14);
+    wait_mark(2);
+    pulse_adc_rst(200.0, 3.3);
+    push_rotation(64, '{defect(0, 2, STYLE_PIT), defect(20, 22, STYLE_PIT), defect(40, 41, STYLE_DARK)});
+    push_rotation(64, '{defect(12, 13, STYLE_PIT)});
+    push_rotation(64, '{defect(12, 13, STYLE_PIT), defect(50, 50, STYLE_PARTICLE)});
+    finish_test(64);
+  endtask
+
+  // rst_n alone, also while a record is on the pins
+  task automatic test_resets_core();
+    settings_t s = short_settings();
+    note("rst_n alone in mid-traffic, during each beat of a record");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, 64);
+    for (int i = 0; i < 4; i++) begin
+      realtime out_period = 2.0 * clk_period;
+      latency_checks = 0;
+      set_out_stop(1);
+      push_rotation(64, '{defect(5, 6, STYLE_PIT), defect(20, 20, STYLE_PARTICLE), defect(40, 42, STYLE_DARK)});
+      push_rotation(64, '{defect(41, 42, STYLE_DARK)});
+      push_rotation(64);
+      push_rotation(64, '{defect(30, 31, STYLE_PIT)});
+      push_mark(10 + i);
+      push_bins(0, 10);
+      wait_mark(10 + i);
+      set_out_stop(0);
+      @(posedge out_clk iff out_valid === 1'b1);
+      #(i * out_period + 1.7 * i + 0.4);
+      note($sformatf("rst_n in beat %0d of a record", i + 1));
+      slots.delete();
+      pending_index_tag = 0;
+      pending_step_tag = 0;
+      push_idle(200);
+      pulse_rst(1000.0);
+      model_after_rst(rst_release);
+      ring_update = 1;
+      push_bins(0, 4);
+      @(posedge ring_clk);
+      #20;
+      ring_update = 0;
+      #500;
+      cut_allowed = 0;
+      latency_checks = 1;
+      start_core(s, 64);
+    end
+    push_rotation(64, '{defect(15, 16, STYLE_PIT), defect(33, 33, STYLE_PARTICLE)});
+    push_rotation(64, '{defect(16, 16, STYLE_PIT)});
+    finish_test(64);
+  endtask
+
+  // adc_rst_n alone at random phases: the learned background must survive
+  task automatic test_resets_adc();
+    settings_t s = short_settings();
+    note("adc_rst_n alone in mid-traffic at random phases");
+    noise_amplitude = 0;
+    power_up();
+    start_core(s, 64);
+    push_rotation(64, '{defect(10, 12, STYLE_PIT)});
+    for (int i = 0; i < 8; i++) begin
+      real length = (i % 2 == 0) ? 200.0 : 200.0 + $urandom_range(0, 3000);
+      real phase = 2.5 * i + $urandom_range(0, 249) / 100.0;
+      push_rotation(64, '{defect(5, 7, STYLE_LIGHT), defect(30, 31, STYLE_PIT)});
+      push_index();
+      push_bins(0, 45, '{defect(5, 7, STYLE_LIGHT), defect(35, 36, STYLE_PARTICLE)});
+      push_mark(20 + i);
+      push_bins(45, 19);
+      wait_mark(20 + i);
+      note($sformatf("adc_rst_n for %0.1f ns", length));
+      pulse_adc_rst(length, phase);
+      push_bins(0, 2);
+      push_idle(420);
+      push_rotation(64, '{defect(20, 21, STYLE_PIT)});
+      push_rotation(64, '{defect(44, 44, STYLE_DARK), defect(50, 52, STYLE_PIT)});
+      push_rotation(64);
+      wait_slots();
+      match_records();
+    end
+    finish_test(64);
+  endtask
+
+  // ring_rst_n alone in each cycle of the update handshake, and rst_n likewise
+  task automatic test_resets_ring();
+    settings_t s = short_settings();
+    bit [RING_BITS-1:0] near_word;
+    bit [RING_BITS-1:0] far_word;
+    note("ring_rst_n alone with an update pending, in each ring_clk cycle of the handshake");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, 64);
+    for (int k = 0; k < 8; k++) begin
+      settings_t next = s;
+      next.pit_area = 4 + k;
+      push_rotation(64, '{defect(10 + k, 11 + k, STYLE_PIT)});
+      push_mark(30 + k);
+      push_bins(0, 40);
+      wait_mark(30 + k);
+      ring_load(next);
+      #(k * RING_PERIOD + $urandom_range(0, 99));
+      ring_rst_n = 0;
+      #1000;
+      ring_rst_n = 1;
+      wait_slots();
+      push_rotation(64, '{defect(30, 33, STYLE_PIT)});
+      read_status($sformatf("ring reset %0d cycles after an update", k), 64);
+    end
+
+    note("an update on the first ring_clk edge after ring_rst_n is ignored");
+    push_rotation(64);
+    wait_slots();
+    @(posedge ring_clk);
+    #5;
+    ring_rst_n = 0;
+    #1000;
+    @(posedge ring_clk);
+    #10;
+    ring_rst_n = 1;
+    ring_update = 1;
+    @(posedge ring_clk);
+    #20;
+    ring_update = 0;
+    push_rotation(64, '{defect(12, 13, STYLE_PIT)});
+    read_status("update on the first edge after ring_rst_n", 64);
+
+    note("a frame from the first ring_clk edge after ring_rst_n loses its first two or three bits");
+    begin
+      settings_t sent = s;
+      settings_t kept;
+      sent.samples_per_bin = 8'd11;
+      kept = sent;
+      kept.samples_per_bin = 8'd8;
+      push_rotation(64);
+      wait_slots();
+      @(posedge ring_clk);
+      #5;
+      ring_rst_n = 0;
+      #1000;
+      @(posedge ring_clk);
+      #10;
+      ring_rst_n = 1;
+      ring_frame(sent, near_word, far_word);
+      ring_pulse_update();
+      settings = kept;
+      update_ignored_live = 0;
+      model.request_settings(kept, $realtime);
+      push_rotation(64, '{defect(40, 41, STYLE_PIT)});
+      push_rotation(64, '{defect(41, 42, STYLE_DARK)});
+      read_status("frame from the first edge after ring_rst_n", 64);
+    end
+
+    note("rst_n in each clk cycle after an update edge");
+    for (int k = 0; k < 4; k++) begin
+      push_rotation(64, '{defect(10, 11, STYLE_PIT)});
+      push_rotation(64);
+      wait_slots();
+      ring_load(s);
+      #(k * 2.0 * clk_period + 1.1);
+      slots.delete();
+      pending_index_tag = 0;
+      pending_step_tag = 0;
+      pulse_rst(1000.0);
+      model_after_rst(rst_release);
+      #500;
+      cut_allowed = 0;
+      start_core(s, 64);
+      push_rotation(64, '{defect(20, 21, STYLE_PIT)});
+      read_status($sformatf("rst_n %0d clk cycles after an update", 2 * k), 64);
+    end
+    finish_test(64);
+  endtask
+
+  // all resets together from a random start state, at their minimum lengths
+  task automatic test_resets_all();
+    settings_t s = short_settings();
+    note("all resets together at their minimum lengths");
+    noise_amplitude = 4;
+    power_up(1000.0);
+    start_core(s, 64);
+    push_rotation(64, '{defect(10, 12, STYLE_PIT), defect(40, 40, STYLE_PARTICLE)});
+    push_rotation(64, '{defect(11, 12, STYLE_PIT)});
+    push_rotation(64);
+    wait_slots();
+    match_records();
+    for (int i = 0; i < 3; i++) begin
+      note($sformatf("resets together in mid-traffic, round %0d", i + 1));
+      push_rotation(64, '{defect(20, 22, STYLE_PIT)});
+      push_mark(40 + i);
+      push_bins(0, 30, '{defect(5, 6, STYLE_DARK)});
+      wait_mark(40 + i);
+      #($urandom_range(0, 9999) / 100.0);
+      slots.delete();
+      pending_index_tag = 0;
+      pending_step_tag = 0;
+      fork
+        pulse_rst(1000.0);
+        begin
+          #($urandom_range(0, 500));
+          adc_rst_n = 0;
+          #200;
+          adc_rst_n = 1;
+        end
+        begin
+          #($urandom_range(0, 100));
+          ring_rst_n = 0;
+          #1000;
+          ring_rst_n = 1;
+        end
+      join
+      model_after_rst(rst_release);
+      #300;
+      cut_allowed = 0;
+      start_core(s, 64);
+      push_rotation(64, '{defect(30, 31, STYLE_PIT), defect(50, 50, STYLE_PARTICLE)});
+      push_rotation(64, '{defect(31, 31, STYLE_PIT)});
+      push_rotation(64);
+      wait_slots();
+      match_records();
+    end
+    finish_test(64);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "wrap": test_wrap();
+      "merge": test_merge();
+      "labels": test_labels();
+      "background": test_background();
+      "output": test_output();
+      "ring": test_ring();
+      "overflow": test_overflow();
+      "resets_core": test_resets_core();
+      "resets_adc": test_resets_adc();
+      "resets_ring": test_resets_ring();
+      "resets_all": test_resets_all();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run control
+
+  real watchdog_us;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    model = new();
+    watchdog_us = 4000.0;
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    note($sformatf("start, clk period %0.3f ns, seed %0d", clk_period, seed));
+    run_test(test_name);
+    note($sformatf("%0d records matched (other %0d, pit %0d, particle %0d, scratch %0d), %0d samples sent",
+                   matched, class_count[CLASS_OTHER], class_count[CLASS_PIT], class_count[CLASS_PARTICLE],
+                   class_count[CLASS_SCRATCH], samples_sent));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+  // end a run that hangs
+  initial begin
+    #1;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
