@@ -1,0 +1,48 @@
+# Testbench runs on poppy
+
+BENCH_DIR ?= build/bench
+BENCH_SEED ?= 1
+BENCH_PERIOD ?= 8.51
+BENCH_THREADS ?= 4
+
+# Kit models for the RTL, timing left out
+BENCH_KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_KIT = -nospecify \
+  -v $(BENCH_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  -v $(BENCH_KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  -v $(BENCH_KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+  -v $(BENCH_KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  -v $(BENCH_KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  -v $(BENCH_KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  -v $(BENCH_KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  -v $(BENCH_KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x16_c2_bm_bist.v
+
+# Sources and runs come from the design description
+BENCH_SOURCES = $(shell python3 -c "import json; d = json.load(open('design.json')); print(' '.join(d['files'] + d['bench']['files']))")
+BENCH_RUNS = $(shell python3 -c "import json; print('\n'.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: sim-bench sim-bench-one
+
+# every run of the bench; a run passes on exit 0 with BENCH PASS as its last line
+sim-bench:
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  name=$$(echo $$run | tr -d '+' | tr '=,' '-_'); \
+	  echo "sim: bench $$args"; \
+	  poppy sim $(BENCH_KIT) $(BENCH_SOURCES) --top sandfish_tb --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
+	    $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E "ERROR|FIGURE|BENCH" $(BENCH_DIR)/$$name.log | head -12; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(BENCH_DIR)/$$name.log | grep -c '^BENCH PASS$$')" -ne 1 ]; then \
+	    echo "sim: FAIL $$args, see $(BENCH_DIR)/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# one run, for example make sim-bench-one BENCH_ARGS="+test=wrap"
+sim-bench-one:
+	@mkdir -p $(BENCH_DIR)
+	poppy sim $(BENCH_KIT) $(BENCH_SOURCES) --top sandfish_tb --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
+	  $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
