@@ -23,7 +23,12 @@ $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "MERGE_WINDOW=$(MERGE_WINDOW)" | cmp -s - $@ || echo "MERGE_WINDOW=$(MERGE_WINDOW)" > $@
 
-$(SYNTH_NETLIST): $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_DIR)/settings.txt
+# Rebuild when the content of an input changes, not its date
+$(SYNTH_DIR)/inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl | cmp -s - $@ || sha256sum $(SYNTH_FILES) $(SYNTH_SDC) tools/synth.tcl > $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha $(SYNTH_DIR)/settings.txt
 	@echo "synth: sandfish into $(SYNTH_DIR)"
 	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/reference
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) \
