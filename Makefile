@@ -1,0 +1,120 @@
+# Sandfish-SSA build
+
+SHELL := /bin/bash
+BUILD ?= build
+SIGNOFF_CONFIG := signoff/sandfish.toml
+THREADS ?= 8
+
+.PHONY: all test ci bench function place picture equivalence early floorplan-check signoff clean
+
+all: place
+
+PLACED_DEF = build/flow/results/ihp-sg13g2/sandfish/base/placed.def
+PLACED_NETLIST = build/flow/results/ihp-sg13g2/sandfish/base/placed.v
+FLOORPLAN_CHECK = openroad -no_init -exit scripts/check_floorplan.tcl
+EQ_PLACED_NETLIST = $(PLACED_NETLIST)
+
+# tool-specific steps
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+# own checks of the targets that sign-off does not measure
+CHECKS_DIR ?= $(BUILD)/checks
+# Project checks on the final layout
+
+FINAL_RESULTS = build/flow/results/ihp-sg13g2/sandfish/base
+FINAL_DEF ?= $(FINAL_RESULTS)/6_final.def
+FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
+FINAL_SPEF ?= $(wildcard $(FINAL_RESULTS)/6_final.spef)
+SIGNOFF_IR ?= build/signoff/sandfish/ir
+CHECK_MODES = func shift capture
+CHECK_CORNERS = slow typ fast
+LAYOUT_CHECK = openroad -no_init -no_splash -exit
+
+# Run a layout script with its log, dropping the reader's notes. Arguments: name, environment, script
+define layout_check
+	@mkdir -p $(CHECKS_DIR)/logs
+	@{ env $(2) $(LAYOUT_CHECK) $(3) 2>&1; echo "check: exit $$?"; } | grep -v '^\[INFO' | tee $(CHECKS_DIR)/logs/$(1).log
+	@grep -qx "check: exit 0" $(CHECKS_DIR)/logs/$(1).log
+endef
+
+include tools/checks.mk
+
+.PHONY: own-checks own-checks-bad check-clock-tree check-outline check-grid-density check-routing-layers check-topmetal2-spacing
+
+own-checks: check-clock-tree check-outline check-grid-density check-routing-layers check-topmetal2-spacing check-scan-shift check-x-after-reset
+
+# Insertion and skew in func at the slow corner, clock slew wherever the constraints limit it
+check-clock-tree: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-tree-$(mode)-$(corner)))
+
+check-clock-tree-%:
+	$(call layout_check,clock_tree_$*,CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)),scripts/check_clock_tree.tcl)
+
+check-outline:
+	$(call layout_check,outline,OUTLINE_DEF=$(FINAL_DEF),scripts/check_outline.tcl)
+
+check-grid-density:
+	@$(PYTHON_EXE) scripts/check_grid_density.py $(SIGNOFF_IR) --def $(FINAL_DEF) --out $(CHECKS_DIR)/grid
+
+check-routing-layers:
+	$(call layout_check,routing_layers,LAYERS_DEF=$(FINAL_DEF),scripts/check_routing_layers.tcl)
+
+check-topmetal2-spacing:
+	@$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(FINAL_GDS) --markers $(CHECKS_DIR)/tm2_markers.gds
+
+# Each check on an input that it must reject
+# Run a command that must fail with a message. Arguments: name, command, message
+define expect_failure
+	@echo "bad: $(1) must fail with '$(3)'"
+	@$(2) > $(CHECKS_DIR)/bad/$(1).log 2>&1; status=$$?; grep -F "$(3)" $(CHECKS_DIR)/bad/$(1).log | head -3; \
+	if [ $$status -eq 0 ] || ! grep -qF "$(3)" $(CHECKS_DIR)/bad/$(1).log; then \
+	  echo "bad: FAIL $(1) was not caught (exit $$status)"; exit 1; fi; echo "bad: $(1) caught"
+endef
+
+own-checks-bad: check-sim-bad
+	@$(PYTHON_EXE) tests/bad_inputs.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --out $(CHECKS_DIR)/bad
+	$(call expect_failure,clock_slew,env CLOCK_DEF=$(FINAL_DEF) CLOCK_CONSTRAINTS=$(CHECKS_DIR)/bad/constraints $(LAYOUT_CHECK) scripts/check_clock_tree.tcl,FAIL clock slew in func at slow)
+	$(call expect_failure,outline,env OUTLINE_DEF=$(CHECKS_DIR)/bad/swapped_pads.def $(LAYOUT_CHECK) scripts/check_outline.tcl,FAIL adc_data order on the west edge)
+	$(call expect_failure,grid_density,$(PYTHON_EXE) scripts/check_grid_density.py $(CHECKS_DIR)/bad/ir/ir --def $(FINAL_DEF) --out $(CHECKS_DIR)/bad/grid,FAIL VDD TopMetal2 current density)
+	$(call expect_failure,routing_layers,env LAYERS_DEF=$(CHECKS_DIR)/bad/signal_on_top_metal.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL TopMetal2 for power only)
+	$(call expect_failure,topmetal2_spacing,$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(CHECKS_DIR)/bad/close_strap.def,closer than 5.0 um)
+
+# check the bench on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# bench, coverage and mutants
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+# the layout flow names the synthesized netlist by its full path
+$(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST)
+
+# placed chip and its picture
+place: pnr-place
+
+picture: pnr-picture
+
+# placed netlist against the RTL
+equivalence: place eq-placed
+
+# constraints and taps on the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
+
+# floorplan and scan targets on the placed layout
+floorplan-check: place
+	FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
+
+# continuous integration
+ci: function place equivalence early floorplan-check
+
+test: ci
+
+# whole sign-off
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/*
