@@ -50,5 +50,38 @@ export POST_PDN_TCL = $(FLOW_DIR)/check_grid.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/check_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_detail_place.tcl
+
+# Clock tree
+# Timing repair runs after the constraints are read again on the built tree. The flow unsets SDC_FILE
+# before this stage, so the repair reads its own copy of the path.
+export FUNC_SDC_FILE := $(SDC_FILE)
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# Global routing
+# Clock nets above the last buffer level get their layers and the double-width rule here.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_routing.tcl
+
+# Detailed routing
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+
+# Filler cells
+# Decoupling cells are placed before detailed routing, so the fillers after it are plain fill cells.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# Repair on the routed design
+# The repair runs as the first step of the filler stage, so the fillers go in after its new cells.
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+
+# Metal fill
+# The database gets metal fill on Metal1 to TopMetal2 from fill.json, and the GDS then gets the kit's fill
+# inside the seal ring, Activ and GatPoly included. The kit's fill alone left 800 um windows over the logic at
+# 18% on Metal2 (25% is the least), because it keeps wide gaps between its squares. fill.json packs shapes
+# down to 1 um at 0.42 um spacing, except on Metal5, where that raised the global density over 60%.
+export USE_FILL = 1
+export FILL_CONFIG = $(FLOW_DIR)/fill.json

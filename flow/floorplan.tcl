@@ -52,3 +52,11 @@ unset ::env(CORE_UTILIZATION)
 puts "floorplan: die $::env(DIE_AREA)"
 puts "floorplan: core $::env(CORE_AREA)"
 puts "floorplan: utilization [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]%"
+
+# Keep the scan-end buffers
+# Their inputs stay tied low until the chains are stitched, so buffer removal would otherwise replace them by tie cells.
+foreach inst [$block getInsts] {
+  if {[regexp {u_scan_end_[0-9]+[./]u_cell$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
