@@ -21,7 +21,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -C $(PNR_WORK) -f $(FLOW_HOME)/Makefile 
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_MAKE = $(PNR_FLOW) OPENROAD_EXE=$(PNR_EXE)
 
-.PHONY: pnr-netlist pnr-floorplan pnr-global-place pnr-place pnr-picture pnr-def pnr-clean
+.PHONY: pnr-netlist pnr-floorplan pnr-global-place pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-finish pnr-gds pnr-final-picture final pnr-picture pnr-def pnr-clean
 
 # Take the synthesized netlist and its constraints
 # Marking the two files old also hides their changes, so a new netlist removes every later stage.
@@ -67,3 +67,63 @@ pnr-def:
 
 pnr-clean:
 	rm -rf $(PNR_WORK)/results $(PNR_WORK)/logs $(PNR_WORK)/objects $(PNR_WORK)/reports
+
+# Clock tree and timing repair
+# The tree builder spends skew on timing unless -max_skew bounds it, and the bound leaves room for the skew
+# that routing adds below the 0.6 ns target. -latency_as_skew builds the early clock that the plan asks for
+# at the falling-edge capture flops. The non-default rules are given after the tree.
+PNR_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none -latency_as_skew
+pnr-cts: pnr-place
+	@echo "pnr: clock tree"
+	$(PNR_MAKE) CTS_ARGS="$(PNR_CTS_ARGS)" cts
+
+# Global routing with repair and antenna diodes
+# trunk_layers.tcl holds the core clock trunk on TopMetal1 with laypnr's own per-net layer command.
+pnr-grt: pnr-cts
+	@echo "pnr: global routing"
+	$(PNR_MAKE) TRUNK_LAYERS_TCL=$(CURDIR)/tools/trunk_layers.tcl $(PNR_RESULTS)/5_1_grt.odb
+
+# Decoupling cells and detailed routing
+pnr-route: pnr-grt
+	@echo "pnr: detailed routing"
+	$(PNR_MAKE) $(PNR_RESULTS)/5_2_route.odb
+
+# Repair on the routed design, then the filler cells
+pnr-eco: pnr-route
+	@echo "pnr: repair on the routed design and filler cells"
+	$(PNR_MAKE) $(PNR_RESULTS)/5_route.odb $(PNR_RESULTS)/5_route.sdc
+
+# Final database, DEF, netlist and parasitics
+pnr-finish: pnr-eco
+	@echo "pnr: final database"
+	$(PNR_MAKE) $(PNR_LOGS)/6_report.log
+	@echo "pnr: final DEF in $(PNR_RESULTS)/6_final.def"
+
+# GDS with the seal ring and the kit's fill
+# The kit's scripts draw the seal ring around the whole die and fill every layer inside it. The Activ and
+# GatPoly fill takes about 28 minutes on one core.
+PNR_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+PNR_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+pnr-gds: pnr-finish
+	@echo "pnr: merged GDS"
+	$(PNR_MAKE) $(PNR_RESULTS)/6_1_merged.gds
+	@echo "pnr: seal ring"
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(PNR_RESULTS)/6_final.def) && \
+	  $(PNR_KLAYOUT) -r $(PNR_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd input=$(PNR_RESULTS)/6_1_merged.gds -rd output=$(PNR_RESULTS)/6_2_sealed.gds \
+	  > $(PNR_LOGS)/6_2_seal.log 2>&1
+	@echo "pnr: fill"
+	$(PNR_KLAYOUT) -r $(PNR_KIT_SCRIPTS)/filler.py -rd output_file=$(PNR_RESULTS)/6_final.gds \
+	  $(PNR_RESULTS)/6_2_sealed.gds > $(PNR_LOGS)/6_3_fill.log 2>&1
+	@echo "pnr: GDS in $(PNR_RESULTS)/6_final.gds"
+
+# Picture of the final layout
+pnr-final-picture: pnr-finish
+	@echo "pnr: final picture"
+	QT_QPA_PLATFORM=offscreen $(PNR_FLOW) OPENROAD_EXE=$(PNR_PICTURE_EXE) \
+	  RUN_SCRIPT=$(CURDIR)/flow/picture.tcl RUN_LOG_NAME_STEM=final_picture \
+	  PICTURE_DEF=$(PNR_RESULTS)/6_final.def PICTURE_IMAGE=$(PNR_WORK)/final.png run
+	@echo "pnr: picture in $(PNR_WORK)/final.png"
+
+# Sealed and filled chip with its picture
+final: pnr-gds pnr-final-picture
