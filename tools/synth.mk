@@ -39,7 +39,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha $(SYNTH_DIR)/settings.txt
 
 # Prove a netlist equal to the RTL. The checker refuses links and inputs in its own folder,
 # so each job runs in the resolved build folder with its inputs one level below.
-# Arguments: job name, netlist, constants
+# Arguments: job name, netlist, constants, and a fourth word to tie the scan_end inputs low again
 define run_equivalence
 	@test -n "$(2)" && test -f "$(2)" || { echo "eq: netlist '$(2)' not found"; exit 1; }
 	@echo "eq: $(2) against the RTL in $(EQ_DIR)/$(1)"
@@ -47,6 +47,8 @@ define run_equivalence
 	rm -rf $$job; mkdir -p $$job/in; \
 	cp $(SYNTH_DIR)/reference/sandfish_ref.v $(SYNTH_DIR)/reference/sandfish_ref.v.boxes $$job/in/; \
 	cp $(2) $$job/in/netlist.v; \
+	tools/prepare_netlist.sh $$job/in/sandfish_ref.v || exit 1; \
+	tools/prepare_netlist.sh $$job/in/netlist.v $(4) || exit 1; \
 	cp -r $(SYNTH_DIR)/stages $$job/in/stages; \
 	libraries=$$(sed "s/.*/'&'/" $(SYNTH_DIR)/liberty_files.txt | paste -sd, -); \
 	sed -e "s|@LIBERTY@|$$libraries|" -e "s|@CONSTANTS@|$(3)|" \
@@ -62,5 +64,7 @@ eq-synth: $(SYNTH_NETLIST)
 	$(call run_equivalence,synth,$(SYNTH_NETLIST),)
 
 # The layout adds scan chains that the RTL lacks, so functional mode is compared
+# The RTL leaves the eight scan_end buffers' inputs tied low, and the layout joins them to the chain ends.
+# The copy ties them low again, so that the chains' last flops are compared as functional registers.
 eq-placed: $(SYNTH_NETLIST)
-	$(call run_equivalence,placed,$(EQ_PLACED_NETLIST),scan_en: 0$(comma) test_mode: 0)
+	$(call run_equivalence,placed,$(EQ_PLACED_NETLIST),scan_en: 0$(comma) test_mode: 0,untie)
