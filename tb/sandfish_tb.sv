@@ -17,7 +17,6 @@ module sandfish_tb;
   localparam int STYLE_BRIGHT = 2;
   localparam int STYLE_DARK = 3;
   localparam int STYLE_LIGHT = 4;
-  localparam int STYLE_SOLID = 5;
 
   typedef struct {
     int first;
@@ -144,7 +143,7 @@ module sandfish_tb;
   defect_t no_defects[$];
   int last_mark;
   bit feed_model;
-  bit frame_noise;
+  bit frame_noise = 1;
   bit pending_index_tag;
   bit pending_step_tag;
   int noise_amplitude;
@@ -152,7 +151,6 @@ module sandfish_tb;
   int background_offset;
   int samples_per_bin = 8;
   longint samples_sent;
-  realtime last_sample_time;
 
   // measured scan rate window
   bit rate_window;
@@ -186,11 +184,10 @@ module sandfish_tb;
     pending_step_tag = step;
   endfunction
 
-  function automatic void push_sample(bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel, bit step_level = 0);
+  function automatic void push_sample(bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel);
     slot_t s = '{default: '0};
     s.valid = 1;
     s.channel = channel;
-    s.step_level = step_level;
     s.index_tag = pending_index_tag;
     s.step_tag = pending_step_tag;
     pending_index_tag = 0;
@@ -211,8 +208,6 @@ module sandfish_tb;
     case (style)
       STYLE_LIGHT:
         return position == 3;
-      STYLE_SOLID:
-        return 1;
       default:
         return position >= 2 && position <= 5;
     endcase
@@ -245,10 +240,6 @@ module sandfish_tb;
       STYLE_LIGHT: begin
         value[0] += 900;
         value[1] += 300;
-      end
-      STYLE_SOLID: begin
-        value[0] += 400;
-        value[1] += 400;
       end
       default: ;
     endcase
@@ -291,10 +282,6 @@ module sandfish_tb;
       @(posedge adc_clk);
   endtask
 
-  task automatic wait_ns(real time_ns);
-    #(time_ns);
-  endtask
-
   // Data changes 1.0 to 4.5 ns after each adc_clk edge, as the ADC launches it.
   initial begin : adc_driver
     forever begin
@@ -314,7 +301,6 @@ module sandfish_tb;
       enc_step <= s.step_level;
       if (s.valid) begin
         samples_sent++;
-        last_sample_time = $realtime;
         if (rate_window) begin
           if (rate_samples == 0)
             rate_first = $realtime;
@@ -328,6 +314,7 @@ module sandfish_tb;
       delay = 1.0 + $urandom_range(0, 3500) / 1000.0;
       #(delay);
       adc_data <= {s.channel[3], s.channel[2]};
+      // adc_frame is ignored in the second half, so drive noise there
       adc_frame <= frame_noise ? 1'($urandom_range(0, 1)) : s.valid;
     end
   end
@@ -344,8 +331,6 @@ module sandfish_tb;
   realtime last_clk_rise;
   realtime stop_rise;
   realtime output_change_times[$];
-  int late_starts;
-  int record_starts;
 
   always @(posedge clk)
     last_clk_rise = $realtime;
@@ -389,9 +374,7 @@ module sandfish_tb;
       if (held_valid === 1'b1) begin
         if (beats.size() == 0) begin
           started = previous_out_rise;
-          record_starts++;
-          if (out_stop_high_since(started))
-            late_starts++;
+          check_stop(started);
         end
         beats.push_back(held_data);
         if (beats.size() > 4) begin
@@ -419,15 +402,10 @@ module sandfish_tb;
   end
 
   // A record may still start up to two out_clk cycles after out_stop rises.
-  function automatic bit out_stop_high_since(realtime started);
-    if (out_stop !== 1'b1)
-      return 0;
-    if (started > stop_rise + 2.0 * 2.0 * clk_period + 0.01) begin
+  function automatic void check_stop(realtime started);
+    if (out_stop === 1'b1 && started > stop_rise + 2.0 * 2.0 * clk_period + 0.01)
       fail($sformatf("record started at %0t, over two out_clk cycles after out_stop rose at %0t",
                      started, stop_rise));
-      return 1;
-    end
-    return 0;
   endfunction
 
   task automatic set_out_stop(bit value);
@@ -776,8 +754,9 @@ module sandfish_tb;
     read_status("end", bin_count);
     wait_output_idle();
     expect_all_matched();
-    if (model.uncertain_indexes > 0)
-      fail($sformatf("%0d index entries fell inside the initialization pass window", model.uncertain_indexes));
+    if (model.uncertain_entries > 0)
+      fail($sformatf("%0d segment or index entries reached the merge near the end of its initialization pass",
+                     model.uncertain_entries));
   endtask
 
   // ------------------------------------------------------------------
@@ -953,6 +932,8 @@ module sandfish_tb;
         defects.push_back(defect(46, 46, STYLE_PARTICLE));
       push_rotation(64, defects);
       if (r % 20 == 9) begin
+        while (slots.size() > 4 * 64 * samples_per_bin)
+          @(posedge adc_clk);
         read_status($sformatf("rotation %0d", r + 1));
         match_records();
         note($sformatf("rotation %0d of %0d, %0d records matched", r + 1, rotations, matched));
@@ -1002,10 +983,12 @@ module sandfish_tb;
         pits.push_back(defect(b, b, (b % 6 == 0) ? STYLE_PARTICLE : STYLE_PIT));
       push_rotation(BINS, pits);
     end
-    push_rotation(64);
-    push_rotation(64);
+    // Components that close at an index are retired one after another, so
+    // give the last 256 closures time to reach the defect FIFO.
+    for (int r = 0; r < 3; r++)
+      push_rotation(64);
     wait_slots();
-    #5000;
+    #10000;
     total = model.records_closed;
     expected_dropped_records = (total > 512) ? total - 512 : 0;
     note($sformatf("%0d records closed behind out_stop, %0d should be dropped", total, expected_dropped_records));
@@ -1135,7 +1118,6 @@ module sandfish_tb;
     model.set_pass_window(asserted + 512 * clk_period, $realtime + 600 * clk_period + 2000.0);
     any_dropped_samples = 0;
     expected_dropped_samples = 0;
-    push_idle(4);
     feed_model = 1;
   endtask
 
@@ -1172,7 +1154,7 @@ module sandfish_tb;
     push_bins(50, 14);
     wait_mark(2);
     pulse_adc_rst(200.0, 3.3);
-    push_rotation(64, '{defect(0, 2, STYLE_PIT), defect(20, 22, STYLE_PIT), defect(40, 41, STYLE_DARK)});
+    push_rotation(64, '{defect(0, 2, STYLE_PIT), defect(10, 11, STYLE_PIT), defect(50, 52, STYLE_DARK)});
     push_rotation(64, '{defect(12, 13, STYLE_PIT)});
     push_rotation(64, '{defect(12, 13, STYLE_PIT), defect(50, 50, STYLE_PARTICLE)});
     finish_test(64);
@@ -1320,13 +1302,14 @@ module sandfish_tb;
       read_status("frame from the first edge after ring_rst_n", 64);
     end
 
-    note("rst_n in each clk cycle after an update edge");
-    for (int k = 0; k < 4; k++) begin
+    note("rst_n in each clk cycle after an update edge and in each ring_clk cycle of the acknowledge");
+    for (int k = 0; k < 8; k++) begin
+      real delay = (k < 4) ? k * 2.0 * clk_period + 1.1 : (k - 3) * RING_PERIOD + 13.0;
       push_rotation(64, '{defect(10, 11, STYLE_PIT)});
       push_rotation(64);
       wait_slots();
       ring_load(s);
-      #(k * 2.0 * clk_period + 1.1);
+      #(delay);
       slots.delete();
       pending_index_tag = 0;
       pending_step_tag = 0;
@@ -1336,7 +1319,7 @@ module sandfish_tb;
       cut_allowed = 0;
       start_core(s, 64);
       push_rotation(64, '{defect(20, 21, STYLE_PIT)});
-      read_status($sformatf("rst_n %0d clk cycles after an update", 2 * k), 64);
+      read_status($sformatf("rst_n %0.1f ns after an update", delay), 64);
     end
     finish_test(64);
   endtask
@@ -1415,13 +1398,14 @@ module sandfish_tb;
   real watchdog_us;
 
   initial begin
+    $timeformat(-9, 2, " ns", 14);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
     model = new();
-    watchdog_us = 4000.0;
+    watchdog_us = 8000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     note($sformatf("start, clk period %0.3f ns, seed %0d", clk_period, seed));
     run_test(test_name);
