@@ -26,8 +26,12 @@ CHECKS_DIR ?= $(BUILD)/checks
 FINAL_RESULTS = build/flow/results/ihp-sg13g2/sandfish/base
 FINAL_DEF ?= $(FINAL_RESULTS)/6_final.def
 FINAL_GDS ?= $(FINAL_RESULTS)/6_final.gds
-FINAL_SPEF ?= $(wildcard $(FINAL_RESULTS)/6_final.spef)
-SIGNOFF_IR ?= build/signoff/sandfish/ir
+SIGNOFF_DIR ?= build/signoff/sandfish
+# clock targets are judged on sign-off's own extraction, which the router's extraction overstates
+SPEF_slow = $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+SPEF_typ = $(SIGNOFF_DIR)/parasitics/typ_1p20V_25C.spef
+SPEF_fast = $(SIGNOFF_DIR)/parasitics/fast_1p32V_m40C.spef
+SIGNOFF_IR ?= $(SIGNOFF_DIR)/ir
 CHECK_MODES = func shift capture
 CHECK_CORNERS = slow typ fast
 LAYOUT_CHECK = openroad -no_init -no_splash -exit
@@ -49,7 +53,7 @@ own-checks: check-clock-tree check-outline check-grid-density check-routing-laye
 check-clock-tree: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-tree-$(mode)-$(corner)))
 
 check-clock-tree-%:
-	$(call layout_check,clock_tree_$*,CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)),scripts/check_clock_tree.tcl)
+	$(call layout_check,clock_tree_$*,CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(SPEF_$(word 2,$(subst -, ,$*))) CLOCK_MODE=$(word 1,$(subst -, ,$*)) CLOCK_CORNER=$(word 2,$(subst -, ,$*)),scripts/check_clock_tree.tcl)
 
 check-outline:
 	$(call layout_check,outline,OUTLINE_DEF=$(FINAL_DEF),scripts/check_outline.tcl)
