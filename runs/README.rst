@@ -40,7 +40,7 @@ the figure was not measured.
      - 25,566
      - `002 <002-first-placement.rst>`_
    * - 003
-     - this record's commit
+     - 980e6d1
      - detailed placement, window 6
      - +0.12
      - 0
@@ -49,3 +49,13 @@ the figure was not measured.
      - -
      - 31,707
      - `003 <003-window-6.rst>`_
+   * - 004
+     - 644b7d7 (RTL), 06f4879 (flow)
+     - sealed GDS, ECO
+     - +0.207 (sign-off)
+     - 0
+     - +0.074 (fast)
+     - 0
+     - 0 (router)
+     - 30,525
+     - `004 <004-first-full-pass.rst>`_
