@@ -23,9 +23,9 @@ resets through further cases.
        root, and its continuation goes to a dead feature entry.
      - serious
      - Resolve to the root one read per step, forwarding unions in flight at
-       each step, and write the root back. The index pass also follows
-       chains.
-     - +test=merge_cases, union chain inside one rotation
+       each step. The root is not written back, and the index pass frees
+       non-root labels instead of rewriting chains.
+     - +test=merge, union chain inside one rotation
    * - R2
      - A scratch over bins 500 to 511 and 0 to 10 gets start 0 and end 511
        from min and max, a full circle, so its class and record are wrong.
@@ -49,7 +49,7 @@ resets through further cases.
      - serious
      - Forward from the adder and write stages, read both winner and loser,
        and count a union as two operations.
-     - +test=merge_cases, back-to-back operations on one root with a
+     - +test=merge, back-to-back operations on one root with a
        closure and a union between them
    * - R5
      - Four one-track pits leave the window in one cycle, and the feature
@@ -57,7 +57,7 @@ resets through further cases.
      - serious
      - The window retires one closing component per cycle, and closure to
        FIFO write takes at most 9 cycles.
-     - latency assertion in every bench run, +test=merge_cases with a row
+     - latency assertion in every bench run, +test=merge with a row
        of pits that close together
    * - R6
      - L powers up random, a restart leaves open components that do not
@@ -66,7 +66,7 @@ resets through further cases.
      - serious
      - Initialization pass after rst_n and adc_rst_n, index holdoff, and
        wrap components closed before their list is reused.
-     - +test=resets from a random start state with adc_rst_n repeated in
+     - +test=resets_ring from a random start state with adc_rst_n repeated in
        mid-traffic, +test=overflow with a doubled index
    * - R7
      - ring_rst_n alone after an odd number of loads makes a request that
@@ -75,7 +75,7 @@ resets through further cases.
      - serious
      - rst_n restores the defaults and cancels a pending update, and the
        host reloads after it. The toggle rule was changed again by S6.
-     - +test=ring and +test=resets, each reset alone after odd and even
+     - +test=ring and +test=resets_adc, each reset alone after odd and even
        loads and in each cycle of the handshake
    * - R8
      - A bright particle's scatter sum wraps to a small value, so the ratio
@@ -83,7 +83,7 @@ resets through further cases.
      - serious
      - Saturating accumulators with a flag in the record, fields of 24, 24,
        20, 9, 10, 6 and 1 bits, and the first track derived at closure.
-     - +test=merge_cases, a saturating particle and a component over more
+     - +test=merge, a saturating particle and a component over more
        than 63 rotations
    * - R9
      - A scratch crossing 64 previous components keeps the merge busy far
@@ -121,7 +121,7 @@ resets through further cases.
      - minor
      - The specification states that a cut record is short and that the
        host drops it.
-     - +test=output and +test=resets, rst_n during each beat
+     - +test=output and +test=resets_adc, rst_n during each beat
    * - R14
      - The output registers run on clk and the host captures on out_clk, so
        a single-cycle check leaves about 1 ns.
@@ -136,10 +136,11 @@ resets through further cases.
        754 cycles, the queues fill and samples are dropped, against 64
        cycles required at W = 4.
      - serious
-     - Queue feature operations behind the window, or test previous
-       entries while the run is open. Status to be filled from the run
-       records.
-     - +test=merge_cases with the 256-component case, +test=workload
+     - Open. The merge takes one previous component per cycle, bound by the
+       previous-list fetch of one word per cycle, so 256 components take 257
+       cycles against the 43 that a window of 6 requires. The segment queue
+       peaks at 5 of 8 and no sample is dropped (run 003).
+     - +test=merge with the 256-component case, +test=workload
    * - S2
      - Labels of joined components stay taken until the whole component
        closes, so a long scratch that joins many components empties the
@@ -147,14 +148,15 @@ resets through further cases.
      - serious
      - The index pass frees each label that was already a non-root at the
        previous pass.
-     - +test=overflow, long components with no dropped segment
+     - +test=labels, about 100 short rotations with a long scratch and
+       specks joined to it
    * - S3
      - Flagged samples did not update the background, so a step larger
        than the threshold is not learned and the bin stays flagged.
      - serious
      - Flagged samples update the background with their value clamped to
        the threshold.
-     - +test=workload, background step
+     - +test=background, a step of +60 after learning
    * - S4
      - When a rotation ends before bin 511, the half of a defect before the
        index does not contain bin 511 and is not joined to the half after
@@ -169,7 +171,7 @@ resets through further cases.
      - serious
      - A reset's assertion into another domain passes two flops and clears
        that logic synchronously.
-     - +test=resets, adc_rst_n alone in mid-traffic and in each cycle of a
+     - +test=resets_adc, adc_rst_n alone in mid-traffic and in each cycle of a
        FIFO transfer, and the sign-off clock-domain crossing check
    * - S6
      - ring_rst_n alone cleared the request toggle, which created or lost an
@@ -177,7 +179,7 @@ resets through further cases.
      - serious
      - The request toggle is cleared by rst_n through two flops in ring_clk
        and not by ring_rst_n.
-     - +test=ring and +test=resets, ring_rst_n alone after odd and even
+     - +test=ring and +test=resets_adc, ring_rst_n alone after odd and even
        loads
 
 The review also recomputed the pads per edge, the DDR and output windows,
