@@ -185,7 +185,7 @@ package sandfish_model_pkg;
     bit merge_ready;
     realtime pass_end_earliest;
     realtime pass_end_latest;
-    int uncertain_indexes;
+    int uncertain_entries;
 
     // settings take and its status snapshot
     realtime take_time;
@@ -266,6 +266,20 @@ package sandfish_model_pkg;
         if (roots[i] == root)
           return;
       roots.push_back(root);
+    endfunction
+
+    // An entry inside the initialization pass is dropped; one after it meets
+    // empty lists and the track of the last index entry taken.
+    local function bit pass_over();
+      if (merge_ready)
+        return 1;
+      if (now >= pass_end_latest) begin
+        merge_ready = 1;
+        return 1;
+      end
+      if (now >= pass_end_earliest)
+        uncertain_entries++;
+      return 0;
     endfunction
 
     // the initialization pass ends somewhere in this window
@@ -523,7 +537,7 @@ package sandfish_model_pkg;
       int roots[$];
       int root;
       segments_seen++;
-      if (!merge_ready) begin
+      if (!pass_over()) begin
         if (dropped_segments < COUNT_MAX)
           dropped_segments++;
         return;
@@ -610,13 +624,8 @@ package sandfish_model_pkg;
     endfunction
 
     local function void merge_index(bit [11:0] marker_track);
-      if (!merge_ready) begin
-        if (now >= pass_end_earliest && now < pass_end_latest)
-          uncertain_indexes++;
-        if (now < pass_end_latest)
-          return;
-        merge_ready = 1;
-      end
+      if (!pass_over())
+        return;
       foreach (previous[i]) begin
         int r = find(previous[i].component);
         if (!components[r].closed && !components[r].continued)
