@@ -115,5 +115,8 @@ Own checks on this layout
      - fail: 4 TopMetal1 wires of other nets, 157 of 9,969 trunk wires under
        twice the minimum width
 
-Not run on this layout: DRC and LVS (started after the GDS was written, see
-the README), gate-level simulation, coverage and mutants.
+LVS of the sealed GDS passed (sign-off lvs, 26 of 26 items, 1,033 s), with
+the SRAMs, pads and bond pads as the kit's black boxes. DRC was started on the
+same GDS; its result is in the README if it finished before this record was
+committed. Not run on this layout: gate-level simulation, coverage and
+mutants.

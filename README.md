@@ -34,7 +34,7 @@ Open items and in `signoff/pending`.
 | No control output unknown after reset | none unknown on RTL and synthesized netlist | own four-state check | met |
 | Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50 | bench workload run | met |
 | Merge rate: W components per cycle (W = 6) | one previous component per cycle (257 cycles for 256 components) | 003, rate probe | open |
-| Sealed, filled GDS passing DRC and LVS | GDS written; DRC and LVS not finished in this session | 004 | open |
+| Sealed, filled GDS passing DRC and LVS | LVS passes (26 of 26 items); DRC not finished in this session | 004, sign-off lvs | open |
 | Cells about 32,000 | 30,525 without buffers and ties (window 6) | 004, synthesis | met |
 
 ## Building
@@ -47,7 +47,7 @@ OpenROAD, Verilator and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test: the bench and its mutants, placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
+| `make test` | The CI test, about 2 minutes on 8 threads: the bench and its mutants, placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
 | `make synth` | Synthesis into `build/synth` |
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, ECO, fill, seal ring and GDS |
@@ -81,7 +81,7 @@ never committed.
 - One clock-domain crossing item (the adc_clk drop counter's clear) is not
   yet accepted by the crossing check.
 - Clock trunk width and four TopMetal1 wires (own layer check).
-- DRC and LVS of the final GDS, coverage, and a whole sign-off run with
+- DRC of the final GDS, coverage, and a whole sign-off run with
   `--record`.
 - The RTL is not frozen.
 
