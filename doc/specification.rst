@@ -592,11 +592,12 @@ on the ports of L that the merge leaves idle. It does two things.
 
 The pass does not rewrite chains, so a label resolves through its chain by
 one read per step until it is freed. The next index entry waits until the
-pass has finished. The pass reads one label per cycle, and a closure costs
-about 8 cycles. A rotation that closes 256 components therefore holds the
-next index for about 3,500 cycles (measured on the output run of the
-testbench), and the records of such a burst reach the defect FIFO up to about
-30 us after the index that ends their last rotation.
+pass has finished. The pass reads one label per cycle and sends each root to
+the feature pipeline for its check the next cycle, so closures overlap the
+scan and a pass takes about 515 cycles (770 with 128 closures while segments
+are merged, when checks go in at most every other cycle). Labels to be freed
+wait in an 8-entry queue, and the scan stalls when that queue could
+overflow.
 
 Initialization pass
 ~~~~~~~~~~~~~~~~~~~
