@@ -116,7 +116,18 @@ Own checks on this layout
        twice the minimum width
 
 LVS of the sealed GDS passed (sign-off lvs, 26 of 26 items, 1,033 s), with
-the SRAMs, pads and bond pads as the kit's black boxes. DRC was started on the
-same GDS; its result is in the README if it finished before this record was
-committed. Not run on this layout: gate-level simulation, coverage and
-mutants.
+the SRAMs, pads and bond pads as the kit's black boxes. DRC (1,758 s) failed
+four fill rules and nothing else::
+
+    fail rule/M2Fil.h: 2 of 'Min. Metal2 and Metal2:filler coverage ratio for
+         any 800.0 x 800.0 um2 chip area [%]: 25.00' at (1200.00, 1200.00) ...
+    fail rule/M3Fil.h: 1 ... at (1200.00, 1600.00)
+    fail rule/M4Fil.h: 1 ... at (1200.00, 1600.00)
+    fail rule/TM1Fil.b: 928 of 'Min. TopMetal1:filler space = 3.00'
+
+The low windows lie over the dense logic between the merge's SRAMs, where the
+wiring leaves too little room for fill squares, and the TopMetal1 fill is
+placed too close to itself near the grid straps. The fill step needs smaller
+shapes in the routed channels and a TopMetal1 spacing of 3 um.
+
+Not run on this layout: gate-level simulation, coverage and mutants.

@@ -56,6 +56,6 @@ the figure was not measured.
      - 0
      - +0.074 (fast)
      - 0
-     - 0 (router)
+     - 0 (router), 4 fill rules (deck)
      - 30,525
      - `004 <004-first-full-pass.rst>`_

@@ -33,8 +33,9 @@ Open items and in `signoff/pending`.
 | Full scan, eight chains shifted at 25 MHz | eight chains of 878 or 879 flops shift | 004, own scan shift check | met |
 | No control output unknown after reset | none unknown on RTL and synthesized netlist | own four-state check | met |
 | Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50 | bench workload run | met |
+| Testbench, coverage and mutants | 12 of 12 runs pass; line and branch coverage at its bar; 22 of 30 mutants caught (26 required) | sign-off function groups on the latest RTL | open |
 | Merge rate: W components per cycle (W = 6) | one previous component per cycle (257 cycles for 256 components) | 003, rate probe | open |
-| Sealed, filled GDS passing DRC and LVS | LVS passes (26 of 26 items); DRC not finished in this session | 004, sign-off lvs | open |
+| Sealed, filled GDS passing DRC and LVS | LVS passes; DRC fails 4 fill rules (Metal2 to Metal4 window density at 2 windows, TopMetal1 fill spacing) | 004, sign-off lvs and drc | open |
 | Cells about 32,000 | 30,525 without buffers and ties (window 6) | 004, synthesis | met |
 
 ## Building
@@ -47,7 +48,7 @@ OpenROAD, Verilator and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, about 2 minutes on 8 threads: the bench and its mutants, placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
+| `make test` | The CI test, about 5 minutes on 8 threads: the bench and its mutants, placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
 | `make synth` | Synthesis into `build/synth` |
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, ECO, fill, seal ring and GDS |
@@ -69,20 +70,20 @@ never committed.
 
 ## Open items
 
-- Two bench runs fail on the RTL and stay in as listed misses: `output`
-  (the merge closes components in its index pass, about 8 cycles each, so a
-  burst of 256 closures reaches the defect FIFO late) and `overflow` (the
-  bench drops run segments after the initialization pass, which the
-  specification does not). Mutants cannot run until both pass, and gate-level
-  simulation fails with them.
+- The RTL after run 004 (commit of the index-pass change) has not been laid
+  out again: the layout figures above are from run 004's RTL. The CI
+  placement of the newer RTL has a slow-corner WNS of +0.39 ns with ideal
+  clocks.
+- Mutants: 22 of 30 caught against 26; the survivors are listed in
+  `signoff/pending` and need better tests.
 - The merge tests one previous component per cycle, not W per cycle as the
-  specification requires. Closures are made by the index pass, not as
-  components leave the window.
+  specification requires (second-review case 1).
 - One clock-domain crossing item (the adc_clk drop counter's clear) is not
   yet accepted by the crossing check.
 - Clock trunk width and four TopMetal1 wires (own layer check).
-- DRC of the final GDS, coverage, and a whole sign-off run with
-  `--record`.
+- DRC of the final GDS: the fill leaves Metal2 to Metal4 under 25% in the
+  800 um windows over the dense logic, and TopMetal1 fill shapes too close.
+- A whole sign-off run with `--record`, and gate-level simulation.
 - The RTL is not frozen.
 
 Every open item stands in `signoff/pending` with its figure.
