@@ -68,7 +68,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_routing.tcl
 
 # Detailed routing
+# Antennas are repaired with diodes alone by the hook after routing. The stock repair also adds jumpers, and
+# jumpers on Metal5 climbed to TopMetal1, which carries no signal.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 
 # Filler cells
 # Decoupling cells are placed before detailed routing, so the fillers after it are plain fill cells.
@@ -79,9 +83,11 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 
 # Metal fill
-# The database gets metal fill on Metal1 to TopMetal2 from fill.json, and the GDS then gets the kit's fill
-# inside the seal ring, Activ and GatPoly included. The kit's fill alone left 800 um windows over the logic at
-# 18% on Metal2 (25% is the least), because it keeps wide gaps between its squares. fill.json packs shapes
-# down to 1 um at 0.42 um spacing, except on Metal5, where that raised the global density over 60%.
+# The database gets metal fill on Metal1 to Metal5 from fill.json, and the GDS then gets the kit's fill inside
+# the seal ring, Activ, GatPoly and the top metals included. The kit's fill alone left 800 um windows over the
+# logic at 18% on Metal2 (25% is the least), because it keeps wide gaps between its squares. fill.json packs
+# shapes down to 1 um at 0.42 um spacing, except on Metal5, where that raised the global density over 60%.
+# The top metals are left to the kit, since two fills there came closer than the 3 um that TopMetal1 fill
+# needs (TM1Fil.b). The platform sets FILL_CONFIG after this file is read, hence the override.
 export USE_FILL = 1
-export FILL_CONFIG = $(FLOW_DIR)/fill.json
+override export FILL_CONFIG = $(FLOW_DIR)/fill.json

@@ -111,9 +111,9 @@ puts "eco: $changed new or resized cells, [llength $touched] nets to route again
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 1
 
-# Repair antennas and route again
+# Repair antennas with diodes and route again
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas
+  repair_antennas -diode_only
   detailed_route -output_drc $drc_report -verbose 1
 }
 
