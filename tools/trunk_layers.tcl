@@ -1,4 +1,4 @@
-# Clock trunk layer for laypnr
+# Net layers for laypnr
 
 # Hold the trunk between the two trunk buffers on TopMetal1
 # laypnr keeps a net to its own layer range through global and detailed routing, and leaves it only on the
@@ -13,3 +13,15 @@ foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
 set trunk_net [[$top_buffer findITerm X] getNet]
 set_net_routing -layers TopMetal1 [get_nets [$trunk_net getName]]
 puts "clock: trunk net [$trunk_net getName] held on TopMetal1"
+
+# Hold every other net without the double-width rule to Metal1 to Metal5
+# Without this the detailed router took a few jogs of signal and leaf clock nets up to TopMetal1, which the
+# top layer of the clock trunks opens to it.
+set low_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getNonDefaultRule] eq "NULL"} {
+    lappend low_nets [$net getName]
+  }
+}
+set_net_routing -layers Metal1-Metal5 [get_nets $low_nets]
+puts "clock: [llength $low_nets] signal and leaf clock nets held on Metal1 to Metal5"
