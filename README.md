@@ -84,6 +84,9 @@ never committed.
 - DRC of the final GDS: the fill leaves Metal2 to Metal4 under 25% in the
   800 um windows over the dense logic, and TopMetal1 fill shapes too close.
 - A whole sign-off run with `--record`, and gate-level simulation.
+- The routing and fill changes committed after run 004 (diode-only antenna
+  repair, signal nets held below TopMetal1, top-metal fill left to the kit)
+  have not yet been taken through `make final` and the DRC deck.
 - The RTL is not frozen.
 
 Every open item stands in `signoff/pending` with its figure.
