@@ -92,9 +92,6 @@ bench:
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
-# the layout flow names the synthesized netlist by its full path
-$(CURDIR)/$(SYNTH_NETLIST): $(SYNTH_NETLIST)
-
 # placed chip and its picture
 place: pnr-place
 
