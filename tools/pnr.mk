@@ -6,7 +6,7 @@ PNR_EXE ?= $(shell command -v laypnr)
 PNR_PICTURE_EXE ?= $(shell command -v openroad)
 PNR_CORES ?= 8
 PNR_WORK ?= $(CURDIR)/build/flow
-PNR_NETLIST ?= $(CURDIR)/build/synth/sandfish.v
+PNR_NETLIST ?= build/synth/sandfish.v
 PNR_SDC ?= $(CURDIR)/constraints/sandfish_func.sdc
 PNR_CONFIG = $(CURDIR)/flow/config.mk
 PNR_RESULTS = $(PNR_WORK)/results/ihp-sg13g2/sandfish/base
@@ -17,7 +17,7 @@ PNR_OBJECTS = $(PNR_WORK)/objects/ihp-sg13g2/sandfish/base
 # laypnr runs every stage, so the stages pass .odb files that only it reads.
 PNR_FLOW = $(MAKE) --no-print-directory -C $(PNR_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(PNR_CORES) \
-  SYNTH_NETLIST_FILES=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) \
+  SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(PNR_SDC) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
 PNR_MAKE = $(PNR_FLOW) OPENROAD_EXE=$(PNR_EXE)
 
