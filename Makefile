@@ -90,7 +90,7 @@ bench:
 
 # bench, coverage and mutants
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # placed chip and its picture
 place: pnr-place
