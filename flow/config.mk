@@ -62,6 +62,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# The extracted routes read the merge's window loop up to 0.75 ns slower than the placement's estimate.
+export SETUP_SLACK_MARGIN = 0.3
 
 # Global routing
 # Clock nets above the last buffer level get their layers and the double-width rule here.

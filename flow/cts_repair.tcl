@@ -13,6 +13,11 @@ report_clock_skew -setup
 report_worst_slack -max
 report_worst_slack -min
 
+# Take the router's own repair settings
+if {[env_var_exists_and_non_empty REPAIR_SETTINGS_TCL]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 # Repair setup and hold
 # Hold is repaired to a margin of 0.1 ns (HOLD_SLACK_MARGIN), which the memory inputs need to stay met once
 # the wires are extracted.

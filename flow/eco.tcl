@@ -51,6 +51,9 @@ foreach inst [$block getInsts] {
 # pad reads up to 2 ns late, which sign-off does not see, and the idle scan data pins of the chain heads are
 # still checked against the adc_clk crossing bound. The hold margin is smaller than after the tree, since the
 # wires are now extracted.
+if {[env_var_exists_and_non_empty REPAIR_SETTINGS_TCL]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 global_route -start_incremental
 set hold_margin 0.03
 set setup_slack 1e9
