@@ -19,7 +19,7 @@ PNR_FLOW = $(MAKE) --no-print-directory -C $(PNR_WORK) -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(PNR_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(PNR_SDC) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
-PNR_MAKE = $(PNR_FLOW) OPENROAD_EXE=$(PNR_EXE)
+PNR_MAKE = $(PNR_FLOW) OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl
 
 .PHONY: pnr-netlist pnr-floorplan pnr-global-place pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-finish pnr-gds pnr-final-picture final pnr-picture pnr-def pnr-clean
 
