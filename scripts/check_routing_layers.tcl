@@ -67,6 +67,10 @@ foreach port {clk adc_clk ring_clk} {
       if {[$iterm isOutputSignal]} {
         continue
       }
+      # Skip antenna diodes, which load the net but take no clock
+      if {[regexp {^sg13g2_antenna} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
       set next [tree_output $iterm]
       if {$next eq ""} {
         set drives_sink 1
@@ -105,7 +109,8 @@ proc wire_shapes {net} {
 }
 
 # Check every routed wire by its net
-# A narrow segment that touches a pin of its own net is a taper into that pin and is allowed.
+# A narrow segment within 1.5 um of a pin of its own net is a taper into that pin and is allowed. The router
+# leaves the pin at minimum width and may jog once on the way out, up to about 1.2 um from the pin's edge.
 set signal_wires 0
 set high_signal 0
 set clock_top1 0
@@ -167,10 +172,11 @@ foreach net [$block getNets] {
       continue
     }
     set taper 0
+    set reach [ord::microns_to_dbu 1.5]
     foreach iterm [$net getITerms] {
       set pin [$iterm getBBox]
-      if {[$pin xMin] <= [lindex $box 2] && [$pin xMax] >= [lindex $box 0]
-          && [$pin yMin] <= [lindex $box 3] && [$pin yMax] >= [lindex $box 1]} {
+      if {[$pin xMin] - $reach <= [lindex $box 2] && [$pin xMax] + $reach >= [lindex $box 0]
+          && [$pin yMin] - $reach <= [lindex $box 3] && [$pin yMax] + $reach >= [lindex $box 1]} {
         set taper 1
       }
     }
