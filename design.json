@@ -3,6 +3,7 @@
   "files": [
     "rtl/sandfish_pkg.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/gray_sync.sv",
     "rtl/clock_gate.sv",
