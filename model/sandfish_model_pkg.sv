@@ -8,6 +8,9 @@ package sandfish_model_pkg;
   localparam int AREA_MAX = (1 << 20) - 1;
   localparam int COUNT_MAX = 16'hffff;
 
+  // settings after rst_n, from the interface, section Settings
+  localparam settings_t RESET_SETTINGS = 104'h01_0200_0102_0400_8001_018c_4208;
+
   // one segment of a rotation's list
   typedef struct {
     int first;
@@ -214,7 +217,7 @@ package sandfish_model_pkg;
 
     // rst_n: everything but the bin state
     function void core_reset();
-      active = SETTINGS_DEFAULT;
+      active = RESET_SETTINGS;
       pending_valid = 0;
       waiting = 1;
       initializing = 1;
@@ -269,7 +272,7 @@ package sandfish_model_pkg;
     endfunction
 
     // An entry inside the initialization pass is dropped; one after it meets
-    // empty lists and the track of the last index entry taken.
+    // empty lists and the track of the last index entry, dropped or taken.
     local function bit pass_over();
       if (merge_ready)
         return 1;
@@ -624,8 +627,10 @@ package sandfish_model_pkg;
     endfunction
 
     local function void merge_index(bit [11:0] marker_track);
-      if (!pass_over())
+      if (!pass_over()) begin
+        rotation_track = marker_track;
         return;
+      end
       foreach (previous[i]) begin
         int r = find(previous[i].component);
         if (!components[r].closed && !components[r].continued)

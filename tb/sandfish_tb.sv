@@ -31,8 +31,18 @@ module sandfish_tb;
     bit step_level;
     bit index_tag;
     bit step_tag;
+    bit unseen;
     int mark;
   } slot_t;
+
+  // samples of set values over a range of bins and positions; -1 keeps the background
+  typedef struct {
+    int first_bin;
+    int last_bin;
+    int first_position;
+    int last_position;
+    int value [CHANNELS];
+  } spot_t;
 
   typedef struct {
     record_t record;
@@ -143,6 +153,7 @@ module sandfish_tb;
   defect_t no_defects[$];
   int last_mark;
   bit feed_model;
+  bit adc_on_clk;
   bit frame_noise = 1;
   bit pending_index_tag;
   bit pending_step_tag;
@@ -269,6 +280,43 @@ module sandfish_tb;
     push_bins(0, bin_count, defects);
   endfunction
 
+  function automatic spot_t spot(int first_bin, int last_bin, int first_position, int last_position,
+                                 int value0, int value1, int value2, int value3);
+    spot_t s;
+    s.first_bin = first_bin;
+    s.last_bin = last_bin;
+    s.first_position = first_position;
+    s.last_position = last_position;
+    s.value[0] = value0;
+    s.value[1] = value1;
+    s.value[2] = value2;
+    s.value[3] = value3;
+    return s;
+  endfunction
+
+  function automatic spot_t channel_spot(int bin, int channel, int value);
+    spot_t s = spot(bin, bin, 3, 3, -1, -1, -1, -1);
+    s.value[channel] = value;
+    return s;
+  endfunction
+
+  function automatic void push_spots(int bin_count, spot_t spots[$]);
+    push_index();
+    for (int b = 0; b < bin_count; b++)
+      for (int p = 0; p < samples_per_bin; p++) begin
+        bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel;
+        for (int c = 0; c < CHANNELS; c++) begin
+          int value = background(b, c);
+          foreach (spots[k])
+            if (b >= spots[k].first_bin && b <= spots[k].last_bin && p >= spots[k].first_position
+                && p <= spots[k].last_position && spots[k].value[c] >= 0)
+              value = spots[k].value[c];
+          channel[c] = clip12(value);
+        end
+        push_sample(channel);
+      end
+  endfunction
+
   function automatic defect_t defect(int first, int last, int style);
     defect_t d;
     d.first = first;
@@ -288,6 +336,8 @@ module sandfish_tb;
       slot_t s;
       real delay;
       @(posedge adc_clk);
+      if (adc_on_clk)
+        continue;
       s = '{default: '0};
       if (slots.size() > 0)
         s = slots.pop_front();
@@ -307,7 +357,7 @@ module sandfish_tb;
           rate_samples++;
           rate_last = $realtime;
         end
-        if (feed_model)
+        if (feed_model && !s.unseen)
           model.sample(s.channel, s.index_tag, s.step_tag, $realtime);
       end
       @(negedge adc_clk);
@@ -696,7 +746,7 @@ module sandfish_tb;
     forgive_records();
     model.core_reset();
     model.set_pass_window(released + 512 * clk_period, released + 600 * clk_period + 2000.0);
-    settings = SETTINGS_DEFAULT;
+    settings = RESET_SETTINGS;
     records_written_offset = 0;
     expected_dropped_records = 0;
     expected_dropped_samples = 0;
@@ -739,7 +789,7 @@ module sandfish_tb;
   endtask
 
   function automatic settings_t short_settings();
-    settings_t s = SETTINGS_DEFAULT;
+    settings_t s = RESET_SETTINGS;
     s.index_holdoff = 256;
     s.learn_rotations = 1;
     return s;
@@ -782,7 +832,7 @@ module sandfish_tb;
   endfunction
 
   task automatic test_workload();
-    settings_t s = SETTINGS_DEFAULT;
+    settings_t s = RESET_SETTINGS;
     int rotations = 6;
     real rate;
     note("dense-defect disk at full scan rate, 512 bins of 8 samples");
@@ -1128,6 +1178,42 @@ module sandfish_tb;
     background_slope = 0;
     power_up();
     start_core(s, 64);
+
+    // The background is flat and quiet, so every threshold lies exactly floor away from it.
+    note("samples one count outside and exactly on each threshold");
+    begin
+      spot_t edges[$];
+      for (int c = 0; c < CHANNELS; c++) begin
+        int level = background(0, c);
+        edges.push_back(channel_spot(2 + 12 * c, c, level + s.floor + 1));
+        edges.push_back(channel_spot(5 + 12 * c, c, level + s.floor));
+        edges.push_back(channel_spot(8 + 12 * c, c, level - s.floor));
+        edges.push_back(channel_spot(11 + 12 * c, c, level - s.floor - 1));
+      end
+      push_spots(64, edges);
+      push_rotation(64);
+    end
+
+    note("reflectivity sums with the leading one at each bit from 0 to 20");
+    begin
+      spot_t ladder[$];
+      int low_pair [13][2] = '{'{1, 0}, '{1, 1}, '{3, 2}, '{5, 5}, '{10, 10}, '{20, 20}, '{40, 30},
+                               '{75, 75}, '{150, 150}, '{300, 300}, '{600, 500}, '{1500, 1500},
+                               '{2500, 2500}};
+      for (int k = 0; k < 13; k++)
+        ladder.push_back(spot(1 + 3 * k, 1 + 3 * k, 3, 3, 4000, -1, low_pair[k][0], low_pair[k][1]));
+      ladder.push_back(spot(40, 40, 2, 5, 4000, -1, 2500, 2500));
+      ladder.push_back(spot(43, 44, 0, 7, 4000, -1, 2500, 2500));
+      ladder.push_back(spot(47, 54, 0, 7, 4000, -1, 2500, 2500));
+      push_spots(64, ladder);
+      push_rotation(64);
+      push_spots(64, '{spot(10, 41, 0, 7, 4000, -1, 2500, 2500)});
+      push_rotation(64);
+      push_rotation(64);
+      wait_slots();
+      wait_output_idle();
+      expect_all_matched();
+    end
     push_rotation(64, '{defect(10, 11, STYLE_PIT)});
     push_rotation(64);
     wait_slots();
@@ -1201,6 +1287,33 @@ module sandfish_tb;
     push_rotation(64, '{defect(15, 16, STYLE_PIT), defect(33, 33, STYLE_PARTICLE)});
     push_rotation(64, '{defect(16, 16, STYLE_PIT)});
     finish_test(64);
+
+    // A floor that hides the pits sits in the shadow, so only its reset value finds them.
+    note("rst_n after a frame with a high floor, then traffic on the reset values");
+    begin
+      settings_t high = s;
+      int takes_before = model.takes;
+      high.floor = 400;
+      // let the update of the status read be taken first, so the next one is not ignored
+      if (model.pending_valid) begin
+        push_rotation(64);
+        wait_taken(takes_before);
+      end
+      takes_before = model.takes;
+      ring_load(high);
+      push_rotation(64);
+      wait_taken(takes_before);
+      wait_slots();
+      pulse_rst(1000.0);
+      model_after_rst(rst_release);
+      #500;
+      cut_allowed = 0;
+      feed_model = 1;
+      push_rotation(256);
+      push_rotation(256);
+      push_rotation(256, '{defect(20, 21, STYLE_PIT), defect(120, 120, STYLE_PIT), defect(200, 202, STYLE_PIT)});
+      finish_test(256);
+    end
   endtask
 
   // adc_rst_n alone at random phases: the learned background must survive
@@ -1230,6 +1343,24 @@ module sandfish_tb;
       wait_slots();
       match_records();
     end
+
+    // Two step edges around an ignored sample give one tag, and two if the sample were taken.
+    note("a sample launched on the second adc_clk edge after adc_rst_n is ignored");
+    @(posedge adc_clk);
+    pulse_adc_rst(205.0, 0.0);
+    begin
+      slot_t early = '{default: '0};
+      early.step_level = 1;
+      push_slot(early);
+      early.valid = 1;
+      early.unseen = 1;
+      for (int c = 0; c < CHANNELS; c++)
+        early.channel[c] = background(0, c);
+      push_slot(early);
+      push_idle(2);
+    end
+    push_rotation(64, '{defect(20, 21, STYLE_PIT)});
+    push_rotation(64);
     finish_test(64);
   endtask
 
@@ -1372,6 +1503,79 @@ module sandfish_tb;
       match_records();
     end
     finish_test(64);
+    test_capture_mode();
+  endtask
+
+  // In capture mode every domain runs on clk, so steps reach the track with adc_clk idle.
+  task automatic test_capture_mode();
+    int steps = 5;
+    bit [RING_BITS-1:0] frame = {{(RING_BITS - SETTINGS_BITS){1'b0}}, RESET_SETTINGS};
+    status_t seen;
+    note("capture mode: samples and ring on clk, adc_clk and ring_clk ignored");
+    wait_output_idle();
+    output_checks = 0;
+    adc_on_clk = 1;
+    clk_half = 20.0;
+    @(negedge clk);
+    test_mode = 1;
+    rst_n = 0;
+    adc_rst_n = 0;
+    ring_rst_n = 0;
+    feed_model = 0;
+    adc_frame = 0;
+    enc_index = 0;
+    enc_step = 0;
+    ring_update = 0;
+    repeat (8)
+      @(negedge clk);
+    rst_n = 1;
+    adc_rst_n = 1;
+    ring_rst_n = 1;
+    repeat (8)
+      @(negedge clk);
+
+    // send samples on both clk edges, with a step edge every eight samples
+    for (int i = 0; i < 8 * steps + 24; i++) begin
+      @(posedge clk);
+      #2;
+      adc_frame = 1;
+      adc_data = {12'(background(0, 1)), 12'(background(0, 0))};
+      enc_step = (i < 8 * steps) && (i % 8 < 4);
+      @(negedge clk);
+      #2;
+      adc_data = {12'(background(0, 3)), 12'(background(0, 2))};
+    end
+    @(posedge clk);
+    #2;
+    adc_frame = 0;
+
+    // Two updates on clk: the first is taken at once, the second loads its snapshot.
+    // The frame between them takes far longer than the handshake.
+    for (int update = 0; update < 2; update++) begin
+      for (int i = 0; i < RING_BITS; i++) begin
+        ring_din = frame[i];
+        @(posedge clk);
+        #2;
+      end
+      ring_update = 1;
+      @(posedge clk);
+      #2;
+      ring_update = 0;
+    end
+    for (int i = 0; i < STATUS_BITS; i++) begin
+      seen[i] = ring_dout;
+      @(posedge clk);
+      #2;
+    end
+    note($sformatf("capture mode status: track %0d, learning %0d", seen.track, seen.learning));
+    if (seen.track != steps)
+      fail($sformatf("capture mode: track %0d, expected %0d", seen.track, steps));
+    if (seen.learning !== 1'b1)
+      fail("capture mode: learning is not set after rst_n");
+
+    test_mode = 0;
+    clk_half = clk_period / 2.0;
+    adc_on_clk = 0;
   endtask
 
   task automatic run_test(string name);
