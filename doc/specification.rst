@@ -607,7 +607,8 @@ discards the open components and counts them in discarded_components,
 empties both segment lists, and links all 512 labels as free, with 512 writes
 on port B of L. During the pass the merge takes each queue entry and drops
 it. A dropped run segment is counted in dropped_segments, and a dropped index
-entry is not counted. A run segment that arrives after the pass but before
+entry is not counted, but it still starts a rotation and sets that rotation's
+track. A run segment that arrives after the pass but before
 the next index entry is merged against the empty previous list.
 
 Wrap registers
@@ -891,13 +892,13 @@ outline is fixed at RTL freeze.
      - exact, from the macro sizes
    * - Standard cell area (32,000 cells with the hold delay cells)
      - 0.70 mm2
-     - from the synthesis run record
+     - 0.597 mm2 (RTL freeze)
    * - Core area, (1.442 + 0.70) / 0.53
      - 4.04 mm2, side 2.01 mm
-     - from the floorplan run record
+     - 3.85 mm2, side 1.96 mm (RTL freeze)
    * - Die side, core plus about 340 um a side
      - 2.7 mm
-     - from the floorplan run record
+     - 2.69184 mm (RTL freeze)
 
 The 340 um on each side of the core is the 180 um pad cell, the 70 um bond
 pad and about 90 um for the core power ring gap and the seal ring. The
@@ -1079,6 +1080,29 @@ shifted at 25 MHz through the clk pad.
 RTL freeze
 ----------
 
-The RTL is not yet frozen. The die outline, which the sign-off limits take
-at RTL freeze, is therefore still open, and the estimates above stand until
-synthesis and the floorplan run replace them.
+The RTL is frozen at commit b72341a. Its synthesis gives 32,565 cells, of
+which 31,428 are neither buffers nor ties, and the floorplan sizes the core
+at 53% utilization from that netlist. The outline below is fixed from this
+commit on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Frozen value
+   * - Standard cell area after placement and repair
+     - 0.597 mm2
+   * - SRAM area
+     - 1.442 mm2
+   * - Core, width x height
+     - 1961.8 x 1961.8 um
+   * - Utilization, cells and macros over the core
+     - 52.98%
+   * - Die side
+     - 2691.84 um
+   * - Die area
+     - 7.246 mm2
+
+Any later RTL change needs a reason from a sign-off report, a review finding
+or a failing test, and is listed with that reason in the run records.
