@@ -116,6 +116,7 @@ test: ci
 # whole sign-off
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) own-checks own-checks-bad
 
 clean:
 	rm -rf $(BUILD)/*
