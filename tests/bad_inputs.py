@@ -63,7 +63,7 @@ def signal_on_top_metal(definition):
 
 
 def heavy_straps(source, target):
-    """Every TopMetal2 segment of VDD carries ten times its current"""
+    """Every TopMetal2 segment of VDD carries a hundred times its current"""
     os.makedirs(target, exist_ok=True)
     for net in ("VDD", "VSS"):
         for kind in ("current", "voltage"):
@@ -77,7 +77,7 @@ def heavy_straps(source, target):
     changed = 0
     for row in rows[1:]:
         if row[0] == row[3] == "TopMetal2":
-            row[6] = f"{10 * float(row[6]):.4e}"
+            row[6] = f"{100 * float(row[6]):.4e}"
             changed += 1
     if changed == 0:
         fail("no TopMetal2 segment in VDD.current.csv")
