@@ -137,8 +137,11 @@ resets through further cases.
        cycles required at W = 4.
      - serious
      - Open. The merge takes one previous component per cycle, bound by the
-       previous-list fetch of one word per cycle, so 256 components take 257
-       cycles against the 43 that a window of 6 requires. The segment queue
+       previous-list fetch of one word per cycle and by one label resolve a
+       cycle on the label table's read port, so 256 components take 257
+       cycles against the 43 that a window of 6 requires. A 64-bit list word
+       holds at most two 28-bit entries, so W entries a cycle need wider
+       list memories and more label read ports than the plan gives. The segment queue
        peaks at 5 of 8 and no sample is dropped (run 003).
      - +test=merge with the 256-component case, +test=workload
    * - S2

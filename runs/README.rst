@@ -59,3 +59,16 @@ the figure was not measured.
      - 0 (router), 4 fill rules (deck)
      - 30,525
      - `004 <004-first-full-pass.rst>`_
+   * - 005
+     - b72341a
+     - sealed GDS, whole sign-off
+     - +0.231 (sign-off)
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0 (router), pass (deck)
+     - 31,428
+     - `005 <005-rtl-freeze.rst>`_
+
+``signoff.csv`` holds the main figures of run 005 as the sign-off command
+wrote them with ``--record``. Its record check compares later runs with it.
