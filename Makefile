@@ -82,6 +82,7 @@ own-checks-bad: check-sim-bad
 	$(call expect_failure,outline,env OUTLINE_DEF=$(CHECKS_DIR)/bad/swapped_pads.def $(LAYOUT_CHECK) scripts/check_outline.tcl,FAIL adc_data order on the west edge)
 	$(call expect_failure,grid_density,$(PYTHON_EXE) scripts/check_grid_density.py $(CHECKS_DIR)/bad/ir/ir --def $(FINAL_DEF) --out $(CHECKS_DIR)/bad/grid,FAIL VDD TopMetal2 current density)
 	$(call expect_failure,routing_layers,env LAYERS_DEF=$(CHECKS_DIR)/bad/signal_on_top_metal.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL TopMetal2 for power only)
+	$(call expect_failure,trunk_width,env LAYERS_DEF=$(CHECKS_DIR)/bad/narrow_trunks.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL clock trunk width)
 	$(call expect_failure,topmetal2_spacing,$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(CHECKS_DIR)/bad/close_strap.def,closer than 5.0 um)
 
 # check the bench on the RTL

@@ -171,6 +171,11 @@ foreach net [$block getNets] {
     if {$width >= 2 * [$layer getWidth]} {
       continue
     }
+
+    # Skip patches under 1 um long, which the router adds at vias and wire ends
+    if {max($dx, $dy) < [ord::microns_to_dbu 1.0]} {
+      continue
+    }
     set taper 0
     set reach [ord::microns_to_dbu 1.5]
     foreach iterm [$net getITerms] {

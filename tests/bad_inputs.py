@@ -62,6 +62,14 @@ def signal_on_top_metal(definition):
     return definition.replace(match.group(0), match.group(0).replace(match.group(2), wire + match.group(2)), 1)
 
 
+def narrow_trunks(definition):
+    """The clock nets lose their double-width rule, so their wires are read at minimum width"""
+    changed, count = re.subn(r"( \+ USE CLOCK) \+ NONDEFAULTRULE \S+", r"\1", definition)
+    if count == 0:
+        fail("no clock net with a non-default rule in the DEF")
+    return changed
+
+
 def heavy_straps(source, target):
     """Every TopMetal2 segment of VDD carries a hundred times its current"""
     os.makedirs(target, exist_ok=True)
@@ -98,6 +106,7 @@ def main():
     write(os.path.join(arguments.out, "swapped_pads.def"), swapped_pads(definition))
     write(os.path.join(arguments.out, "close_strap.def"), close_strap(definition))
     write(os.path.join(arguments.out, "signal_on_top_metal.def"), signal_on_top_metal(definition))
+    write(os.path.join(arguments.out, "narrow_trunks.def"), narrow_trunks(definition))
     heavy_straps(arguments.ir, os.path.join(arguments.out, "ir", "ir"))
     report = os.path.join(os.path.dirname(os.path.abspath(arguments.ir.rstrip("/"))), "report.json")
     shutil.copy(report, os.path.join(arguments.out, "ir", "report.json"))
