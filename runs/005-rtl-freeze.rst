@@ -41,6 +41,15 @@ Each change has its reason from a report or a failing test.
        adc_rst_n restart, 14 expected
      - passes; the reference model takes the same rule
 
+After the sign-off run, the assertion ``closure_to_fifo`` was added to the
+core, because review row R5 asks for a closure-to-write latency assertion in
+every bench run and none was there. It holds that every record is written to
+the defect FIFO exactly four cycles after its closure (three after
+close_valid), within the specification's 10 cycles. It fails when the depth
+is changed to two, and every bench run passes with it. Synthesis of the RTL
+with the assertion gives a netlist byte for byte equal to the one laid out
+here, so the layout and sign-off figures stand.
+
 Layout
 ------
 
