@@ -16,7 +16,8 @@ a 75-pad ring.
 passes 28 checks, and its one open item is a fault of the sign-off command
 itself (see Open items). The RTL is frozen at commit b72341a, and the figures
 below come from run 005 on that commit, whose record is in
-`runs/005-rtl-freeze.rst`.
+`runs/005-rtl-freeze.rst`. Later commits change no logic: the one RTL
+change after it is an assertion, and its synthesis gives the same netlist.
 
 ## Targets and results
 
@@ -87,6 +88,8 @@ never committed.
   the rate needs a change of the plan's memories.
 - Five mutants survive (within the bar); the bench does not drive scan
   shift in RTL.
-- The bench's closure-latency check at the pins is loose (10 us).
+- The bench's own closure-latency check at the pins is loose (10 us). The
+  10-cycle target is held by the core's assertion closure_to_fifo in every
+  bench run (four cycles measured by design).
 
 Every open item stands in `signoff/pending` or here with its figure.
