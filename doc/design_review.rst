@@ -8,6 +8,12 @@ design itself. Rows R1 to R14 come from that review, and rows S1 to S6 from
 a second review of the fixed plan, which took the merge, the tracker and the
 resets through further cases.
 
+A third review took the merge's new design, made after the RTL freeze for
+the merge rate of case S1, through concrete cases. It worked from the
+design's description in the specification while the RTL was being written,
+and the RTL and the description were changed for each row before the RTL was
+committed. Rows M1 to M7 come from it.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -184,8 +190,122 @@ resets through further cases.
        and not by ring_rst_n.
      - +test=ring and +test=resets_adc, ring_rst_n alone after odd and even
        loads
+   * - M1
+     - A segment over 13 to 16 one-bin components at W = 4 stalls on the
+       union queue. Its first three cycles queue 3, 4 and 4 losers while
+       one is written each cycle, so 4 of the 12 entries are free in the
+       fourth cycle, and the window waits two cycles for the six it needs.
+       It takes 6 cycles instead of 4 (10 instead of 4 at W = 8), although
+       the busy-time rule is stated for n up to 4W.
+     - minor
+     - Both queues hold whole window cycles (four sets) instead of single
+       entries, so four cycles of any number of losers and operations fit,
+       and the rule holds for n up to 4W.
+     - +test=merge_rate with n up to 4W and the assertion of ceil(n/W)
+       cycles
+   * - M2
+     - One segment over 256 one-bin components at W = 4 keeps the window
+       about 246 cycles, and the union and operation queues need 11 more
+       before the index entry can leave, 257 in all against 64 required and
+       no better than the frozen merge. A scratch over 64 components takes
+       54 cycles against 16. Beyond 4W each component costs one cycle on
+       each of four single ports: the list read, a resolve read on port A
+       of L, a union write on port B of L and a feature read on port A of
+       F0 to F2. The busy-time section names only the first two.
+     - serious
+     - Open, listed in signoff/pending. The window now joins W components a
+       cycle and queues unions and feature operations, which meets the rule
+       up to 4W, but beyond the queues the four ports bind at about one
+       cycle a component. The specification's Merge busy time gives the
+       limit, and runs/006-merge-rate.rst the designs tried with their
+       figures. No sample is dropped in this case.
+     - +test=merge_rate with n = 1 to 4W, +test=workload with the second
+       review's case, reporting the segment queue's peak
+   * - M3
+     - The previous rotation holds 256 one-bin components, and the first
+       segment of the current rotation is one bin at bin 480, over a single
+       component. Entries are passed only while a segment is in the window,
+       so this segment passes 240 entries, 16 from the prefetch queue and
+       the rest at one per cycle, and keeps the window about 230 cycles
+       against 1 required.
+     - serious
+     - Fixed as proposed: while no segment is in the merge, in the segment
+       queue or leaving the segment unit, the window passes entries that end
+       below the segment unit's horizon (the open run's first bin, or the
+       bin of the last sample taken).
+     - +test=merge_rate with the n entries under the segment preceded by 4W
+       to 256 untouched previous entries
+   * - M4
+     - Early in the index pass, while the operation queue holds the
+       operations of a segment over 12 components, a segment that touches
+       nothing takes label 41, just above the pass's position. Its root
+       write is made at once, but its end operation waits in the queue. The
+       pass reads 41 as a root, and its check, which goes ahead of the
+       queue, finds in F the tag of the component that last held label 41,
+       or power-up contents, and that tag can lie two rotations back. It
+       closes 41, writes a stale record and frees the label while the
+       segment's list entry and operation still name it. A new label's
+       queued operation has no segment in the previous rotation, unlike
+       the other queued roots.
+     - serious
+     - Fixed another way: a new label is written as a root into L only when
+       its segment's last operation leaves the operation queue, so the pass
+       reads it as free until its features are on their way. Every other
+       root that a queued operation names has a segment in the previous
+       rotation and cannot close.
+     - +test=labels with a new label taken just above the pass's position
+       while the operation queue holds four or more operations, and an
+       assertion in the merge that no check names a label that a queued
+       operation names
+   * - M5
+     - A resolve read of label 9 is issued in cycle 20, in which the window
+       joins 9 to 5. Cycle 21 joins 5 to 2, and the two unions are written
+       to L in cycles 21 and 22. The read returns in cycle 22 with 9 a
+       root, and one look-up in the union queue and the last three written
+       unions maps 9 to 5, which is no longer a root. A union set decided in
+       cycle 22 itself is in neither place. The entry keeps 5, and the
+       next segment that joins it adds the dead feature entry of 5 and
+       leaves 2 as a separate component, so one defect gives two records
+       and part of its sum is counted twice.
+     - serious
+     - The RTL maps a returning result through the queued union sets and the
+       unions written in the last two cycles, whose winners follow every
+       later union set, and then through the union set of the cycle in which
+       it is stored, which covers this case.
+     - +test=labels with chains of 2 to 5 steps and a union on the chain
+       in each cycle of a resolve read, and an assertion in the merge that
+       every resolved prefetch entry names a root
+   * - M6
+     - adc_rst_n arrives while the union queue holds losers behind the
+       256-component segment. Port B serves the initialization pass first
+       and the union queue after it, so after the 512 free links a queued
+       union 12 to 3 makes label 12 a child. The free list then runs from
+       11 into 12 and on to 3, labels 3 to 11 are handed out twice, and
+       two components share a label. The description does not say that a
+       restart empties the queues.
+     - serious
+     - Fixed: a restart empties the prefetch, union and operation queues and
+       the feature pipeline before the initialization pass, and the losers
+       of each cycle leave the count of open components when they are
+       decided.
+     - +test=resets_adc with adc_rst_n while the union and operation
+       queues are full, and an assertion in the merge that all 512 labels
+       are free at the end of the initialization pass
+   * - M7
+     - A segment is dropped because the free list is empty, so it puts no
+       operation into the operation queue. The next segment may enter the
+       window only after the first operation of the one before has left
+       the queue, and read literally it waits for an operation that never
+       comes, so the merge stops.
+     - minor
+     - No change needed in the RTL: only a segment's first operation waits,
+       and only while the first operation of the segment before is still
+       queued. A dropped segment puts no operation and does not wait. The
+       specification now says so.
+     - +test=overflow with the free list empty and a dropped segment
+       followed at once by a segment that touches a component
 
-The review also recomputed the pads per edge, the DDR and output windows,
-the clk insertion, the floorplan at a 2.0 mm core, the insertion of the
-falling adc_clk edge, and the IR and EM margins at the estimated peak
+The first review also recomputed the pads per edge, the DDR and output
+windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of
+the falling adc_clk edge, and the IR and EM margins at the estimated peak
 current, and found them within their targets, so they were left unchanged.

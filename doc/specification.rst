@@ -105,9 +105,12 @@ counters are read over the ring. The testbench's workload run reports the
 dropped samples, which must be 0, and the scan rate, which must be at least
 50 MS/s.
 
-The compare window W (parameter ``MERGE_WINDOW``, planned at 4) is the main
-sizing parameter. Values from 2 to 8 are accepted, and the value is set after
-the first synthesis to bring the design nearest 32,000 cells.
+The compare window W (parameter ``MERGE_WINDOW``) is the main sizing
+parameter. Values from 2 to 8 are accepted, and the value is set after
+synthesis to bring the design nearest 32,000 cells. With the merge that joins
+W components per cycle, synthesis gives 30,220 cells at W = 2, 32,991 at
+W = 3, 36,127 at W = 4 and 41,121 at W = 5 (29,336, 31,908, 34,625 and
+39,070 without buffers and ties), so W is 3.
 
 
 Operating range
@@ -567,13 +570,30 @@ each step. The root is not written back into the label's entry, so a chain
 costs one read per step each time it is followed until the index pass frees
 its labels.
 
-The resolve loop takes the lowest root among the overlapping entries and the
-current segment's running label, writes the union (the loser points to the
-winner), and forwards it to the window and the queue in the same cycle. This
-loop must close in one clock period, because each segment's label depends on
-the last. A segment that touches no component takes a new label from the
-free list. When the list is empty the segment is dropped and counted in
-dropped_segments.
+The window joins every component that the current segment touches in one
+cycle. The resolve loop takes the lowest root among the overlapping entries,
+the wrap registers under test and the current segment's running label, and
+makes it the segment's label. Every other root among them loses to it. The
+union set of the cycle (up to W + 2 losers and their winner) is applied to
+every label that the merge holds in registers in the next cycle, so the
+window always sees current roots. This loop must close in one clock period,
+because each segment's label depends on the last. A segment that touches no
+component takes a new label from the free list. When the list is empty the
+segment is dropped and counted in dropped_segments.
+
+Union queue
+~~~~~~~~~~~
+
+Port B of L writes one label per cycle, so each window cycle's union set
+waits whole in the union queue (four sets) and gives up its losers one per
+cycle. The queued winners follow the union sets of later cycles, so they
+always name current roots. A resolve read returns L as it was when issued,
+so its result is first mapped through the queued sets and the unions written
+in the last two cycles (whose winners are kept current in the same way), and
+then through the union set of the cycle in which it is stored. Port B serves
+the initialization pass first, then a new label's root write, then the union
+queue, then the labels that the index pass frees. The window stalls when a
+cycle with losers finds no free set.
 
 Index pass
 ~~~~~~~~~~
@@ -625,20 +645,59 @@ Prefetch queue and window
 
 The previous list (one 64-bit word per segment with its first bin, last bin,
 open_end and label) is read one word per cycle into a prefetch queue of 4W
-entries, filled ahead while the window is idle. The window tests W queued
-entries against the current segment in each cycle.
+entries, filled ahead while the window is idle. Each queued label is resolved
+in order, one L read per step, and stays current through the union sets.
+
+The window looks at the first W + 1 queued entries in each cycle. Up to W of
+them are taken: an entry that ends before the segment is passed, an entry
+inside the segment is joined and passed, and an entry that reaches beyond the
+segment is joined and kept for the next segment. The extra entry only tells
+whether the segment ends in this cycle, so a segment over exactly W entries
+still takes one cycle. The tail register is tested in the segment's first
+window cycle and the head register in its last one, alongside the queued
+entries. The window waits for an entry that is not yet fetched or resolved.
+
+While no segment is in the merge, in the segment queue or on its way from
+the segment unit, the window passes up to W resolved entries a cycle that
+end below the segment unit's horizon. The horizon is the first bin of the
+open run, or the bin of the last sample taken when no run is open, so no
+later segment of the rotation can touch those entries. The entries that a
+segment does not touch are therefore mostly gone before it arrives.
 
 Feature pipeline
 ~~~~~~~~~~~~~~~~
 
-A feature operation reads an entry on port A of F0 to F2, registers the SRAM
-output, adds and compares in 24-bit adders and min/max logic, and writes on
-port B one cycle later. Results in flight at the adder stage and at the write
-stage are forwarded to a following operation on the same root. A read of an
-address that port B writes in the same cycle is not made, and the value
-comes from the forwarding path. A segment is one operation. A union is two,
-reading the winner and the loser, so its result does not depend on what ran
-before it. A closure is one.
+Each root that joins a segment for the first time is one feature operation,
+and the segment's end is one more unless it ends with a join. The window
+puts the operations of each cycle as one set into an operation queue of four
+sets, and the pipeline takes one operation per cycle. The window stalls when
+a cycle with operations finds no free set. The first operation of a segment
+reads the segment's sums from a register, so a segment's first operation is
+not queued while the first operation of the segment before is still queued.
+A segment that is dropped, or ends without operations, does not wait.
+
+A new label is written as a root into L only when the operation that ends
+its segment leaves the queue, so the index pass never checks a label whose
+features are still queued.
+
+An operation reads an entry on port A of F0 to F2, registers the SRAM
+output, adds and compares in 24-bit adders and min/max logic, and accumulates
+the segment's result. The last operation writes the result to the segment's
+label on port B one cycle later. Results in flight at the adder stage and at
+the write stage are forwarded to a following operation on the same root. A
+read of an address that port B writes in the same cycle is not made, and the
+value comes from the forwarding path. A closure check is one operation. It
+takes the pipeline ahead of the queue, but only every other cycle while the
+queue holds operations.
+
+Queued operations keep their order, so each one sees the results of those
+before it. Every other root that a queued operation names has a segment in
+the previous rotation, so the index pass cannot close it before the
+operation runs. The next index entry waits until both queues are empty, and
+a restart empties them with the prefetch queue before the initialization
+pass starts. The losers of each cycle are counted out of the open components
+when they are decided, so discarded_components is right while unions are
+still queued.
 
 Closure
 ~~~~~~~
@@ -666,36 +725,47 @@ within 9 cycles, inside the specification's limit of 10 cycles.
 Merge busy time
 ~~~~~~~~~~~~~~~
 
-Run one after another, the operations of one segment keep the merge busy
-for one cycle per W queued entries, one cycle per previous entry beyond the
-queue, two cycles per union and one cycle per closure.
+A segment keeps the window for one cycle per W previous entries that it
+passes or joins, as long as the entries are in the prefetch queue and
+resolved. Joins, unions and feature operations add no cycles while the union
+and operation queues have free sets. Entries beyond the queue arrive at one
+per cycle at most, because each needs one list read and at least one L read
+to resolve it, and past four sets each further join costs a cycle on port B
+of L and on port A of F0 to F2. A segment over n separate components of the
+previous rotation therefore takes ceil(n / W) cycles for n up to 4W (one
+cycle for n = 0), and about one cycle per component beyond that. Entries
+ahead of a segment that it does not touch are passed while the merge is
+idle, so they cost the segment nothing unless it arrives behind other
+segments.
 
-The dimensioning case is a scratch crossing 64 separate components of the
-previous rotation, at 8 samples per bin and W = 4. The queue holds 16
-entries (4 cycles), 48 entries lie beyond it (48 cycles), and 63 unions take
-126 cycles, 178 cycles in all. In that time 178 / 2.35 = 76 samples arrive,
-which is 9.5 bins. Segments are at least two bins apart, so at most five
-segments arrive, the 8-entry segment queue absorbs them, and no sample waits
-in the sample FIFO. The dense-defect workload of the testbench includes this
-case.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-Costs counted this way miss the specification when one segment touches many
-small components. Take 256 one-bin components of the previous rotation
-(bins 0, 2, ..., 510) under one current segment over all 512 bins. Counted
-this way the segment costs 4 + 240 + 2 x 255 = 754 cycles, in which 321 samples (40 bins)
-arrive. If the next segments come every two bins, eight of them fill the
-queue within 16 bins (301 cycles), the sample FIFO fills 38 cycles later, and
-samples are dropped for the rest of the merge.
+   * - Case, W = 4, 8 samples per bin
+     - Specification
+     - Window, cycles
+     - Samples in that time
+   * - One segment over 1 to 16 one-bin components
+     - 1 to 4
+     - 1 to 4
+     - 1 or 2
+   * - A scratch over 64 separate components
+     - 16
+     - about 52
+     - 22
+   * - One segment over 256 one-bin components, then a one-bin segment
+       every two bins
+     - 64
+     - about 250
+     - 106
 
-The specification therefore requires that, with window W, a segment touching
-up to W components merges in one cycle, and each further W components cost
-one more cycle. For the case above with W = 4 that is 64 cycles, in which 27
-samples arrive, and the queue absorbs the one or two segments that they can
-form. To meet it the merge queues feature operations behind the window
-instead of stalling for them, or tests the previous entries while the run is
-still open. The busy time achieved, and the method used, are given in the run
-records.
-
+In the last case the samples form at most seven segments, which the 8-entry
+segment queue absorbs with the index entry, so no sample is dropped. The
+segment over 256 components still takes about one cycle per component, which
+misses the specification's rule by the list, label and feature port rates
+(see the run records for the designs that were tried, and the measured
+figures).
 
 Classifier
 ----------
