@@ -82,6 +82,7 @@ set supply_kinds {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVD
 set pad_count 0
 foreach edge {west south east north} {
   set pads($edge) {}
+  set ring($edge) {}
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -101,8 +102,19 @@ foreach inst [$block getInsts] {
     }
   }
   set along [expr {($edge in {north south} ? $x : $y) / [$block getDbUnitsPerMicron]}]
+
+  # Find the centre of its bond pad
+  set bond [$block findInst IO_BOND_[$inst getName]]
+  if {$bond eq "NULL"} {
+    set centre {}
+  } else {
+    set bond_box [$bond getBBox]
+    set centre [list [ord::dbu_to_microns [expr {([$bond_box xMin] + [$bond_box xMax]) / 2}]] \
+      [ord::dbu_to_microns [expr {([$bond_box yMin] + [$bond_box yMax]) / 2}]]]
+  }
   if {[dict exists $supply_kinds $master]} {
     lappend pads($edge) [list $along [dict get $supply_kinds $master]]
+    lappend ring($edge) [list $along [dict get $supply_kinds $master] $master $centre]
     continue
   }
 
@@ -118,6 +130,7 @@ foreach inst [$block getInsts] {
     set port "[$inst getName] (no port)"
   }
   lappend pads($edge) [list $along $port]
+  lappend ring($edge) [list $along $port $master $centre]
 }
 report "pad count" [expr {$pad_count == 75}] "$pad_count pads, plan 75"
 
@@ -199,6 +212,65 @@ foreach pad $pads(north) {
 report "clk at the centre of the north edge" \
   [expr {$clock_position ne "" && abs($clock_position - $die_middle) <= 40.0}] \
   [expr {$clock_position eq "" ? "no clk pad" : "[format %.1f [expr {$clock_position - $die_middle}]] um from the centre, at most 40 um"}]
+
+# Pinout table
+# The table runs counterclockwise from the north end of the west edge.
+set pinout_file [setting OUTLINE_PINOUT doc/pinout.rst]
+if {![file exists $pinout_file]} {
+  puts "outline: FAIL missing pinout $pinout_file"
+  exit 1
+}
+puts "outline: reading $pinout_file"
+set stream [open $pinout_file]
+set rows {}
+while {[gets $stream line] >= 0} {
+  if {[regexp {^   \* - (.*)$} $line -> cell]} {
+    lappend rows [list $cell]
+  } elseif {[regexp {^     - (.*)$} $line -> cell] && $rows ne {}} {
+    lset rows end [concat [lindex $rows end] [list $cell]]
+  }
+}
+close $stream
+set header [lindex $rows 0]
+set columns [lmap name {Port "Pad cell" "Centre (um)"} {lsearch -exact $header $name}]
+if {-1 in $columns} {
+  puts "outline: FAIL $pinout_file has no Port, Pad cell and Centre (um) columns"
+  exit 1
+}
+set layout_ring [concat [lreverse [lsort -real -index 0 $ring(west)]] [lsort -real -index 0 $ring(south)] \
+  [lsort -real -index 0 $ring(east)] [lreverse [lsort -real -index 0 $ring(north)]]]
+set table_ring [lrange $rows 1 end]
+report "pinout rows" [expr {[llength $table_ring] == [llength $layout_ring]}] \
+  "[llength $table_ring] rows in $pinout_file, [llength $layout_ring] pads in the layout"
+
+# Compare order, cells and bond pads row by row
+set tolerance 1.0
+set order_errors {}
+set cell_errors {}
+set centre_errors {}
+set number 0
+foreach pad $layout_ring row $table_ring {
+  incr number
+  lassign $pad along port master centre
+  lassign [lmap column $columns {lindex $row $column}] table_port table_master table_centre
+  if {$port ne $table_port} {
+    lappend order_errors "pad $number $table_port, layout $port"
+  }
+  if {"``$master``" ne $table_master} {
+    lappend cell_errors "pad $number $table_master, layout $master"
+  }
+  lassign [split $table_centre ,] table_x table_y
+  if {$centre eq {} || ![string is double -strict [string trim $table_x]] || ![string is double -strict [string trim $table_y]]
+      || abs([lindex $centre 0] - $table_x) > $tolerance || abs([lindex $centre 1] - $table_y) > $tolerance} {
+    lappend centre_errors "pad $number ($table_centre), layout ([join $centre {, }])"
+  }
+}
+report "pinout pad order" [expr {$order_errors eq {}}] \
+  [expr {$order_errors eq {} ? "every row matches" : "[llength $order_errors] rows differ: [lrange $order_errors 0 3]"}]
+report "pinout pad cells" [expr {$cell_errors eq {}}] \
+  [expr {$cell_errors eq {} ? "every row matches" : "[llength $cell_errors] rows differ: [lrange $cell_errors 0 3]"}]
+report "pinout bond-pad centres" [expr {$centre_errors eq {}}] \
+  [expr {$centre_errors eq {} ? "every centre within $tolerance um" : "[llength $centre_errors] beyond $tolerance um: [lrange $centre_errors 0 3]"}]
 
 if {$failures > 0} {
   puts "outline: $failures checks failed"

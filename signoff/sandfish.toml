@@ -132,3 +132,15 @@ reason = "a synchronized reset reaches another domain only through a two-flop sy
 [[retimed]]
 registers = ["u_core.u_merge.*"]
 reason = "synthesis merges and re-encodes the merge's queue pointers and label copies; the equivalence check proves the synthesized netlist equal to the RTL"
+
+# hand-off views, committed and rebuilt by make views
+[vars]
+views = "build/views"
+
+[[rebuilt]]
+committed = "views/sandfish.lef"
+built = "$views/sandfish.lef"
+
+[[rebuilt]]
+committed = "views/sandfish_*.lib"
+built = "$views/sandfish_*.lib"
