@@ -44,6 +44,8 @@ define layout_check
 endef
 
 include tools/checks.mk
+include tools/views.mk
+include tools/power.mk
 
 .PHONY: own-checks own-checks-bad check-clock-tree check-outline check-grid-density check-routing-layers check-topmetal2-spacing
 
@@ -59,10 +61,19 @@ check-outline:
 	$(call layout_check,outline,OUTLINE_DEF=$(FINAL_DEF),scripts/check_outline.tcl)
 
 check-grid-density:
-	@$(PYTHON_EXE) scripts/check_grid_density.py $(SIGNOFF_IR) --def $(FINAL_DEF) --out $(CHECKS_DIR)/grid
+	@$(PYTHON_EXE) scripts/check_grid_density.py $(SIGNOFF_IR) --def $(FINAL_DEF) --window-factor $(PEAK_WINDOW_FILE) --out $(CHECKS_DIR)/grid
 
 check-routing-layers:
 	$(call layout_check,routing_layers,LAYERS_DEF=$(FINAL_DEF),scripts/check_routing_layers.tcl)
+
+.PHONY: power-maps
+
+# Drop and current density maps at 1.25 times peak, from the grid check, with a copy for the documents
+MAPS_DIR ?= $(BUILD)/maps
+MAPS_RUN ?= run 007
+power-maps: check-grid-density
+	@$(PYTHON_EXE) scripts/power_maps.py $(CHECKS_DIR)/grid --run "$(MAPS_RUN)" --out $(MAPS_DIR)
+	cp $(MAPS_DIR)/VDD_drop.png $(MAPS_DIR)/VSS_drop.png $(MAPS_DIR)/current_density.png doc/images/
 
 check-topmetal2-spacing:
 	@$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(FINAL_GDS) --markers $(CHECKS_DIR)/tm2_markers.gds
@@ -80,7 +91,9 @@ own-checks-bad: check-sim-bad
 	@$(PYTHON_EXE) tests/bad_inputs.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --out $(CHECKS_DIR)/bad
 	$(call expect_failure,clock_slew,env CLOCK_DEF=$(FINAL_DEF) CLOCK_CONSTRAINTS=$(CHECKS_DIR)/bad/constraints $(LAYOUT_CHECK) scripts/check_clock_tree.tcl,FAIL clock slew in func at slow)
 	$(call expect_failure,outline,env OUTLINE_DEF=$(CHECKS_DIR)/bad/swapped_pads.def $(LAYOUT_CHECK) scripts/check_outline.tcl,FAIL adc_data order on the west edge)
-	$(call expect_failure,grid_density,$(PYTHON_EXE) scripts/check_grid_density.py $(CHECKS_DIR)/bad/ir/ir --def $(FINAL_DEF) --out $(CHECKS_DIR)/bad/grid,FAIL VDD TopMetal2 current density)
+	$(call expect_failure,pinout,env OUTLINE_DEF=$(FINAL_DEF) OUTLINE_PINOUT=$(CHECKS_DIR)/bad/moved_bond_pad.rst $(LAYOUT_CHECK) scripts/check_outline.tcl,FAIL pinout bond-pad centres)
+	$(call expect_failure,grid_density,$(PYTHON_EXE) scripts/check_grid_density.py $(CHECKS_DIR)/bad/ir/ir --def $(FINAL_DEF) --window-factor $(PEAK_WINDOW_FILE) --out $(CHECKS_DIR)/bad/grid,FAIL VDD TopMetal2 current density)
+	$(call expect_failure,window_factor,$(PYTHON_EXE) scripts/check_grid_density.py $(SIGNOFF_IR) --def $(FINAL_DEF) --window-factor $(CHECKS_DIR)/bad/no_window_factor.json --out $(CHECKS_DIR)/bad/grid_window,missing window factor)
 	$(call expect_failure,routing_layers,env LAYERS_DEF=$(CHECKS_DIR)/bad/signal_on_top_metal.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL TopMetal2 for power only)
 	$(call expect_failure,trunk_width,env LAYERS_DEF=$(CHECKS_DIR)/bad/narrow_trunks.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL clock trunk width)
 	$(call expect_failure,topmetal2_spacing,$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(CHECKS_DIR)/bad/close_strap.def,closer than 5.0 um)
@@ -114,10 +127,17 @@ ci: function place equivalence early floorplan-check
 
 test: ci
 
-# whole sign-off
+# hand-off views, whole sign-off, then the own checks
 signoff: final
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) own-checks own-checks-bad
+	$(MAKE) peak-window own-checks own-checks-bad
+
+.PHONY: pinout
+
+# Pinout table of the final layout
+pinout:
+	@set -o pipefail; PINOUT_DEF=$(FINAL_DEF) $(LAYOUT_CHECK) scripts/write_pinout.tcl 2>&1 | grep -v '^\[INFO'
 
 clean:
 	rm -rf $(BUILD)/*

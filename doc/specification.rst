@@ -896,6 +896,9 @@ T0 and T1 in its first rotation and the initialization pass rebuilds L.
 S0, S1, F0 to F2, D0 and D1 are read only where they have been written, so
 power-up contents do not reach an output.
 
+For the fast corner (1.32 V, -40 C) the memories are read with the kit's
+1.32 V, -55 C views, the nearest that the kit gives.
+
 
 Timing budgets
 --------------
@@ -1043,12 +1046,14 @@ runs beside it for more than 50 um, in straps and rings too.
 Budgets
 ~~~~~~~
 
-Peak power is that of the testbench's dense-defect workload at full scan
-rate. The static IR drop limit is 2% per rail at 1.25 times peak, and the
-drop scales with the current, so the limit is 1.6% at peak, 19.2 mV at
-1.2 V. The LEF DC current limits are derated for fifteen years of continuous
-service in a warm cabinet. Every grid wire and via must carry less than 60%
-of its LEF DC limit at 1.25 times peak, which is 48% at peak.
+Peak is the core supply current of the testbench's dense-defect workload at
+full scan rate, at the corner and in the window that draw the most (see
+`Peak supply current`_). The static IR drop limit is 2% per rail at 1.25
+times peak, and the drop scales with the current, so the limit is 1.6% at
+peak, 19.2 mV at 1.2 V. The LEF DC current limits are derated for fifteen
+years of continuous service in a warm cabinet. Every grid wire and via must
+carry less than 60% of its LEF DC limit at 1.25 times peak, which is 48% at
+peak.
 
 .. list-table::
    :header-rows: 1
@@ -1095,6 +1100,110 @@ and are estimates until the workload run gives the peak.
 
 The strap widths and pitches chosen, and the drop and current density
 measured at 1.25 times peak, are given in the run records.
+
+Peak supply current
+~~~~~~~~~~~~~~~~~~~
+
+Peak is the larger of the workload's average current and the current of its
+busiest window, at the corner that draws the most. Sign-off computes the
+average activity over the whole bench run, set-up and drain included. In the
+layout that follows run 005, with the merge that joins three components per
+cycle, the busiest microsecond (about 120 cycles of clk) begins 0.23 us after
+the index that ends the rotation with the 64-pit burst, where the merge runs
+its index pass. It draws 1.72 times the whole run's core power at the fast
+corner with sign-off's extraction, so peak is that window. The pad cells are left out, because their
+current does not flow in the core grid.
+
+``make peak-window`` measures that factor on the final layout and writes it,
+with the hash of the DEF, to ``build/peak_window/window_factor.json``. It runs
+the workload test on the RTL with a VCD of the chip, and the timer computes
+the core power of the layout at the fast corner over the whole run, over
+each rotation and over windows of 1 us. The run sets the activity of every
+register output, clock gate output, memory pin and input, and the timer
+propagates it through the logic in between. The clocks are stopped at the
+clock gates, so a gated register draws clock power only while its gate is
+open. Windows start every 250 ns and at every index. The 32 with the most
+register toggles weighted by fanout, the 16 with the most memory accesses,
+12 drawn at random and those at the indexes are computed in full, and the two
+busiest are then shifted in steps of 50 ns. The factor is the busiest
+window's core power over the whole run's. The target takes about four
+minutes on four threads.
+
+Propagation from the registers overstates the power and can understate the
+swing between windows. On run 005 it gives 20.7 mW for the whole run at the
+fast corner, against 18.6 mW from sign-off's gate-level activity, and 1.32
+times that for the microsecond from 439.39 us, where the gate-level activity
+gives 1.38 times. Its factor for run 005 is 1.82. The
+factor of 1.39 used before came from windows on a fixed grid, which split the
+burst between two of them.
+
+The fast corner draws the most current. With the same activity as the
+typical corner, its core power is 23% higher and its supply 10% higher, so
+its current is 12% higher. Run 005 gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Corner
+     - Power with pads
+     - Core power
+     - Core current
+   * - slow, 1.08 V, 125 C
+     - 18.50 mW
+     - 12.33 mW
+     - 11.41 mA
+   * - typical, 1.20 V, 25 C
+     - 22.63 mW
+     - 15.12 mW
+     - 12.60 mA
+   * - fast, 1.32 V, -40 C
+     - 27.58 mW
+     - 18.58 mW
+     - 14.08 mA
+   * - peak: fast, busiest microsecond
+     -
+     - 33.8 mW
+     - 25.6 mA
+
+The grid check (``make check-grid-density``) reads the factor from that file
+and fails where the file is missing, cannot be read or belongs to another
+layout, so you must run ``make peak-window`` again whenever the layout
+changes. It computes the power at each corner from sign-off's parasitics and
+activity, takes the largest core current, multiplies it by the factor and
+scales sign-off's currents and drops, which are those of the typical corner,
+to 1.25 times that peak (2.54 times in run 005). It judges the drop against
+the supply of the corner where the drop is the largest share of it, the fast
+corner at 1.32 V. The scaling takes every cell's current to change by the
+same factor. At the fast corner the memories' current rises by 1.44 against
+1.12 for the core, but they draw 3% of the core current on average.
+
+At 1.25 times peak, run 005 has a static drop of 5.02 mV (0.38%) on VDD and
+4.55 mV (0.34%) on VSS, and its worst current density is 93.6% of the
+derated limit, on the VSS Metal1 rails. The 100 mA used to size the grid
+above is about four times the peak.
+
+The memories are the exception. In the busiest 100 ns found in run 005, the
+index pass reads the label and feature memories every cycle, and they draw
+23 mW at the fast corner against 0.5 mW on average, while the core draws
+35.8 mA. That
+current is concentrated at the memories, where scaling the average map would
+not put it, so the grid was solved once for that window with each cell's own
+power at 1.25 times. It gives a drop of 6.85 mV (0.52%) on VDD and 4.61 mV
+(0.35%) on VSS, and at most 67.1% of the current density limit (VDD Metal1),
+within both limits. The grid check does not repeat that case, because it
+needs a simulation of the window.
+
+``make power-maps`` draws the maps below from the grid check's results. They
+show run 005, the layout of the RTL freeze, at 1.25 times peak at the fast
+corner. Dark grey marks places without a cell pin (drop) or a grid wire
+(current density).
+
+.. image:: images/VDD_drop.png
+
+.. image:: images/VSS_drop.png
+
+.. image:: images/current_density.png
 
 
 Clock tree

@@ -3,14 +3,13 @@
 
 import argparse
 import csv
+import hashlib
 import json
 import math
 import os
 import re
-import struct
 import subprocess
 import sys
-import zlib
 from collections import defaultdict
 
 import numpy
@@ -18,6 +17,16 @@ import numpy
 SCALE = 1.25
 DENSITY_SHARE = 0.60
 DROP_LIMIT_PCT = 2.0
+
+# Corners and their core supply
+CORNERS = [("slow", "slow_1p08V_125C", 1.08), ("typ", "typ_1p20V_25C", 1.20), ("fast", "fast_1p32V_m40C", 1.32)]
+POWER_CORNER = "typ"
+POWER_MATCH = 0.005
+
+# Busiest window of the workload
+# make peak-window measures the factor on the same layout and writes it to this file.
+WINDOW_FILE = "build/peak_window/window_factor.json"
+WINDOW_RANGE = (1.0, 5.0)
 
 # Lifetime derating of the kit's limits
 # The LEF values are those of the SG13G2 Process Specification (section 2.15, Maximum Current Densities), which
@@ -48,6 +57,30 @@ INNER_MARGIN_UM = 30.0
 def fail(message):
     print(f"grid: FAIL {message}")
     sys.exit(1)
+
+
+def read_window_factor(path, def_file):
+    """Busiest window's core power over the whole run's, measured on the layout checked"""
+    if not os.path.exists(path):
+        fail(f"missing window factor {path}, run make peak-window")
+    try:
+        with open(path) as stream:
+            result = json.load(stream)
+        factor = float(result["window_factor"])
+        digest = result["def_sha256"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read the window factor in {path}: {error}")
+    if not math.isfinite(factor) or not WINDOW_RANGE[0] <= factor <= WINDOW_RANGE[1]:
+        fail(f"window factor {factor} in {path} lies outside {WINDOW_RANGE[0]} to {WINDOW_RANGE[1]}")
+    sha = hashlib.sha256()
+    with open(def_file, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    if sha.hexdigest() != digest:
+        fail(f"the window factor in {path} was measured on another layout than {def_file}, run make peak-window")
+    print(f"grid: window factor {factor:.3f} from {path}, {result.get('busiest_window', '?')} at the "
+          f"{result.get('corner', '?')} corner")
+    return factor
 
 
 def lifetime_derate():
@@ -146,61 +179,110 @@ def number_of(text, path, number):
     return value
 
 
-def colour(values, low, high):
-    """Blue to red through cyan, green and yellow, for values between low and high"""
-    share = numpy.clip((values - low) / (high - low), 0.0, 1.0)
-    red = numpy.clip(1.5 - numpy.abs(4.0 * share - 3.0), 0.0, 1.0)
-    green = numpy.clip(1.5 - numpy.abs(4.0 * share - 2.0), 0.0, 1.0)
-    blue = numpy.clip(1.5 - numpy.abs(4.0 * share - 1.0), 0.0, 1.0)
-    return (numpy.stack([red, green, blue], axis=-1) * 255).astype(numpy.uint8)
+CORNER_POWER_TCL = """\
+source {views}
+read_layout_lefs
+read_corner_liberty {corner}
+read_layout_def {definition}
+read_spef {spef}
+set_cmd_units -time ns -capacitance pF -resistance kOhm
+source {ports}
+# sign-off's activity file keeps its values in the so namespace
+namespace eval ::so {{}}
+source {activity}
+report_power -digits 6
+"""
 
 
-def write_png(path, grid, low, high):
-    """Heat map with north up, empty bins black, values over the top white, and a scale bar on the right"""
-    rows, columns = grid.shape
-    image = numpy.zeros((rows, columns + 30, 3), dtype=numpy.uint8)
-    filled = ~numpy.isnan(grid)
-    values = numpy.where(filled, grid, low)
-    picture = colour(values, low, high)
-    picture[~filled] = 0
-    picture[filled & (values > high)] = 255
-    image[:, :columns] = picture[::-1]
-    scale = numpy.linspace(high, low, rows)[:, None].repeat(20, axis=1)
-    image[:, columns + 10:] = colour(scale, low, high)
-    raw = b"".join(b"\x00" + image[row].tobytes() for row in range(image.shape[0]))
+def corner_power(arguments, signoff):
+    """Core and pad power in mW at each corner, from sign-off's parasitics and workload activity"""
+    views = os.path.join(os.path.dirname(os.path.abspath(__file__)), "layout_views.tcl")
+    inputs = {"ports": os.path.join(signoff, "power", "ports.sdc"), "activity": os.path.join(signoff, "activity", "activity.tcl")}
+    runs = {}
+    for corner, name, _ in CORNERS:
+        spef = os.path.join(signoff, "parasitics", f"{name}.spef")
+        for path in [spef, *inputs.values()]:
+            if not os.path.exists(path):
+                fail(f"missing {path}")
+        script = os.path.join(arguments.out, f"power_{corner}.tcl")
+        with open(script, "w") as stream:
+            stream.write(CORNER_POWER_TCL.format(views=views, corner=corner, definition=os.path.abspath(arguments.def_file),
+                                                 spef=os.path.abspath(spef), **{key: os.path.abspath(value) for key, value in inputs.items()}))
+        log = open(os.path.join(arguments.out, f"power_{corner}.log"), "w")
+        runs[corner] = (subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script],
+                                         stdout=log, stderr=subprocess.STDOUT), log)
 
-    def chunk(kind, data):
-        body = kind + data
-        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
-
-    header = struct.pack(">IIBBBBB", image.shape[1], image.shape[0], 8, 2, 0, 0, 0)
-    with open(path, "wb") as stream:
-        stream.write(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
+    # Total and pad rows of each report
+    power = {}
+    for corner, (process, log) in runs.items():
+        status = process.wait()
+        log.close()
+        rows = {}
+        with open(log.name) as stream:
+            for line in stream:
+                fields = line.split()
+                if len(fields) >= 5 and fields[0] in ("Pad", "Total"):
+                    rows[fields[0]] = float(fields[4]) * 1e3
+        if status != 0 or "Total" not in rows:
+            fail(f"the power run at the {corner} corner failed (exit {status}), see {log.name}")
+        power[corner] = (rows["Total"], rows.get("Pad", 0.0))
+    return power
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("ir", help="folder with NET.current.csv and NET.voltage.csv of the sign-off IR run")
     parser.add_argument("--def", dest="def_file", default="build/flow/results/ihp-sg13g2/sandfish/base/6_final.def")
-    parser.add_argument("--report", help="report.json of the same run (default: beside the ir folder)")
+    parser.add_argument("--signoff", help="sign-off folder with report.json, parasitics, power and activity (default: above the ir folder)")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
-    parser.add_argument("--supply", type=float, default=1.2, help="VDD of the power corner in volts")
+    parser.add_argument("--supply", type=float, default=1.2, help="VDD of the IR run in volts")
+    parser.add_argument("--window-factor", default=WINDOW_FILE, help="result of make peak-window")
     parser.add_argument("--out", default="build/checks/grid")
-    parser.add_argument("--pixels", type=int, default=600)
+    parser.add_argument("--pixels", type=int, default=800)
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     failures = 0
 
+    if not os.path.exists(arguments.def_file):
+        fail(f"missing DEF {arguments.def_file}")
+    window_factor = read_window_factor(arguments.window_factor, arguments.def_file)
+
     # Workload power behind the currents
-    report_path = arguments.report or os.path.join(os.path.dirname(os.path.abspath(arguments.ir.rstrip("/"))), "report.json")
+    signoff = arguments.signoff or os.path.dirname(os.path.abspath(arguments.ir.rstrip("/")))
+    report_path = os.path.join(signoff, "report.json")
     if not os.path.exists(report_path):
         fail(f"missing sign-off report {report_path}")
     with open(report_path) as stream:
         figures = json.load(stream).get("figures", {})
     if "power_mw" not in figures:
         fail(f"{report_path} has no power_mw figure")
-    print(f"grid: workload power {figures['power_mw']} mW, scaled by {SCALE} to {SCALE * float(figures['power_mw']):.2f} mW")
+    print(f"grid: sign-off's workload power {float(figures['power_mw']):.2f} mW at the {POWER_CORNER} corner")
+
+    # Supply current at each corner
+    # The IR run's currents come from the typical corner's power. The core current of each corner, from the same
+    # activity, scales them, and the largest one times the busiest window's factor is the peak. The scaling takes
+    # every cell's current to move by one factor. At the fast corner the memories' current rises by 1.44 against
+    # 1.12 for the whole core, but the memories draw 3% of it on average.
+    print("grid: computing power at every corner with sign-off's parasitics and activity")
+    power = corner_power(arguments, signoff)
+    volts = {corner: supply for corner, _, supply in CORNERS}
+    if abs(power[POWER_CORNER][0] / float(figures["power_mw"]) - 1.0) > POWER_MATCH:
+        fail(f"the {POWER_CORNER} corner gives {power[POWER_CORNER][0]:.3f} mW, sign-off {float(figures['power_mw']):.3f} mW, "
+             f"so the corner runs do not match sign-off's")
+    core_ma = {corner: (total - pads) / volts[corner] for corner, (total, pads) in power.items()}
+    for corner, name, supply in CORNERS:
+        total, pads = power[corner]
+        print(f"grid: {name} {total:.2f} mW with pads, core {total - pads:.2f} mW, {core_ma[corner]:.2f} mA at {supply:.2f} V")
+    peak_corner = max(core_ma, key=core_ma.get)
+    drop_corner = max(core_ma, key=lambda corner: core_ma[corner] / volts[corner])
+    peak_ma = window_factor * core_ma[peak_corner]
+    current_scale = SCALE * peak_ma / core_ma[POWER_CORNER]
+    drop_scale = SCALE * window_factor * core_ma[drop_corner] / core_ma[POWER_CORNER]
+    print(f"grid: peak core current {peak_ma:.2f} mA, the {peak_corner} corner's times {window_factor:.2f} for the busiest "
+          f"window, so the IR run's currents are scaled by {current_scale:.3f} ({SCALE} times peak)")
+    print(f"grid: drop judged at the {drop_corner} corner, {volts[drop_corner]:.2f} V, where the drop is the largest share of "
+          f"the supply, the IR run's drop scaled by {drop_scale:.3f}")
 
     # Limits
     derate = lifetime_derate()
@@ -240,6 +322,8 @@ def main():
         return row, column
 
     density_map = numpy.full((arguments.pixels, arguments.pixels), numpy.nan)
+    maps = {}
+    summary = {}
     for net in ["VDD", "VSS"]:
         if net not in wires:
             fail(f"the layout has no wires on {net}")
@@ -265,7 +349,7 @@ def main():
         for number, row in read_rows(path, columns):
             layer0, layer1 = row[0], row[3]
             x0, y0, x1, y1 = (number_of(row[index], path, number) for index in (1, 2, 4, 5))
-            current = abs(number_of(row[6], path, number)) * 1e3 * SCALE
+            current = abs(number_of(row[6], path, number)) * 1e3 * current_scale
             if layer0 == layer1:
                 key = (int(x0 // BIN_UM), int(y0 // BIN_UM))
                 width = 0.0
@@ -372,31 +456,35 @@ def main():
             if net == "VDD":
                 if voltage > arguments.supply + 1e-6:
                     fail(f"{row[0]}/{row[1]} is at {voltage} V, above the {arguments.supply} V supply")
-                drop = (arguments.supply - voltage) * SCALE
+                drop = (arguments.supply - voltage) * drop_scale
             else:
                 if voltage < -1e-6:
                     fail(f"{row[0]}/{row[1]} is at {voltage} V, below ground")
-                drop = voltage * SCALE
+                drop = voltage * drop_scale
             pins += 1
             spot = pixel(x, y)
-            percent = 100.0 * drop / arguments.supply
-            drop_map[spot] = numpy.nanmax([drop_map[spot], percent])
+            drop_map[spot] = numpy.nanmax([drop_map[spot], 1e3 * drop])
             if drop > worst_drop[0]:
                 worst_drop = (drop, f"{row[0]}/{row[1]}")
         if pins == 0:
             fail(f"{path} lists no pin")
-        percent = 100.0 * worst_drop[0] / arguments.supply
+        percent = 100.0 * worst_drop[0] / volts[drop_corner]
         passed = percent <= DROP_LIMIT_PCT
         failures += not passed
         print(f"grid: {'PASS' if passed else 'FAIL'} {net} static drop at {SCALE} times peak: {1e3 * worst_drop[0]:.2f} mV "
-              f"({percent:.2f}%) at {worst_drop[1]}, over {pins} pins, limit {DROP_LIMIT_PCT}%")
-        image = os.path.join(arguments.out, f"{net}_drop.png")
-        write_png(image, drop_map, 0.0, DROP_LIMIT_PCT)
-        print(f"grid: drop map {image}, blue 0% to red {DROP_LIMIT_PCT}% of {arguments.supply} V, white over, {pixel_um:.1f} um per pixel")
+              f"({percent:.2f}% of {volts[drop_corner]:.2f} V) at {worst_drop[1]}, over {pins} pins, limit {DROP_LIMIT_PCT}%")
+        maps[f"{net}_drop_mv"] = drop_map
+        summary[f"{net}_drop_mv"] = 1e3 * worst_drop[0]
 
-    image = os.path.join(arguments.out, "current_density.png")
-    write_png(image, density_map, 0.0, 1.0)
-    print(f"grid: current density map {image}, worst of VDD and VSS, blue 0 to red 100% of the limit, white over")
+    # Map data for the pictures
+    maps["current_density"] = density_map
+    summary.update(peak_corner=peak_corner, peak_ma=peak_ma, window_factor=window_factor, scale=SCALE,
+                   drop_corner=drop_corner, supply_v=volts[drop_corner], drop_limit_mv=10.0 * DROP_LIMIT_PCT * volts[drop_corner],
+                   density_worst=numpy.nanmax(density_map) if numpy.isfinite(density_map).any() else 0.0,
+                   x0_um=extent[0], y0_um=extent[1], pixel_um=pixel_um, power_mw={corner: power[corner] for corner in power})
+    path = os.path.join(arguments.out, "maps.npz")
+    numpy.savez_compressed(path, summary=json.dumps(summary), **maps)
+    print(f"grid: map data {path}, {pixel_um:.1f} um per pixel")
 
     if failures:
         print(f"grid: {failures} checks failed")

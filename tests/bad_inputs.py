@@ -70,6 +70,15 @@ def narrow_trunks(definition):
     return changed
 
 
+def moved_bond_pad(pinout):
+    """The pinout puts the out_clk bond pad 5 um north of where the layout has it"""
+    match = re.search(r"^(     - )([\d.]+), ([\d.]+)\n((?:     - .*\n){2}     - out_clk\n)", pinout, re.M)
+    if not match:
+        fail("no out_clk row in the pinout")
+    moved = f"{match.group(1)}{match.group(2)}, {float(match.group(3)) + 5.0:.1f}\n{match.group(4)}"
+    return pinout.replace(match.group(0), moved, 1)
+
+
 def heavy_straps(source, target):
     """Every TopMetal2 segment of VDD carries a hundred times its current"""
     os.makedirs(target, exist_ok=True)
@@ -99,6 +108,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--ir", required=True)
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--pinout", default="doc/pinout.rst")
     parser.add_argument("--out", default="build/checks/bad")
     arguments = parser.parse_args()
 
@@ -107,9 +117,17 @@ def main():
     write(os.path.join(arguments.out, "close_strap.def"), close_strap(definition))
     write(os.path.join(arguments.out, "signal_on_top_metal.def"), signal_on_top_metal(definition))
     write(os.path.join(arguments.out, "narrow_trunks.def"), narrow_trunks(definition))
+    write(os.path.join(arguments.out, "moved_bond_pad.rst"), moved_bond_pad(read(arguments.pinout)))
     heavy_straps(arguments.ir, os.path.join(arguments.out, "ir", "ir"))
     report = os.path.join(os.path.dirname(os.path.abspath(arguments.ir.rstrip("/"))), "report.json")
     shutil.copy(report, os.path.join(arguments.out, "ir", "report.json"))
+
+    # Link sign-off's parasitics and activity for the grid check's corner runs
+    for folder in ("parasitics", "power", "activity"):
+        link = os.path.join(arguments.out, "ir", folder)
+        if os.path.lexists(link):
+            os.remove(link)
+        os.symlink(os.path.join(os.path.dirname(report), folder), link)
 
     # Add a clock slew limit that no tree meets
     folder = os.path.join(arguments.out, "constraints")
