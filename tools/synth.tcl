@@ -48,11 +48,12 @@ set_register_policy keep
 set_keep_registers
 
 # Read the design
+# Array bits are named as Yosys with slang names them, which the sign-off RTL check reads.
 set parameters {}
 if {$::env(MERGE_WINDOW) ne ""} {
   set parameters [list -parameter MERGE_WINDOW=$::env(MERGE_WINDOW)]
 }
-read_rtl -top sandfish {*}$parameters {*}$::env(SYNTH_FILES)
+read_rtl -arrays bits -top sandfish {*}$parameters {*}$::env(SYNTH_FILES)
 puts "synth: linking sandfish"
 link_design sandfish
 
