@@ -128,11 +128,6 @@ scheme = "reset"
 from = ["u_core.u_adc_reset_sync.second", "u_core.u_core_reset_sync.second"]
 reason = "a synchronized reset reaches another domain only through a two-flop synchronizer and is applied there synchronously"
 
-# register merging in the merge unit
-[[retimed]]
-registers = ["u_core.u_merge.*"]
-reason = "synthesis merges and re-encodes the merge's queue pointers and label copies; the equivalence check proves the synthesized netlist equal to the RTL"
-
 # hand-off views, committed and rebuilt by make views
 [vars]
 views = "build/views"
