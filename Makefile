@@ -130,7 +130,7 @@ test: ci
 # hand-off views, whole sign-off, then the own checks
 signoff: final
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
 	$(MAKE) peak-window own-checks own-checks-bad
 
 .PHONY: pinout

@@ -27,7 +27,8 @@ export REMOVE_ABC_BUFFERS = 1
 export POST_SYNTH_TCL = $(FLOW_DIR)/check_constraints.tcl
 
 # Floorplan
-export CORE_UTILIZATION = 53
+# Square die fixed at RTL freeze (specification, RTL freeze); the utilization is reported
+export DIE_SIDE = 2691.84
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pad_ring.tcl
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] layout_views.tcl]
 
 set def_file [setting OUTLINE_DEF build/flow/results/ihp-sg13g2/sandfish/base/6_final.def]
 set netlist_file [setting OUTLINE_NETLIST build/synth/sandfish.v]
-set target_utilization 53.0
+set frozen_side 2691.84
 set failures 0
 
 proc report {item passed detail} {
@@ -27,6 +27,8 @@ set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 report "square die" [expr {[$die dx] == [$die dy]}] \
   "[format %.2f $die_width] x [format %.2f $die_height] um, side [format %.2f $die_width] um"
+report "die side" [expr {abs($die_width - $frozen_side) < 0.005}] \
+  "[format %.2f $die_width] um, fixed at RTL freeze at $frozen_side um"
 
 # Utilization of the frozen netlist
 # The area counts the synthesized cells and memories, without the pads, scan, buffers and fill that the layout
@@ -73,8 +75,8 @@ if {$cells == 0 || $macro_area == 0.0} {
   exit 1
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-report "utilization" [expr {abs($utilization - $target_utilization) < 0.5}] \
-  "[format %.2f $utilization]% of a [format %.1f [ord::dbu_to_microns [$core dx]]] x [format %.1f [ord::dbu_to_microns [$core dy]]] um core, cells [format %.0f $cell_area] um2 ($cells), memories [format %.0f $macro_area] um2, target $target_utilization%"
+# The outline is fixed, so the utilization is reported and not judged
+puts "outline: utilization [format %.2f $utilization]% of a [format %.1f [ord::dbu_to_microns [$core dx]]] x [format %.1f [ord::dbu_to_microns [$core dy]]] um core, cells [format %.0f $cell_area] um2 ($cells), memories [format %.0f $macro_area] um2"
 
 # Pads by edge
 # Each edge is listed in placement order: north and south from west to east, east and west from south to north.
