@@ -46,3 +46,24 @@ sim-bench-one:
 	@mkdir -p $(BENCH_DIR)
 	poppy sim $(BENCH_KIT) $(BENCH_SOURCES) --top sandfish_tb --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
 	  $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
+
+# Merge window rate: the bench wrapped by a probe that counts each flagged segment's window cycles
+WINDOW_BENCH_RUNS = +test=merge +test=label_chains
+
+.PHONY: sim-merge-window
+
+sim-merge-window:
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; \
+	for run in $(WINDOW_BENCH_RUNS); do \
+	  name=window-$$(echo $$run | tr -d '+' | tr '=' '-'); \
+	  echo "sim: merge window bench $$run"; \
+	  poppy sim $(BENCH_KIT) $(BENCH_SOURCES) tests/merge_window_tb.sv --top merge_window_tb --seed $(BENCH_SEED) \
+	    --threads $(BENCH_THREADS) $$run +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E "ERROR|FIGURE|BENCH" $(BENCH_DIR)/$$name.log | head -60; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(BENCH_DIR)/$$name.log | grep -c '^BENCH PASS$$')" -ne 1 ]; then \
+	    echo "sim: FAIL merge window bench $$run, see $(BENCH_DIR)/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
