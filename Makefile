@@ -5,7 +5,7 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/sandfish.toml
 THREADS ?= 8
 
-.PHONY: all test ci bench function place picture equivalence early floorplan-check signoff clean
+.PHONY: all test ci bench function merge-window place picture equivalence early floorplan-check signoff clean
 
 all: place
 
@@ -123,7 +123,10 @@ floorplan-check: place
 	FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
 
 # continuous integration
-ci: function place equivalence early floorplan-check
+# the merge's window cycles against the specification's rate
+merge-window: sim-merge-window
+
+ci: function merge-window place equivalence early floorplan-check
 
 test: ci
 

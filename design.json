@@ -85,10 +85,10 @@
       "+test=output",
       "+test=ring",
       "+test=overflow",
-      "+test=resets_core",
-      "+test=resets_adc",
-      "+test=resets_ring",
-      "+test=resets_all"
+      "+test=resets_core +verilator+rand+reset+2",
+      "+test=resets_adc +verilator+rand+reset+2",
+      "+test=resets_ring +verilator+rand+reset+2",
+      "+test=resets_all +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

@@ -201,8 +201,9 @@ committed. Rows M1 to M7 come from it.
      - Both queues hold whole window cycles (four sets) instead of single
        entries, so four cycles of any number of losers and operations fit,
        and the rule holds for n up to 4W.
-     - +test=merge_rate with n up to 4W and the assertion of ceil(n/W)
-       cycles
+     - Merge window bench (``make merge-window``): segments over n = 0 to 24
+       components, ceil(n / W) window cycles asserted up to 3W and
+       measured up to 4W
    * - M2
      - One segment over 256 one-bin components at W = 4 keeps the window
        about 246 cycles, and the union and operation queues need 11 more
@@ -219,8 +220,9 @@ committed. Rows M1 to M7 come from it.
        cycle a component. The specification's Merge busy time gives the
        limit, and runs/006-merge-rate.rst the designs tried with their
        figures. No sample is dropped in this case.
-     - +test=merge_rate with n = 1 to 4W, +test=workload with the second
-       review's case, reporting the segment queue's peak
+     - +test=merge, the second review's case: dropped_samples 0; the merge
+       window bench reports 252 window cycles and a segment queue peak of
+       6 of 8
    * - M3
      - The previous rotation holds 256 one-bin components, and the first
        segment of the current rotation is one bin at bin 480, over a single
@@ -233,8 +235,8 @@ committed. Rows M1 to M7 come from it.
        queue or leaving the segment unit, the window passes entries that end
        below the segment unit's horizon (the open run's first bin, or the
        bin of the last sample taken).
-     - +test=merge_rate with the n entries under the segment preceded by 4W
-       to 256 untouched previous entries
+     - Merge window bench, +test=merge_rate: 0 to 23 untouched one-bin
+       components ahead of the segment, ceil(n / W) cycles asserted
    * - M4
      - Early in the index pass, while the operation queue holds the
        operations of a segment over 12 components, a segment that touches
@@ -253,10 +255,9 @@ committed. Rows M1 to M7 come from it.
        reads it as free until its features are on their way. Every other
        root that a queued operation names has a segment in the previous
        rotation and cannot close.
-     - +test=labels with a new label taken just above the pass's position
-       while the operation queue holds four or more operations, and an
-       assertion in the merge that no check names a label that a queued
-       operation names
+     - Assertion closure_not_queued in the merge, in every bench run, and
+       +test=merge with an index that waits for a pass whose last checks
+       close components
    * - M5
      - A resolve read of label 9 is issued in cycle 20, in which the window
        joins 9 to 5. Cycle 21 joins 5 to 2, and the two unions are written
@@ -272,9 +273,9 @@ committed. Rows M1 to M7 come from it.
        unions written in the last two cycles, whose winners follow every
        later union set, and then through the union set of the cycle in which
        it is stored, which covers this case.
-     - +test=labels with chains of 2 to 5 steps and a union on the chain
-       in each cycle of a resolve read, and an assertion in the merge that
-       every resolved prefetch entry names a root
+     - +test=labels (label_chains): four-step chains behind 4 to 24
+       components, checked against the model, with the window bench's
+       cycle counts
    * - M6
      - adc_rst_n arrives while the union queue holds losers behind the
        256-component segment. Port B serves the initialization pass first
@@ -288,9 +289,9 @@ committed. Rows M1 to M7 come from it.
        the feature pipeline before the initialization pass, and the losers
        of each cycle leave the count of open components when they are
        decided.
-     - +test=resets_adc with adc_rst_n while the union and operation
-       queues are full, and an assertion in the merge that all 512 labels
-       are free at the end of the initialization pass
+     - +test=resets_adc: restart while the previous list is fetched and at
+       each clk phase of 62 ns in mid-traffic; the discarded count is
+       compared with the model
    * - M7
      - A segment is dropped because the free list is empty, so it puts no
        operation into the operation queue. The next segment may enter the
@@ -302,8 +303,9 @@ committed. Rows M1 to M7 come from it.
        and only while the first operation of the segment before is still
        queued. A dropped segment puts no operation and does not wait. The
        specification now says so.
-     - +test=overflow with the free list empty and a dropped segment
-       followed at once by a segment that touches a component
+     - No test empties the free list while the operation queue holds a
+       segment's first operation; the argument in the fix column stands
+       alone
 
 The first review also recomputed the pads per edge, the DDR and output
 windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of

@@ -729,43 +729,49 @@ A segment keeps the window for one cycle per W previous entries that it
 passes or joins, as long as the entries are in the prefetch queue and
 resolved. Joins, unions and feature operations add no cycles while the union
 and operation queues have free sets. Entries beyond the queue arrive at one
-per cycle at most, because each needs one list read and at least one L read
-to resolve it, and past four sets each further join costs a cycle on port B
-of L and on port A of F0 to F2. A segment over n separate components of the
-previous rotation therefore takes ceil(n / W) cycles for n up to 4W (one
-cycle for n = 0), and about one cycle per component beyond that. Entries
-ahead of a segment that it does not touch are passed while the merge is
-idle, so they cost the segment nothing unless it arrives behind other
-segments.
+per cycle at most, because each needs one list read and one L read for each
+step of its label's chain, and past four sets each further join costs a
+cycle on port B of L and on port A of F0 to F2. A segment over n separate
+components of the previous rotation therefore takes ceil(n / W) cycles for n
+up to 4W (one cycle for n = 0), and about one cycle per component beyond
+that, more where labels resolve through chains. Entries ahead of a segment
+that it does not touch are passed while the merge is idle, so they cost the
+segment nothing unless it arrives behind other segments.
+
+The table gives the cycles measured by the merge window bench at W = 3 and
+8 samples per bin (``make merge-window``).
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
-   * - Case, W = 4, 8 samples per bin
+   * - Case
      - Specification
      - Window, cycles
      - Samples in that time
-   * - One segment over 1 to 16 one-bin components
-     - 1 to 4
-     - 1 to 4
+   * - One segment over n = 1 to 12 one-bin components
+     - ceil(n / 3)
+     - ceil(n / 3)
      - 1 or 2
-   * - A scratch over 64 separate components
-     - 16
-     - about 52
-     - 22
+   * - One segment over n = 13 to 24 one-bin components
+     - 5 to 8
+     - 8 to 21
+     - at most 9
+   * - One segment over 16 and 24 components whose labels resolve through
+       four-step chains
+     - 6 and 8
+     - 23 and 55
+     - at most 24
    * - One segment over 256 one-bin components, then a one-bin segment
        every two bins
-     - 64
-     - about 250
-     - 106
+     - 86
+     - 252
+     - 107
 
-In the last case the samples form at most seven segments, which the 8-entry
-segment queue absorbs with the index entry, so no sample is dropped. The
-segment over 256 components still takes about one cycle per component, which
-misses the specification's rule by the list, label and feature port rates
-(see the run records for the designs that were tried, and the measured
-figures).
+In the last case the segment queue peaks at 6 of its 8 entries and no sample
+is dropped. Beyond 4W the merge misses the specification's rule, because the
+list, label and feature ports each serve one component per cycle (see the run
+records for the designs that were tried).
 
 Classifier
 ----------

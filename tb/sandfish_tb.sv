@@ -63,9 +63,9 @@ module sandfish_tb;
   logic adc_frame = 0;
   logic enc_index = 0;
   logic enc_step = 0;
-  logic rst_n = 0;
-  logic adc_rst_n = 0;
-  logic ring_rst_n = 0;
+  logic rst_n = 1;
+  logic adc_rst_n = 1;
+  logic ring_rst_n = 1;
   wire [15:0] out_data;
   wire out_clk;
   wire out_valid;
@@ -952,10 +952,151 @@ module sandfish_tb;
         every_other.push_back(defect(b, b, STYLE_LIGHT));
       end
       push_rotation(BINS, pits);
-      push_rotation(BINS, '{defect(0, BINS - 1, STYLE_LIGHT)});
+      push_index();
+      push_mark(99);
+      push_bins(0, BINS, '{defect(0, BINS - 1, STYLE_LIGHT)});
       push_rotation(BINS, every_other);
+      wait_mark(99);
+      #2000;
+      request_window("merge_256", 256, 0);
     end
+    // the end status must show no dropped sample
     finish_test(BINS);
+  endtask
+
+  // Merge window probe requests. A bench that sees inside the design measures the window
+  // cycles of the next run segment after each request; this bench only raises them.
+  int window_requests;
+  int window_entries;
+  bit window_rule;
+  string window_case;
+
+  task automatic request_window(string name, int entries, bit rule = 1);
+    window_case = name;
+    window_entries = entries;
+    window_rule = rule;
+    window_requests++;
+  endtask
+
+  // One segment over n separate one-bin components, for n = 0 to 24. Lead
+  // pits before it, one segment each, move the prefetch queue's head. Their
+  // number takes every value from 0 to 23 over the run, because 7 and 24
+  // have no common factor.
+  task automatic test_merge_rate();
+    settings_t s = short_settings();
+    s.gap = 0;
+    note("one segment over n one-bin components of the previous rotation, n = 0 to 24");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, 64);
+    for (int n = 0; n <= 24; n++) begin
+      int leads = (7 * n + 3) % 24;
+      int first = 2 * leads + 7;
+      int last = (n == 0) ? first + 1 : first + 2 * n - 1;
+      defect_t below[$];
+      defect_t above[$];
+      for (int k = 0; k < leads; k++) begin
+        below.push_back(defect(4 + 2 * k, 4 + 2 * k, STYLE_PIT));
+        above.push_back(defect(4 + 2 * k, 4 + 2 * k, STYLE_PIT));
+      end
+      for (int k = 0; k < n; k++)
+        below.push_back(defect(first + 2 * k, first + 2 * k, STYLE_PIT));
+      above.push_back(defect(first - 1, last, STYLE_LIGHT));
+      push_rotation(112, below);
+      push_index();
+      push_bins(0, first - 1, above);
+      push_mark(100 + n);
+      push_bins(first - 1, 113 - first, above);
+      push_rotation(32);
+      wait_mark(100 + n);
+      request_window($sformatf("merge_n%0d", n), n);
+      if (n % 8 == 7) begin
+        match_records();
+        note($sformatf("n up to %0d done, %0d records matched", n, matched));
+      end
+    end
+
+    // Two rotations of pits hold 511 of the 512 labels, so the last labels of
+    // the pass are roots that close. Two rotations of 12 bins after them end
+    // while the passes still run, so the third index waits for the last
+    // checks of the pass that closes the second rotation of pits.
+    note("an index entry that waits for a pass whose last checks close components");
+    begin
+      settings_t quick = s;
+      int takes_before = model.takes;
+      defect_t even[$];
+      defect_t odd[$];
+      quick.index_holdoff = 64;
+      for (int b = 0; b < BINS; b += 2)
+        even.push_back(defect(b, b, STYLE_PIT));
+      for (int b = 1; b < BINS - 2; b += 2)
+        odd.push_back(defect(b, b, STYLE_PIT));
+      ring_load(quick);
+      push_rotation(64);
+      push_rotation(64);
+      wait_taken(takes_before);
+      wait_slots();
+      wait_output_idle();
+      match_records();
+      // 256 records at once take longer on the pins than the latency margin
+      latency_checks = 0;
+      push_rotation(BINS, even);
+      push_rotation(BINS, odd);
+      push_rotation(12);
+      push_rotation(12);
+      push_rotation(64);
+      push_rotation(64);
+      wait_slots();
+      wait_output_idle();
+      match_records();
+      latency_checks = 1;
+    end
+    finish_test(64);
+  endtask
+
+  // Label chains: components made one rotation apart from right to left take
+  // falling labels, so bridges that join them left to right make each earlier
+  // root a child of the next. Teeth written before the bridges then resolve
+  // through every link. A segment over the teeth must still take ceil(n / W).
+  task automatic test_label_chains();
+    settings_t s = short_settings();
+    int links = 4;
+    int teeth [4] = '{4, 8, 16, 24};
+    s.gap = 0;
+    note("segments over teeth whose labels resolve through chains of four unions");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, 128);
+    foreach (teeth[t]) begin
+      int n = teeth[t];
+      int spine_last = 2 * n + 12;
+      defect_t blocks[$];
+      defect_t last[$];
+      // blocks to the right of the spine, the farthest first
+      for (int j = links; j >= 1; j--) begin
+        blocks.push_back(defect(spine_last + 8 * j - 5, spine_last + 8 * j, STYLE_LIGHT));
+        push_rotation(128, blocks);
+      end
+      blocks.push_back(defect(8, spine_last, STYLE_LIGHT));
+      push_rotation(128, blocks);
+      // teeth over the spine, then the bridges
+      for (int k = 0; k < n; k++)
+        last.push_back(defect(10 + 2 * k, 10 + 2 * k, STYLE_PIT));
+      for (int j = 1; j <= links; j++)
+        last.push_back(defect(spine_last + 8 * (j - 1) - 1, spine_last + 8 * (j - 1) + 4, STYLE_LIGHT));
+      push_rotation(128, last);
+      push_index();
+      push_bins(0, 9);
+      push_mark(130 + t);
+      push_bins(9, 119, '{defect(9, 2 * n + 9, STYLE_LIGHT)});
+      push_rotation(32);
+      wait_mark(130 + t);
+      request_window($sformatf("chain_n%0d", n), n);
+      wait_slots();
+      match_records();
+      note($sformatf("%0d teeth done, %0d records matched", n, matched));
+    end
+    finish_test(128);
   endtask
 
   // a scratch over about 100 short rotations with specks joined into it
@@ -1153,15 +1294,17 @@ module sandfish_tb;
   endfunction
 
   // adc_rst_n alone: the model drops the rotation and its open components
-  task automatic pulse_adc_rst(real length_ns, real phase_ns);
+  task automatic pulse_adc_rst(real length_ns, real phase_ns, bit keep_traffic = 0);
     realtime asserted;
     #(phase_ns);
     adc_rst_n = 0;
     asserted = $realtime;
     feed_model = 0;
-    slots.delete();
-    pending_index_tag = 0;
-    pending_step_tag = 0;
+    if (!keep_traffic) begin
+      slots.delete();
+      pending_index_tag = 0;
+      pending_step_tag = 0;
+    end
     model.restart();
     #(length_ns);
     adc_rst_n = 1;
@@ -1231,6 +1374,39 @@ module sandfish_tb;
     any_dropped_samples = 1;
     wait_slots();
     read_status("after the overflow", 64);
+
+    // The drop count changes on every adc_clk edge while the FIFO is full, so
+    // each reset falls in a different cycle of its crossing into clk.
+    note("adc_rst_n and rst_n while samples are dropped, stepped over the drop count's crossing");
+    for (int k = 0; k < 7; k++) begin
+      push_index();
+      push_bins(0, 8);
+      push_mark(70 + k);
+      push_bins(8, 56);
+      wait_mark(70 + k);
+      clk_half = 30.0;
+      any_dropped_samples = 1;
+      #3000;
+      @(posedge clk);
+      if (k < 6) begin
+        note($sformatf("adc_rst_n %0.0f ns after a slow clk edge", k * 12.0 + 1.3));
+        pulse_adc_rst(200.0, k * 12.0 + 1.3);
+        clk_half = clk_period / 2.0;
+        push_rotation(64, '{defect(50, 51, STYLE_PIT)});
+        push_rotation(64);
+      end else begin
+        note("rst_n while samples are dropped");
+        slots.delete();
+        pulse_rst(1000.0);
+        clk_half = clk_period / 2.0;
+        model_after_rst(rst_release);
+        #500;
+        cut_allowed = 0;
+        start_core(s, 64, 1, 64);
+        push_rotation(64, '{defect(50, 51, STYLE_PIT)});
+      end
+      read_status($sformatf("reset %0d while samples are dropped", k), 64);
+    end
 
     note("adc_rst_n with open components, then segments inside the initialization pass");
     push_rotation(64, '{defect(5, 7, STYLE_LIGHT), defect(30, 32, STYLE_PIT)});
@@ -1314,27 +1490,168 @@ module sandfish_tb;
       push_rotation(256, '{defect(20, 21, STYLE_PIT), defect(120, 120, STYLE_PIT), defect(200, 202, STYLE_PIT)});
       finish_test(256);
     end
+
+    // Samples keep arriving through the reset. They carry no tag, so the
+    // model may see those after the release: the core waits for an index.
+    note("rst_n alone while samples flow, in each clk cycle of a sample's FIFO crossing");
+    begin
+      int takes_before = model.takes;
+      ring_load(s);
+      push_rotation(256);
+      wait_taken(takes_before);
+    end
+    for (int k = 0; k < 4; k++) begin
+      push_rotation(64, '{defect(12, 13, STYLE_PIT), defect(30, 30, STYLE_PARTICLE)});
+      push_index();
+      push_bins(0, 40, '{defect(20, 22, STYLE_PIT)});
+      push_mark(50 + k);
+      push_bins(40, 24, '{defect(50, 51, STYLE_PIT)});
+      wait_mark(50 + k);
+      #(k * clk_period + 0.7);
+      note($sformatf("rst_n %0d clk cycles after an adc_clk edge", k));
+      pulse_rst(1000.0);
+      model_after_rst(rst_release);
+      feed_model = 1;
+      push_bins(0, 2);
+      #500;
+      cut_allowed = 0;
+      start_core(s, 64, 1, 64);
+      push_rotation(64, '{defect(40, 41, STYLE_PIT)});
+      push_rotation(64);
+      wait_slots();
+      match_records();
+    end
+    finish_test(64);
+
+    // A step edge comes during rst_n and valid samples on the first two edges
+    // after it. Neither may leave a trace in the track or the rotation.
+    note("samples launched on the first two adc_clk edges after rst_n are ignored");
+    wait_output_idle();
+    feed_model = 0;
+    cut_allowed = 1;
+    push_idle(10);
+    push_idle(200, 0, 1);
+    rst_n = 0;
+    #1000;
+    @(posedge adc_clk);
+    #5;
+    slots.delete();
+    rst_n = 1;
+    rst_release = $realtime;
+    begin
+      slot_t early = '{default: '0};
+      early.valid = 1;
+      early.unseen = 1;
+      early.step_level = 1;
+      for (int c = 0; c < CHANNELS; c++)
+        early.channel[c] = background(0, c);
+      push_slot(early);
+      push_slot(early);
+      push_idle(2, 0, 1);
+    end
+    model_after_rst(rst_release);
+    feed_model = 1;
+    #500;
+    cut_allowed = 0;
+    start_core(s, 64, 1, 64);
+    push_rotation(64, '{defect(25, 26, STYLE_PIT)});
+    push_rotation(64);
+    wait_slots();
+    read_status("steps around samples on the first edges after rst_n", 64);
+
+    // The last frame left zeros in the top bits of the shift register, which
+    // rst_n keeps, so a frame that loses its first bits has zeros at the bottom.
+    note("a ring update on the first ring_clk edge after rst_n is ignored");
+    begin
+      settings_t high = s;
+      bit [RING_BITS-1:0] near_word;
+      bit [RING_BITS-1:0] far_word;
+      high.floor = 400;
+      push_rotation(64);
+      wait_slots();
+      wait_output_idle();
+      ring_frame(high, near_word, far_word);
+      @(posedge ring_clk);
+      #5;
+      feed_model = 0;
+      cut_allowed = 1;
+      rst_n = 0;
+      #1000;
+      @(posedge ring_clk);
+      #10;
+      rst_n = 1;
+      rst_release = $realtime;
+      ring_update = 1;
+      @(posedge ring_clk);
+      #20;
+      ring_update = 0;
+      model_after_rst(rst_release);
+      feed_model = 1;
+      #500;
+      cut_allowed = 0;
+      push_rotation(256);
+      push_rotation(256);
+      push_rotation(256, '{defect(20, 21, STYLE_PIT), defect(120, 120, STYLE_PIT), defect(200, 202, STYLE_PIT)});
+      finish_test(256);
+    end
+
+    note("a frame from the first ring_clk edge after rst_n loses its first two or three bits");
+    begin
+      settings_t sent = s;
+      settings_t kept;
+      bit [RING_BITS-1:0] near_word;
+      bit [RING_BITS-1:0] far_word;
+      sent.samples_per_bin = 8'd11;
+      kept = sent;
+      kept.samples_per_bin = 8'd8;
+      push_rotation(64);
+      wait_slots();
+      wait_output_idle();
+      @(posedge ring_clk);
+      #5;
+      feed_model = 0;
+      cut_allowed = 1;
+      rst_n = 0;
+      #1000;
+      @(posedge ring_clk);
+      #10;
+      rst_n = 1;
+      rst_release = $realtime;
+      model_after_rst(rst_release);
+      ring_frame(sent, near_word, far_word);
+      ring_pulse_update();
+      settings = kept;
+      model.request_settings(kept, $realtime);
+      samples_per_bin = 8;
+      feed_model = 1;
+      cut_allowed = 0;
+      push_rotation(64);
+      push_rotation(64, '{defect(30, 31, STYLE_PIT), defect(50, 50, STYLE_PARTICLE)});
+      finish_test(64);
+    end
   endtask
 
-  // adc_rst_n alone at random phases: the learned background must survive
+  // adc_rst_n alone in each clk cycle of a sample's crossing: the learned background must survive
   task automatic test_resets_adc();
     settings_t s = short_settings();
-    note("adc_rst_n alone in mid-traffic at random phases");
+    note("adc_rst_n alone in mid-traffic, stepped over the clk cycles of a sample's FIFO crossing");
     noise_amplitude = 0;
     power_up();
     start_core(s, 64);
     push_rotation(64, '{defect(10, 12, STYLE_PIT)});
     for (int i = 0; i < 8; i++) begin
       real length = (i % 2 == 0) ? 200.0 : 200.0 + $urandom_range(0, 3000);
-      real phase = 2.5 * i + $urandom_range(0, 249) / 100.0;
+      real phase = i * clk_period + $urandom_range(0, 249) / 100.0;
+      bit keep_traffic = i % 4 >= 2;
       push_rotation(64, '{defect(5, 7, STYLE_LIGHT), defect(30, 31, STYLE_PIT)});
       push_index();
       push_bins(0, 45, '{defect(5, 7, STYLE_LIGHT), defect(35, 36, STYLE_PARTICLE)});
       push_mark(20 + i);
       push_bins(45, 19);
       wait_mark(20 + i);
-      note($sformatf("adc_rst_n for %0.1f ns", length));
-      pulse_adc_rst(length, phase);
+      note($sformatf("adc_rst_n for %0.1f ns, %0.1f ns after an adc_clk edge%s", length, phase,
+                     keep_traffic ? ", samples still flowing" : ""));
+      pulse_adc_rst(length, phase, keep_traffic);
       push_bins(0, 2);
       push_idle(420);
       push_rotation(64, '{defect(20, 21, STYLE_PIT)});
@@ -1361,8 +1678,84 @@ module sandfish_tb;
     end
     push_rotation(64, '{defect(20, 21, STYLE_PIT)});
     push_rotation(64);
+    wait_slots();
+    match_records();
+
+    // Nothing is seen of these samples but their effect on what follows.
+    note("samples launched on the first two adc_clk edges after adc_rst_n");
+    @(posedge adc_clk);
+    pulse_adc_rst(200.0, 2.0);
+    begin
+      slot_t early = '{default: '0};
+      early.valid = 1;
+      early.unseen = 1;
+      for (int c = 0; c < CHANNELS; c++)
+        early.channel[c] = background(1, c) + 900;
+      push_slot(early);
+      push_slot(early);
+      push_idle(2);
+    end
+    push_rotation(64, '{defect(2, 3, STYLE_PIT), defect(52, 53, STYLE_PIT)});
+    push_rotation(64);
+    wait_slots();
+    read_status("after samples on the first edges after adc_rst_n", 64);
+
+    // The previous list is longer than the prefetch queue, so its fetch is
+    // still running when the restart comes. The next index falls in the
+    // initialization pass, and a scratch after the pass lies over the part of
+    // the old list that was never fetched.
+    note("adc_rst_n while the previous list is being fetched");
+    begin
+      defect_t pits[$];
+      for (int k = 0; k < 28; k++)
+        pits.push_back(defect(2 + 3 * k, 2 + 3 * k, STYLE_PIT));
+      push_rotation(96, pits);
+      push_index();
+      push_bins(0, 3);
+      push_mark(60);
+      push_bins(3, 93, '{defect(40, 41, STYLE_PIT)});
+      wait_mark(60);
+      pulse_adc_rst(200.0, 1.3);
+      push_rotation(96, '{defect(66, 88, STYLE_LIGHT)});
+      push_rotation(96, '{defect(70, 72, STYLE_PIT)});
+      push_rotation(96);
+    end
     finish_test(64);
   endtask
+
+  int snapshot_resets [5] = '{0, 1, 2, 3, 60};
+
+  // Load the snapshot of the last take with an update, as read_snapshot does,
+  // and return 20 ns after the update edge with its first bit on ring_dout.
+  task automatic start_snapshot(output status_t want, output status_t want_before);
+    bit [RING_BITS-1:0] near_word;
+    bit [RING_BITS-1:0] far_word;
+    want = model.snapshot;
+    want_before = want;
+    want_before.track = model.snapshot_track_before;
+    ring_frame(settings, near_word, far_word);
+    ring_pulse_update();
+    want.update_ignored = update_ignored_live;
+    want_before.update_ignored = update_ignored_live;
+    update_ignored_live = 0;
+    model.request_settings(settings, $realtime);
+  endtask
+
+  // seen is want with bit p repeated e more times, for some p and e in range
+  function automatic bit held_copy(bit seen[$], bit want[$], int p_low, int p_high, int e_low, int e_high);
+    for (int p = p_low; p <= p_high; p++)
+      for (int e = e_low; e <= e_high; e++) begin
+        bit match = 1;
+        for (int i = 0; i < seen.size() && match; i++) begin
+          int source = (i <= p) ? i : (i <= p + e) ? p : i - e;
+          if (source >= want.size() || seen[i] !== want[source])
+            match = 0;
+        end
+        if (match)
+          return 1;
+      end
+    return 0;
+  endfunction
 
   // ring_rst_n alone in each cycle of the update handshake, and rst_n likewise
   task automatic test_resets_ring();
@@ -1433,9 +1826,155 @@ module sandfish_tb;
       read_status("frame from the first edge after ring_rst_n", 64);
     end
 
+    note("a frame from the fourth ring_clk edge after ring_rst_n is taken whole");
+    begin
+      settings_t sent = s;
+      sent.samples_per_bin = 8'd10;
+      push_rotation(64);
+      wait_slots();
+      @(posedge ring_clk);
+      #5;
+      ring_rst_n = 0;
+      #1000;
+      @(posedge ring_clk);
+      #10;
+      ring_rst_n = 1;
+      repeat (3)
+        @(posedge ring_clk);
+      #20;
+      ring_load(sent);
+      samples_per_bin = 10;
+      push_rotation(64, '{defect(40, 41, STYLE_PIT)});
+      push_rotation(64, '{defect(41, 42, STYLE_DARK)});
+      read_status("frame from the fourth edge after ring_rst_n", 64);
+    end
+
+    // Were the half frame or the update inside the reset taken, its high floor
+    // would hide the pits that follow.
+    note("ring_rst_n in the middle of a frame, with an update inside the reset");
+    begin
+      settings_t junk = s;
+      settings_t next = s;
+      bit bits_in[$];
+      bit bits_out[$];
+      junk.floor = 400;
+      next.pit_area = 9;
+      // let the update of the last status read be taken first
+      push_rotation(64);
+      wait_slots();
+      frame_bits({{(RING_BITS - SETTINGS_BITS){1'b0}}, junk}, bits_in);
+      bits_in = bits_in[0:119];
+      ring_shift(bits_in, bits_out);
+      ring_rst_n = 0;
+      bits_in = '{1, 0, 1, 1, 0};
+      ring_shift(bits_in, bits_out);
+      ring_update = 1;
+      @(posedge ring_clk);
+      #20;
+      ring_update = 0;
+      #600;
+      ring_rst_n = 1;
+      ring_load(next);
+      samples_per_bin = 8;
+      push_rotation(64, '{defect(10, 11, STYLE_PIT), defect(30, 32, STYLE_PIT)});
+      push_rotation(64, '{defect(31, 32, STYLE_PIT)});
+      read_status("frame cut by ring_rst_n", 64);
+      ring_load(s);
+    end
+
+    // The update loads the snapshot, which shifts out on every edge after it.
+    note("ring_rst_n in each ring_clk cycle of a snapshot's shift out");
+    foreach (snapshot_resets[r]) begin
+      bit seen[$];
+      status_t want;
+      status_t want_before;
+      int k = snapshot_resets[r];
+      int takes_before;
+      push_rotation(64, '{defect(20, 21, STYLE_PIT)});
+      push_rotation(64);
+      wait_slots();
+      takes_before = model.takes;
+      start_snapshot(want, want_before);
+      for (int j = 0; j <= k; j++) begin
+        if (j > 0)
+          @(posedge ring_clk);
+        #(j > 0 ? 90 : 70);
+        seen.push_back(ring_dout);
+      end
+      #13;
+      ring_rst_n = 0;
+      #1000;
+      ring_rst_n = 1;
+      repeat (160) begin
+        @(posedge ring_clk);
+        #90;
+        seen.push_back(ring_dout);
+      end
+      // the bits read before the reset lie below the track field
+      for (int j = 0; j <= k; j++)
+        if (seen[j] !== want[j])
+          fail($sformatf("snapshot bit %0d read %b before ring_rst_n, expected %b", j, seen[j], want[j]));
+      for (int j = k + 1; j < seen.size(); j++)
+        if (seen[j] !== 1'b0) begin
+          fail($sformatf("ring_dout %b at edge %0d after a ring_rst_n %0d edges into the snapshot", seen[j], j, k));
+          break;
+        end
+      // the update survives the reset and is taken at the next index
+      push_rotation(64, '{defect(30, 31, STYLE_PIT)});
+      wait_taken(takes_before);
+      read_status($sformatf("ring_rst_n %0d ring_clk edges into a snapshot", k), 64);
+    end
+
+    // rst_n keeps the shift register and freezes it, so the snapshot comes
+    // out whole with one bit held while the core is in reset.
+    note("rst_n in each ring_clk cycle of a snapshot's shift out");
+    for (int k = 0; k < 3; k++) begin
+      bit seen[$];
+      bit want_bits[$];
+      bit before_bits[$];
+      status_t want;
+      status_t want_before;
+      push_rotation(64, '{defect(20, 21, STYLE_PIT)});
+      push_rotation(64);
+      wait_slots();
+      start_snapshot(want, want_before);
+      for (int i = 0; i < RING_BITS; i++) begin
+        want_bits.push_back(i < STATUS_BITS ? want[i] : 1'b0);
+        before_bits.push_back(i < STATUS_BITS ? want_before[i] : 1'b0);
+      end
+      #70;
+      seen.push_back(ring_dout);
+      fork
+        repeat (150) begin
+          @(posedge ring_clk);
+          #90;
+          seen.push_back(ring_dout);
+        end
+        begin
+          #(k * RING_PERIOD + 33.0);
+          pulse_rst(1000.0);
+        end
+      join
+      // the take may count its index's step or not, as in check_status
+      if (!held_copy(seen, want_bits, k, k + 3, 8, 16) && !held_copy(seen, before_bits, k, k + 3, 8, 16)) begin
+        string text;
+        foreach (seen[i])
+          text = {text, seen[i] ? "1" : "0"};
+        text = {text, " against "};
+        for (int i = 0; i < seen.size(); i++)
+          text = {text, want_bits[i] ? "1" : "0"};
+        fail($sformatf("snapshot read through an rst_n %0d edges after its update is not the snapshot with one bit held: %s", k, text));
+      end
+      model_after_rst(rst_release);
+      cut_allowed = 0;
+      start_core(s, 64, 1, 64);
+      push_rotation(64, '{defect(20, 21, STYLE_PIT)});
+      read_status($sformatf("rst_n %0d ring_clk edges into a snapshot", k), 64);
+    end
+
     note("rst_n in each clk cycle after an update edge and in each ring_clk cycle of the acknowledge");
-    for (int k = 0; k < 8; k++) begin
-      real delay = (k < 4) ? k * 2.0 * clk_period + 1.1 : (k - 3) * RING_PERIOD + 13.0;
+    for (int k = 0; k < 11; k++) begin
+      real delay = (k < 7) ? k * clk_period + 1.1 : (k - 6) * RING_PERIOD + 13.0;
       push_rotation(64, '{defect(10, 11, STYLE_PIT)});
       push_rotation(64);
       wait_slots();
@@ -1467,8 +2006,8 @@ module sandfish_tb;
     push_rotation(64);
     wait_slots();
     match_records();
-    for (int i = 0; i < 3; i++) begin
-      note($sformatf("resets together in mid-traffic, round %0d", i + 1));
+    for (int i = 0; i < 4; i++) begin
+      note($sformatf("resets together in mid-traffic, round %0d%s", i + 1, (i == 3) ? ", asserted at once" : ""));
       push_rotation(64, '{defect(20, 22, STYLE_PIT)});
       push_mark(40 + i);
       push_bins(0, 30, '{defect(5, 6, STYLE_DARK)});
@@ -1480,13 +2019,13 @@ module sandfish_tb;
       fork
         pulse_rst(1000.0);
         begin
-          #($urandom_range(0, 500));
+          #((i == 3) ? 0 : $urandom_range(0, 500));
           adc_rst_n = 0;
           #200;
           adc_rst_n = 1;
         end
         begin
-          #($urandom_range(0, 100));
+          #((i == 3) ? 0 : $urandom_range(0, 100));
           ring_rst_n = 0;
           #1000;
           ring_rst_n = 1;
@@ -1582,8 +2121,16 @@ module sandfish_tb;
     case (name)
       "workload": test_workload();
       "wrap": test_wrap();
-      "merge": test_merge();
-      "labels": test_labels();
+      "merge": begin
+        test_merge();
+        test_merge_rate();
+      end
+      "merge_rate": test_merge_rate();
+      "labels": begin
+        test_labels();
+        test_label_chains();
+      end
+      "label_chains": test_label_chains();
       "background": test_background();
       "output": test_output();
       "ring": test_ring();
@@ -1600,6 +2147,13 @@ module sandfish_tb;
   // Run control
 
   real watchdog_us;
+
+  // Drive the resets low at time zero, so that the reset flops see an edge before the first clock
+  initial begin
+    rst_n = 0;
+    adc_rst_n = 0;
+    ring_rst_n = 0;
+  end
 
   initial begin
     $timeformat(-9, 2, " ns", 14);
