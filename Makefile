@@ -134,7 +134,7 @@ test: ci
 signoff: final
 	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
-	$(MAKE) peak-window own-checks own-checks-bad
+	$(MAKE) -k peak-window own-checks own-checks-bad
 
 .PHONY: pinout
 

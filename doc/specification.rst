@@ -955,9 +955,10 @@ the fast corner.
 Floorplan
 ---------
 
-The die is square. Its side follows from 53% utilization, counting standard
-cells and macros over the core area, once synthesis gives the cell area. The
-outline is fixed at RTL freeze.
+The die is square. Its side followed from 53% utilization, counting
+standard cells and macros over the core area, once synthesis gave the cell
+area at the first RTL freeze, and it is fixed since at 2691.84 um. Later
+netlists are placed in that outline, and their utilization is reported.
 
 .. list-table::
    :header-rows: 1
@@ -1056,49 +1057,60 @@ Peak is the core supply current of the testbench's dense-defect workload at
 full scan rate, at the corner and in the window that draw the most (see
 `Peak supply current`_). The static IR drop limit is 2% per rail at 1.25
 times peak, and the drop scales with the current, so the limit is 1.6% at
-peak, 19.2 mV at 1.2 V. The LEF DC current limits are derated for fifteen
-years of continuous service in a warm cabinet. Every grid wire and via must
-carry less than 60% of its LEF DC limit at 1.25 times peak, which is 48% at
-peak.
+peak, 19.2 mV at 1.2 V. The LEF DC current limits, which give 0.01%
+failures after 11 years at 105 C, are derated for fifteen years of continuous
+service in a warm cabinet. With the junction taken at 125 C and Black's
+equation (current exponent 2, activation energy 0.7 eV), the factor is 0.50.
+Every grid wire and via must carry less than 60% of its derated limit at
+1.25 times peak, which is 48% at peak.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 22 22 22 34
 
    * - Layer
      - LEF DC limit
+     - Derated, times 0.50
      - Allowed at 1.25 times peak (60%)
    * - Metal1
      - 1 mA/um
-     - 0.6 mA/um, 0.26 mA on a 0.44 um rail
+     - 0.5 mA/um
+     - 0.3 mA/um, 0.13 mA on a 0.44 um rail
    * - Metal4, Metal5
      - 2 mA/um
-     - 1.2 mA/um
+     - 1 mA/um
+     - 0.6 mA/um
    * - TopMetal1
      - 15 mA/um
-     - 9.0 mA/um
+     - 7.5 mA/um
+     - 4.5 mA/um
    * - TopMetal2
      - 16 mA/um
-     - 9.6 mA/um
+     - 8 mA/um
+     - 4.8 mA/um
    * - Via1 to Via4
      - 0.4 mA a cut
-     - 0.24 mA a cut
+     - 0.2 mA a cut
+     - 0.12 mA a cut
    * - TopVia1
      - 1.4 mA a cut
-     - 0.84 mA a cut
+     - 0.7 mA a cut
+     - 0.42 mA a cut
    * - TopVia2
      - 10 mA a cut
-     - 6.0 mA a cut
+     - 5 mA a cut
+     - 3.0 mA a cut
 
-The peak current is estimated at 75 to 100 mA. The sizes below use 100 mA
-and are estimates until the workload run gives the peak.
+The peak current was estimated at 75 to 100 mA before the workload ran, and
+the sizes below use 100 mA. The workload gives a peak of 29.4 mA in run 007
+(see `Peak supply current`_), so the sizes hold with margin.
 
 * Six VDD pads share 125 mA at 1.25 times peak, about 21 mA each, so a
-  strap or ring segment that carries one pad's current is at least 2.2 um
-  of TopMetal2 or 2.3 um of TopMetal1.
+  strap or ring segment that carries one pad's current is at least 4.4 um
+  of TopMetal2 or 4.7 um of TopMetal1.
 * Cells draw up to 100 mA / 0.70 mm2 = 1.4e-4 mA/um2. A Metal1 rail fed from
   both sides by straps at pitch P carries 1.25 x 1.4e-4 x 3.78 x P / 2 mA at
-  1.25 times peak, which stays under 0.26 mA for P up to 780 um. Its drop at
+  1.25 times peak, which stays under 0.13 mA for P up to 390 um. Its drop at
   peak is about 2.1e-8 x P^2 V (P in um), under 2 mV for P up to 300 um.
 * A horizontal TopMetal2 strap 10 um wide at a 100 um pitch, fed from both
   ends across the 2.0 mm core, carries 5 mA at peak with a drop of about
@@ -1112,13 +1124,12 @@ Peak supply current
 
 Peak is the larger of the workload's average current and the current of its
 busiest window, at the corner that draws the most. Sign-off computes the
-average activity over the whole bench run, set-up and drain included. In the
-layout that follows run 005, with the merge that joins three components per
-cycle, the busiest microsecond (about 120 cycles of clk) begins 0.23 us after
-the index that ends the rotation with the 64-pit burst, where the merge runs
-its index pass. It draws 1.72 times the whole run's core power at the fast
-corner with sign-off's extraction, so peak is that window. The pad cells are left out, because their
-current does not flow in the core grid.
+average activity over the whole bench run, set-up and drain included. In run
+007, the busiest microsecond (about 120 cycles of clk) begins at 438.65 us,
+just after the index that ends the rotation with the 64-pit burst, where the
+merge runs its index pass. It draws 1.71 times the whole run's core power at
+the fast corner, so peak is that window. The pad cells are left out, because
+their current does not flow in the core grid.
 
 ``make peak-window`` measures that factor on the final layout and writes it,
 with the hash of the DEF, to ``build/peak_window/window_factor.json``. It runs
@@ -1145,7 +1156,7 @@ burst between two of them.
 
 The fast corner draws the most current. With the same activity as the
 typical corner, its core power is 23% higher and its supply 10% higher, so
-its current is 12% higher. Run 005 gives:
+its current is 11% higher. Run 007 gives:
 
 .. list-table::
    :header-rows: 1
@@ -1156,21 +1167,21 @@ its current is 12% higher. Run 005 gives:
      - Core power
      - Core current
    * - slow, 1.08 V, 125 C
-     - 18.50 mW
-     - 12.33 mW
-     - 11.41 mA
+     - 21.22 mW
+     - 15.04 mW
+     - 13.93 mA
    * - typical, 1.20 V, 25 C
-     - 22.63 mW
-     - 15.12 mW
-     - 12.60 mA
+     - 26.03 mW
+     - 18.53 mW
+     - 15.44 mA
    * - fast, 1.32 V, -40 C
-     - 27.58 mW
-     - 18.58 mW
-     - 14.08 mA
+     - 31.71 mW
+     - 22.71 mW
+     - 17.20 mA
    * - peak: fast, busiest microsecond
      -
-     - 33.8 mW
-     - 25.6 mA
+     - 38.8 mW
+     - 29.4 mA
 
 The grid check (``make check-grid-density``) reads the factor from that file
 and fails where the file is missing, cannot be read or belongs to another
@@ -1178,16 +1189,16 @@ layout, so you must run ``make peak-window`` again whenever the layout
 changes. It computes the power at each corner from sign-off's parasitics and
 activity, takes the largest core current, multiplies it by the factor and
 scales sign-off's currents and drops, which are those of the typical corner,
-to 1.25 times that peak (2.54 times in run 005). It judges the drop against
+to 1.25 times that peak (2.38 times in run 007). It judges the drop against
 the supply of the corner where the drop is the largest share of it, the fast
 corner at 1.32 V. The scaling takes every cell's current to change by the
 same factor. At the fast corner the memories' current rises by 1.44 against
 1.12 for the core, but they draw 3% of the core current on average.
 
-At 1.25 times peak, run 005 has a static drop of 5.02 mV (0.38%) on VDD and
-4.55 mV (0.34%) on VSS, and its worst current density is 93.6% of the
-derated limit, on the VSS Metal1 rails. The 100 mA used to size the grid
-above is about four times the peak.
+At 1.25 times peak, run 007 has a static drop of 5.88 mV (0.45%) on VDD and
+4.48 mV (0.34%) on VSS, and its worst current density is 89.4% of the allowed
+density (60% of the derated limit), on the VDD Metal1 rails. The 100 mA used
+to size the grid above is about three times the peak.
 
 The memories are the exception. In the busiest 100 ns found in run 005, the
 index pass reads the label and feature memories every cycle, and they draw
@@ -1201,8 +1212,7 @@ within both limits. The grid check does not repeat that case, because it
 needs a simulation of the window.
 
 ``make power-maps`` draws the maps below from the grid check's results. They
-show run 005, the layout of the RTL freeze, at 1.25 times peak at the fast
-corner. Dark grey marks places without a cell pin (drop) or a grid wire
+show run 007 at 1.25 times peak at the fast corner. Dark grey marks places without a cell pin (drop) or a grid wire
 (current density).
 
 .. image:: images/VDD_drop.png
@@ -1265,10 +1275,16 @@ shifted at 25 MHz through the clk pad.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b72341a. Its synthesis gives 32,565 cells, of
-which 31,428 are neither buffers nor ties, and the floorplan sizes the core
-at 53% utilization from that netlist. The outline below is fixed from this
-commit on.
+The RTL was first frozen at commit b72341a. Its synthesis gave 32,565 cells,
+of which 31,428 are neither buffers nor ties, and the floorplan sized the
+core at 53% utilization from that netlist. The outline below was fixed then
+and stays fixed.
+
+The merge was changed after the freeze for review case S1, the merge rate:
+the window now joins up to W components per cycle, with W = 3 (see Merge).
+The RTL is frozen again at commit 1ba9b1b. Its synthesis gives 33,399 cells
+at W = 3, of which 32,227 are neither buffers nor ties, and they fill 53.6%
+of the fixed core with the memories.
 
 .. list-table::
    :header-rows: 1
@@ -1276,14 +1292,8 @@ commit on.
 
    * - Item
      - Frozen value
-   * - Standard cell area after placement and repair
-     - 0.597 mm2
-   * - SRAM area
-     - 1.442 mm2
    * - Core, width x height
      - 1961.8 x 1961.8 um
-   * - Utilization, cells and macros over the core
-     - 52.98%
    * - Die side
      - 2691.84 um
    * - Die area

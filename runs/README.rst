@@ -70,5 +70,26 @@ the figure was not measured.
      - 31,428
      - `005 <005-rtl-freeze.rst>`_
 
-``signoff.csv`` holds the main figures of run 005 as the sign-off command
+   * - 006
+     - 3cf72ff to 1ba9b1b
+     - sealed GDS, whole sign-off, window 3
+     - +0.300 (sign-off)
+     - 0
+     - +0.059 (fast)
+     - 0
+     - 0 (router), pass (deck)
+     - 31,908
+     - `006 <006-merge-rate.rst>`_
+   * - 007
+     - 3bb0c3b (RTL 1ba9b1b)
+     - make signoff from a clean checkout
+     - +0.281 (sign-off)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0 (router), pass (deck)
+     - 32,227
+     - `007 <007-closure.rst>`_
+
+``signoff.csv`` holds the main figures of run 007 as the sign-off command
 wrote them with ``--record``. Its record check compares later runs with it.

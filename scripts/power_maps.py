@@ -204,7 +204,7 @@ def main():
     worst = 100.0 * summary["density_worst"]
     draw(os.path.join(arguments.out, "current_density.png"), 100.0 * spread(data["current_density"], 1), summary, 100.0,
          "%", [0, 25, 50, 75, 100], f"Current density, {arguments.run}, {summary['peak_corner']}, {load}",
-         f"worst {worst:.1f}% of the derated limit, VDD and VSS")
+         f"worst {worst:.1f}% of the allowed density, VDD and VSS")
 
 
 if __name__ == "__main__":

@@ -1,0 +1,534 @@
+Sandfish-SSA integration notes
+==============================
+
+Sandfish-SSA is a disk surface-inspection analyzer in IHP SG13G2 that takes
+the place of the previous generation on the scan-head board. It receives four
+12-bit laser channels from the scan head's ADC, classifies the defects that
+it finds and sends a 64-bit record of each to the host FPGA. The die is
+2691.84 um square, fixed at RTL freeze, with a ring of 75 pads, of which 57
+carry signals and 18 supplies. Each pad cell is 80 um wide and 180 um deep
+and carries a 70 um bond pad. The centre of every bond pad is listed in
+*Sandfish-SSA pinout*.
+
+The port rules and the ring registers are given in full in *Sandfish-SSA
+interface*, and the design in *Sandfish-SSA specification*. Every measured
+figure comes from a run of the layout and is given once, with its run, under
+`Measured figures`_.
+
+
+Pads
+----
+
+Inputs use ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. Pads are
+counted from 1 along each edge, the north and south edges from the west end
+and the east and west edges from the south end, as in *Sandfish-SSA
+specification*, section Pad ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 6 33 30
+
+   * - Pads
+     - Edge
+     - Dir
+     - func mode
+     - test mode
+   * - adc_data[23:6]
+     - west
+     - in
+     - ADC data
+     - adc_data[7:6] are the scan inputs of chains 7 and 6
+   * - adc_data[5:0]
+     - south, 1 to 6
+     - in
+     - ADC data
+     - scan inputs of chains 5 to 0
+   * - adc_clk
+     - west, 12
+     - in
+     - ADC clock
+     - not used
+   * - adc_frame
+     - west, 14
+     - in
+     - sample valid
+     -
+   * - enc_index, enc_step
+     - south, 10 and 11
+     - in
+     - encoder index and track step
+     -
+   * - adc_rst_n, rst_n, ring_rst_n
+     - south, 12 to 14
+     - in
+     - resets, active low
+     - drive the flops' resets directly
+   * - out_data[15:0]
+     - east
+     - out
+     - record beats
+     - out_data[7:0] are the scan outputs of chains 7 to 0, out_data[15:8]
+       are not defined
+   * - out_valid, out_clk, out_stop
+     - east, 11 to 13
+     - out, out, in
+     - record framing, forwarded clock, host stop
+     - out_valid and out_clk are not defined
+   * - ring_clk, ring_din, ring_update, ring_dout
+     - north, 1 to 4
+     - in, in, in, out
+     - threshold and status ring
+     - ring_clk is not used
+   * - clk
+     - north, 7
+     - in
+     - core clock
+     - tester clock
+   * - test_mode, scan_en
+     - north, 11 and 12
+     - in
+     - held at 0
+     - mode select, see `Test mode and scan`_
+
+
+Supplies and decoupling
+-----------------------
+
+The core runs from VDD at 1.20 V and the pad ring from IOVDD. Sign-off times
+the chip at 1.08 V and 125 C (slow corner), 1.20 V and 25 C (typical) and
+1.32 V and -40 C (fast), with the pad cells at IOVDD of 3.0 V, 3.3 V and
+3.6 V at those corners. Every edge has at least one VDD and one VSS pad, and
+the supply pads stand between the signal groups.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 10 50
+
+   * - Supply
+     - Pad cell
+     - Pads
+     - Edge and position
+   * - VDD
+     - ``sg13g2_IOPadVdd``
+     - 6
+     - west 13, south 8 and 16, east 14, north 5 and 9
+   * - VSS
+     - ``sg13g2_IOPadVss``
+     - 6
+     - west 11, south 9 and 15, east 10, north 6 and 8
+   * - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+     - 3
+     - west 19, east 19, north 10
+   * - IOVSS
+     - ``sg13g2_IOPadIOVss``
+     - 3
+     - west 6, south 7, east 5
+
+The core grid is a ring on TopMetal1 and TopMetal2, joined to the core
+supply pads, with straps down to the cell rows and the SRAMs. At 1.25 times
+peak power the static drop must stay under 2% on each rail, and the current
+density in every grid wire and via under 60% of the LEF DC limit, after that
+limit is derated for fifteen years of continuous service in a warm cabinet.
+Peak is the core current of the testbench's dense-defect workload at full
+scan rate, at the fast corner and in its busiest microsecond. Decoupling cells are placed in the core where the static drop is
+highest. No value for board decoupling is given yet.
+
+The maps below show the static drop of each rail and the worst grid current
+density of the two rails, all at 1.25 times peak power. On the drop maps
+the scale is in mV, and on the density map in percent of the allowed
+density. Dark grey marks places without a cell pin or a grid wire.
+
+.. |maps-run| replace:: 007
+
+The maps come from run |maps-run|.
+
+.. image:: images/VDD_drop.png
+
+.. image:: images/VSS_drop.png
+
+.. image:: images/current_density.png
+
+
+Power
+-----
+
+Power is computed by sign-off from the switching activity of the
+dense-defect workload in func mode, at the typical corner, with every clock
+at its func period. The activity comes from a simulation without cell
+delays, so glitch power is left out. The figure includes the pad cells. The
+grid check computes the same activity at the slow and the fast corner, and
+the figures by corner are in `Measured figures`_.
+
+
+Clocks
+------
+
+The three input clocks are asynchronous to each other. All of them must run
+during every reset, and ring_clk must run freely at all times. The
+constraints take each clock with a 50% duty cycle. Setup uncertainty is
+0.25 ns and hold uncertainty 50 ps in func, shift and capture modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 26 20 28
+
+   * - Clock
+     - Pad
+     - Period
+     - Insertion from the pad
+     - Notes
+   * - clk
+     - north, 7
+     - 8.51 ns (117.5 MHz) in func, 40 ns (25 MHz) in shift and capture
+     - at most 3.5 ns, skew at most 0.6 ns
+     - core, SRAMs, FIFO read side, output
+   * - adc_clk
+     - west, 12
+     - 20 ns (50 MHz), data on both edges
+     - at most 3.5 ns from either edge, skew at most 0.6 ns
+     - capture and FIFO write side, replaced by clk in test mode
+   * - ring_clk
+     - north, 1
+     - 100 ns (10 MHz)
+     - no limit
+     - ring, replaced by clk in test mode
+   * - out_clk
+     - east, 12 (output)
+     - 17.02 ns (58.75 MHz)
+     -
+     - clk divided by two, held low while the core is in reset
+
+The board's timing assumes the clock-pad-to-flop delay of the previous part.
+The insertion from the clk and adc_clk pads to every flop and SRAM clock pin
+is therefore held at 3.5 ns or less at the slow corner, in func mode, and
+the falling edge of adc_clk is measured as well as the rising edge because
+the capture flops of the first half of each sample take it. The limit is a
+maximum only. No minimum insertion is specified, and the insertion is
+shorter at the typical and fast corners, as the mean arrival at the port
+registers in `Measured figures`_ shows.
+
+
+Port timing
+-----------
+
+Windows are given at the pads in func mode, against the clock pad named. The
+inputs are timed with a driver modelled as the kit's ``sg13g2_buf_4``, and
+the outputs with a board load of 10 pF, which lies inside the output pad's
+delay tables (up to 15 pF) although above its own capacitance limit in the
+kit's Liberty. A heavier load is not covered by the timing below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Port
+     - Against
+     - Window at the pads
+   * - adc_data[23:0], adc_frame
+     - each edge of adc_clk
+     - launched 1.0 to 4.5 ns after the edge, so stable from 4.5 ns after
+       each edge to 1.0 ns after the next
+   * - out_data[15:0], out_valid
+     - the rising edge of out_clk that launches them
+     - valid within 9.52 ns after that edge, no change before it
+   * - ring_din, ring_update
+     - rising edge of ring_clk
+     - stable from 40 ns after a rising edge to the next rising edge
+   * - ring_dout
+     - rising edge of ring_clk
+     - valid within 60 ns after each rising edge, no change before it
+   * - enc_index, enc_step
+     - none
+     - high and low for at least 40 ns each
+   * - out_stop
+     - none
+     - level, synchronized into clk
+
+Each adc_clk period carries one sample in two halves. The half launched
+after the rising edge holds channels 0 and 1 on adc_data[11:0] and
+adc_data[23:12] and is captured on the falling edge, and the half launched
+after the falling edge holds channels 2 and 3 and is captured on the next
+rising edge. adc_frame is sampled with the first half.
+
+out_data and out_valid change only on the clk edges at which out_clk rises,
+and you capture them on the next rising edge of out_clk, 17.02 ns later. The
+outputs are timed for your 7.5 ns setup and 0 ns hold at that edge, which
+leaves 9.52 ns from the launching edge to valid data. A record is four beats
+framed by out_valid, bits 63:48 first. The framing, the out_stop latency and
+the record layout are given in *Sandfish-SSA interface*, section Defect
+output.
+
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in every domain it reaches. A reset that reaches a domain
+running on another reset clears that logic synchronously, through two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 12 75
+
+   * - Reset
+     - Minimum low
+     - Clears
+   * - rst_n
+     - 1.0 us
+     - All clk logic, both sides of the sample FIFO, dropped_samples and the
+       ring's request toggle. The settings return to their defaults, a
+       pending ring update is cancelled and the records in the defect FIFO
+       are lost.
+   * - adc_rst_n
+     - 200 ns
+     - The capture unit, both sides of the sample FIFO, dropped_samples and
+       the current rotation in the core, which then waits for the next
+       index.
+   * - ring_rst_n
+     - 1.0 us
+     - The ring shift register and the ring side of the update handshake. A
+       status snapshot not yet shifted out is lost.
+
+At power-up you assert all three resets with every clock running, because
+each clears logic that the others do not reach, and hold each for at least
+its minimum. The specification sets no order of assertion or release. The
+outcome of each reset alone is given in *Sandfish-SSA specification*,
+section Resets, and that of rst_n and adc_rst_n together in *Sandfish-SSA
+interface*, section Where requests meet. The edge from which each port takes
+transfers again after its reset pin rises is given in *Sandfish-SSA
+interface*, section Resets at the ports. After every rst_n you must reload
+the ring, because rst_n returns the settings to their defaults.
+
+While the core is in reset, out_valid and out_clk are low, no sample enters,
+and ring shifts and updates are ignored.
+
+
+Loading the ring
+----------------
+
+Thresholds and other settings are loaded over a 256-bit shift register on
+ring_clk. You shift a frame in on ring_din with ring_update low, bit 0
+first, and send 0 in bits 255:104. A rising edge with ring_update high then
+copies bits 103:0 into the shadow register and loads the status snapshot
+into the shift register, and you shift the snapshot out on ring_dout while
+you shift in the next frame. ring_dout is bit 0 of the register, so devices
+can be chained.
+
+The core takes the new settings at the next accepted index, or at once while
+no rotation is in progress. Leave at least one index period plus 400 ns
+between updates, because an update sent while another is pending is ignored
+and sets update_ignored. The snapshot that an update loads was taken at the
+previous update, so you send two updates to read the current status. The
+fields, their defaults and the status counters are given in *Sandfish-SSA
+interface*, section Ring.
+
+
+Test mode and scan
+------------------
+
+Every flop is a scan flop, and the flops form eight chains of nearly equal
+length. Chain n (0 to 7) enters on adc_data[n] and leaves on out_data[n]. In
+test mode a clock multiplexer puts the adc_clk and ring_clk trees on clk, so
+every flop shifts and captures on the clk pad, and the reset pins drive the
+flops' resets directly. The SRAMs are not in the chains and have no built-in
+test in this design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Pin
+     - func
+     - shift
+     - capture
+   * - test_mode
+     - 0
+     - 1
+     - 1
+   * - scan_en
+     - 0
+     - 1
+     - 0
+   * - clk
+     - 8.51 ns
+     - 40 ns
+     - 40 ns
+   * - adc_clk, ring_clk
+     - running
+     - not used
+     - not used
+   * - rst_n, adc_rst_n, ring_rst_n
+     - resets
+     - high
+     - high, or low to clear the flops
+
+To shift, hold test_mode, scan_en and the three reset pins high, and clock
+clk at 25 MHz. Drive the scan inputs, and the other data and reset inputs,
+5 to 10 ns after a rising edge of clk, and strobe out_data[7:0] in the last
+10 ns before the next rising edge. These are the tester windows of the shift
+and capture constraints. A load or unload takes as many clk cycles as the
+longest chain has flops. For a capture cycle, lower scan_en and keep
+test_mode high. The simulation of the final netlist that shifts a random
+pattern through all eight chains holds adc_clk and ring_clk low.
+
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the final database into
+``build/views``, and ``make signoff`` builds them too. The LEF and the three
+Liberty files are committed under ``views/``, and sign-off compares those
+copies with the rebuilt ones. The GDS, the netlists and the SPEF are never
+committed. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 24 20
+
+   * - View
+     - File in ``build/views``
+     - Corner
+     - Mode
+   * - Sealed, filled GDS
+     - ``sandfish.gds``
+     - none
+     - none
+   * - Abstract with the bond pads as pins
+     - ``sandfish.lef``, also in ``views``
+     - none
+     - none
+   * - Liberty timing model
+     - ``sandfish_<corner>.lib``, also in ``views``
+     - one corner each, written with only that corner loaded
+     - func
+   * - Netlist without and with supply pins
+     - ``sandfish.v``, ``sandfish.pg.v``
+     - none
+     - all, scan included
+   * - SPEF
+     - ``sandfish_<corner>.spef``
+     - one corner each, from sign-off's extraction (max RC at slow,
+       nominal at typical, min RC at fast)
+     - none
+   * - SDC
+     - ``sandfish_<mode>.sdc``
+     - none
+     - func, shift or capture, on the built clock tree
+
+Each Liberty model is written from the final layout with the SPEF of its
+corner and the func constraints, without their board driver, so you apply
+your own drivers to its inputs. The models hold func mode only. To time the
+test modes at the chip boundary, use the netlist with the SPEF of a corner
+and the SDC of shift or capture. The netlists leave out the fill,
+decoupling, antenna diode, pad filler and bond pad cells, which carry no
+logic. The pinout with the bond pad centres is in *Sandfish-SSA pinout*, and
+the drop and density maps are the images shown under `Supplies and
+decoupling`_.
+
+
+Open items
+----------
+
+* Sign-off is not complete. Its routing check reads the kit pad cells' own
+  bond-pad pins on TopMetal2 as signal routing (57 nets), which is a fault
+  of the sign-off command. No signal wire is routed above Metal5.
+* One clock trunk wire of 9,147 is narrower than twice the minimum width: a
+  3 um jog on Metal5 in the clk tree that the router drew at the default
+  width.
+* A segment over more than 12 components of the previous rotation takes
+  about one merge cycle per component. No sample is dropped in the
+  specification's worst case, and you see no effect at the pins.
+* The static drop analysis covers VDD and VSS with ideal supplies at the
+  pads. It leaves out the pads' own current, and IOVDD and IOVSS are not
+  analysed.
+* No value is given for board decoupling, for the duty cycle tolerance or
+  jitter of the input clocks, or for a minimum clock insertion.
+* scan_en is held constant in each mode's constraints, so its change between
+  shift and capture is not timed. No test patterns are delivered.
+
+
+Measured figures
+----------------
+
+Each figure is given with the run that measured it. The run records are in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 34 22
+
+   * - Figure
+     - Limit
+     - Run 007 (RTL 1ba9b1b)
+     - Measured by
+   * - Sign-off verdict
+     - pass
+     - open: 28 checks pass once the views of the run are committed,
+       routing open (see `Open items`_)
+     - sign-off
+   * - Worst setup slack, all modes and corners
+     - 0 ns or more
+     - +0.281 ns in func at the slow corner, adc_data[6] to its capture
+       flop
+     - sign-off
+   * - Worst hold slack, all modes and corners
+     - 0 ns or more
+     - +0.044 ns in func at the fast corner, inside the defect FIFO
+     - sign-off
+   * - Output setup slack, out_data and out_valid against out_clk
+     - 0 ns or more
+     - +3.79 ns at the slow corner
+     - sign-off
+   * - Output hold slack, out_data and out_valid against out_clk
+     - 0 ns or more
+     - +1.09 ns at the fast corner
+     - sign-off
+   * - clk insertion and skew, slow corner
+     - 3.5 ns, 0.6 ns
+     - 2.39 ns, 0.27 ns
+     - clock tree check on sign-off's extraction
+   * - adc_clk insertion (rising, falling edge) and skew, slow corner
+     - 3.5 ns, 0.6 ns
+     - 2.07 ns, 2.21 ns, skew 0.24 ns
+     - clock tree check on sign-off's extraction
+   * - Mean clock arrival at the port registers, slow, typical, fast
+     - none
+     - clk 2.15, 1.36, 0.91 ns, adc_clk 1.91, 1.20, 0.79 ns, ring_clk 2.13,
+       1.34, 0.89 ns
+     - sign-off
+   * - Power with pads, workload
+     - none
+     - 21.2 mW (slow), 26.0 mW (typical), 31.7 mW (fast)
+     - grid check; sign-off gives 26.04 mW at typical (pads 7.50, clock
+       network 6.55, flops 10.43, logic 1.22, SRAMs 0.34 mW)
+   * - Core supply current, workload average and peak
+     - none
+     - 17.2 mA average at the fast corner, 29.4 mA in the busiest
+       microsecond
+     - grid check, busiest-window factor 1.71
+   * - Static drop at peak power, typical corner
+     - 1.6%
+     - VDD 0.206% (2.47 mV), VSS 0.157% (1.88 mV)
+     - sign-off
+   * - Static drop at 1.25 times peak, fast corner
+     - 2%
+     - VDD 0.45% (5.88 mV), VSS 0.34% (4.48 mV)
+     - grid check
+   * - Grid current density at 1.25 times peak
+     - the allowed density, 60% of the derated LEF limit
+     - 89.4% of the allowed density, on the VDD Metal1 rails
+     - grid check
+   * - Decoupling cells
+     - none
+     - 2,400 ``sg13g2_decap_8`` and 199 ``sg13g2_decap_4``
+     - final layout
+   * - Scan chains
+     - eight, balanced
+     - seven chains of 959 flops and one of 958, all eight shift
+     - scan shift simulation
+   * - Cycles to load the longest chain at 25 MHz
+     - none
+     - 959 cycles, 38.4 us
+     - from the chain lengths

@@ -7,43 +7,59 @@ bins, flags the samples that stand out, joins flagged runs across rotations
 into defect components, classifies each closed component as a pit, a
 particle, a scratch or other, and sends a 64-bit record of it to the host
 FPGA on a 16-bit port with a forwarded clock. The core runs at 117.5 MHz.
-The chip is one flat level, `sandfish`: about 31,000 cells, ten SRAMs and
-a 75-pad ring.
+The chip is one flat level, `sandfish`: about 33,000 cells, ten SRAMs and
+a 75-pad ring on a 2691.84 um square die.
 
-![Layout](runs/images/final_005.png)
+![Layout](runs/images/final_007.png)
 
-**Status: not signed off (SIGNOFF OPEN).** The whole sign-off of run 005
-passes 28 checks, and its one open item is a fault of the sign-off command
-itself (see Open items). The RTL is frozen at commit b72341a, and the figures
-below come from run 005 on that commit, whose record is in
-`runs/005-rtl-freeze.rst`. Later commits change no logic: the one RTL
-change after it is an assertion, and its synthesis gives the same netlist.
+**Status: not signed off.** The figures below come from run 007, one `make
+signoff` from a clean checkout of commit 3bb0c3b (record in
+`runs/007-closure.rst`). Its sign-off passed 27 checks and failed `rebuilt`,
+because the committed views were still those of run 005; with the views of
+run 007 committed, `rebuilt` passes on the same build. Two items stay open in
+`signoff/pending`: the sign-off routing check's reading of the pad cells'
+bond pads (a fault of the sign-off command, with the project's own layer
+check standing in), and the merge rate beyond 4W components. One own check
+fails on one clock trunk wire (see Open items). The release run follows.
 
 ## Targets and results
 
-| Target (specification) | Measured | Run | State |
+| Target (specification) | Measured | Run 007 check | State |
 |---|---|---|---|
-| Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.231 ns over func, shift and capture at every corner | 005, sign-off slack | met |
-| Hold with 50 ps uncertainty, slow and fast corners | hold slack +0.064 ns (fast corner) | 005, sign-off slack | met |
-| ADC inputs 4.5 ns max, 1.0 ns min per edge; outputs 7.5 ns against out_clk; ring 40 ns | constrained as stated; slack included in the lines above | 005, sign-off sdc and slack | met |
-| Insertion from the pad at most 3.5 ns, skew at most 0.6 ns (clk, adc_clk) | clk 2.74 / 0.40 ns; adc_clk 2.27 (rise), 2.40 (fall) / 0.30 ns | 005, own clock check on sign-off's extraction | met |
-| Clock trunks at twice minimum width, clk trunk on TopMetal1 | trunk on TopMetal1 (804 um); every trunk wire at twice the minimum width, apart from pin tapers within 1.5 um and patches under 1 um long | 005, own layer check | met |
-| Signals on Metal1 to Metal5, TopMetal1 for grid and trunks, TopMetal2 power only | no signal wire above Metal5, no other net on TopMetal1 or TopMetal2 | 005, own layer check | met (sign-off routing open, see below) |
-| Square die, 53% utilization | 2691.84 um square, 52.98% | 005, own outline check | met |
-| Static IR drop 2% per rail at 1.25 times peak | 0.21% (VDD), 0.19% (VSS); sign-off 0.165% at peak | 005, own grid check and sign-off ir | met |
-| Grid current density under 60% of the derated LEF DC limit at 1.25 times peak | worst 46.1% of the derated limit (VSS Metal1 rails) | 005, own grid check | met |
-| TopMetal2 spacing 5 um beside lines wider than 5 um over 50 um | no violation | 005, own TopMetal2 check | met |
-| Six VDD and six VSS core pads, one of each on every edge; pad order | as planned | 005, own outline check | met |
-| Full scan, eight chains shifted at 25 MHz | eight chains of 909 or 910 flops shift | 005, own scan shift check | met |
-| No control output unknown after reset | none unknown on RTL and synthesized netlist | 005, own four-state check | met |
-| Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50 | 005, sign-off bench | met |
-| Testbench, gate-level simulation, coverage (90%) and mutants | 12 runs pass on RTL and both netlists from random starts; lines 99.1%, branches 95.6%; mutants 28 of 30 (26 required), control 17 of 20 | 005, sign-off function groups | met |
-| Equivalence of the final netlist with the RTL | proved except 185 of 24,853 compare points, which rest on 20,000 random cycles | 005, sign-off equiv and rtl | met |
-| Clock-domain crossings | 13 of 13 items | 005, sign-off crossings | met |
-| Power | 22.6 mW on the workload at the typical corner | 005, sign-off power | reported |
-| Merge rate: W components per cycle (W = 6) | one previous component per cycle (257 cycles for 256 components) | 003, rate probe | open |
-| Sealed, filled GDS passing DRC and LVS | DRC and LVS pass | 005, sign-off drc and lvs | met |
-| Cells about 32,000 | 31,428 without buffers and ties (window 6) | 005, synthesis | met |
+| Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.281 ns over func, shift and capture at every corner | sign-off slack | met |
+| Hold with 50 ps uncertainty, every corner | hold slack +0.044 ns (fast corner) | sign-off slack | met |
+| ADC inputs 4.5 ns max, 1.0 ns min per edge; outputs 7.5 ns against out_clk; ring 40 ns | constrained as stated; slack included above | sign-off sdc and slack | met |
+| Insertion from the pad at most 3.5 ns, skew at most 0.6 ns (clk, adc_clk) | clk 2.39 / 0.27 ns; adc_clk 2.07 (rise), 2.21 (fall) / 0.24 ns | own clock check on sign-off's extraction | met |
+| Clock trunks at twice minimum width, clk trunk on TopMetal1 | clk trunk on TopMetal1 (786 um); 9,146 of 9,147 trunk wires at twice the minimum width, one 3 um jog on Metal5 at the default width | own layer check | missed by one wire |
+| Signals on Metal1 to Metal5, TopMetal1 for grid and trunks, TopMetal2 power only | no signal wire above Metal5, no other net on TopMetal1 or TopMetal2 | own layer check | met (sign-off routing open, see below) |
+| Square die fixed at RTL freeze, 2691.84 um | 2691.84 um, utilization 53.6% | sign-off goals, own outline check | met |
+| Static IR drop 2% per rail at 1.25 times peak | 0.45% (VDD), 0.34% (VSS) at the fast corner | own grid check (sign-off ir 0.206% at typical) | met |
+| Grid current density under 60% of the derated LEF DC limit at 1.25 times peak | worst 89.4% of the allowed density (VDD Metal1 rails) | own grid check | met |
+| TopMetal2 spacing 5 um beside lines wider than 5 um over 50 um | no violation | own TopMetal2 check | met |
+| Six VDD and six VSS core pads, one of each on every edge; pad order; pinout | as planned; layout equals `doc/pinout.rst` | own outline check | met |
+| Full scan, eight chains shifted at 25 MHz | seven chains of 959 flops and one of 958 shift | own scan shift check | met |
+| No control output unknown after reset | none unknown on RTL and synthesized netlist | own four-state check | met |
+| Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50 | sign-off bench | met |
+| Merge: a segment over up to W components in one cycle, each further W one more (W = 3) | ceil(n / 3) for n up to 12; beyond, about one cycle per component (252 cycles for 256 components, against 86) | merge window bench | met up to 4W, open beyond |
+| Closure to defect FIFO within 10 cycles | four cycles, asserted in every bench run | core assertion | met |
+| Testbench, gate-level simulation, coverage (90%) and mutants | 12 runs pass on RTL and both netlists from random starts; lines 98.5%, branches 96.5%; mutants 28 of 30 (26 required), control 19 of 20 | sign-off function groups | met |
+| Equivalence of the final netlist with the RTL | synthesized netlist proved; RTL: 7,516 of 7,671 registers proved, nothing listed as retimed, the rest (25,757 of 25,912 points proved) on 20,000 random cycles | sign-off equiv and rtl | met |
+| Clock-domain crossings | 13 of 13 items | sign-off crossings | met |
+| Power | 26.0 mW at typical (21.2 slow, 31.7 fast); peak core current 29.4 mA (fast corner, busiest microsecond) | sign-off power, own grid check | reported |
+| Sealed, filled GDS passing DRC and LVS | DRC and LVS pass | sign-off drc and lvs | met |
+| Hand-off views | LEF and Liberty at three corners equal to the committed ones | sign-off rebuilt | met |
+| Cells about 32,000 | 33,399 cells, 32,227 without buffers and ties (W = 3) | synthesis | met |
+
+## Hand-off
+
+- `views/`: the abstract LEF with bond pads and the Liberty models of the
+  slow, typical and fast corners in func mode. `make views` rebuilds them
+  with the GDS, the netlists with and without supply pins, SPEF and the SDC
+  of each mode in `build/views`.
+- `doc/pinout.rst`: the 75 pads around the die, generated from the layout.
+- `doc/images/`: the IR drop of each rail and the grid current density at
+  1.25 times peak, from run 007.
+- `doc/integration.rst`: notes for the board and chip integration.
 
 ## Building
 
@@ -55,13 +71,16 @@ OpenROAD, Verilator and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, about 5 minutes on 8 threads: the bench, coverage and mutants, placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
+| `make test` | The CI test, about 7 minutes on 8 threads: the bench, coverage and mutants, the merge window bench, placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
 | `make synth` | Synthesis into `build/synth` |
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, ECO, fill, seal ring and GDS |
-| `make signoff` | Builds through GDS (about 35 minutes, most of it the kit's fill), runs the whole sign-off (about 28 minutes) and then the own checks and their bad inputs |
+| `make views` | The hand-off views into `build/views` |
+| `make signoff` | Builds through GDS and the views, runs the whole sign-off with `--record`, measures the busiest-window power factor, then runs the own checks and their bad inputs (72 minutes for the build and sign-off in run 007) |
+| `make merge-window` | The merge window bench |
 | `make own-checks` | The project's checks of the targets that sign-off does not measure |
 | `make own-checks-bad` | Each own check on a bad input, where it must fail |
+| `make power-maps` | The drop and current density maps |
 
 Every stage is redone when the content of its inputs changes. `build/` is
 never committed.
@@ -71,25 +90,49 @@ never committed.
 - `doc/specification.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: pads, ring registers, status, record format and the
   outcome wherever requests meet
+- `doc/integration.rst`: integration notes
+- `doc/pinout.rst`: the pinout
 - `doc/design_review.rst`: the review table
 - `runs/README.rst`: the run table and the records of each run
 - `tools/README.rst`: which tool runs each step
 
+## Closed since run 005
+
+- Merge rate up to 4W components (review S1), with a window bench that
+  asserts it, and review rows M1 to M7 of the new merge.
+- Every merge register is proved against the RTL; no register is listed as
+  retimed.
+- The grid is judged at the fast corner and in the workload's busiest
+  microsecond, with maps.
+- Hand-off views, pinout and integration notes; resets of the requirements
+  tested alone, at minimum length and in each cycle of the clock crossings.
+
 ## Open items
 
+- Clock trunk width: one trunk wire of 9,147 is at the default width, a
+  3 um jog on Metal5 in the clk tree (clknet_3_0_0__00691_) that the router
+  drew as a taper away from any pin. The own layer check fails on it; no
+  fix was tried.
+- Merge rate beyond 4W components: a segment over more components takes
+  about one cycle per component (252 cycles for 256 at W = 3, against 86),
+  because the list read, the label reads, the label write and the feature
+  read each serve one component per cycle. Listed in `signoff/pending` as
+  `merge:rate`; the designs tried are in `runs/006-merge-rate.rst`. Only two
+  of them were built; the third was analysed.
 - Sign-off routing, top layer: the check takes the kit pad cells' own
-  bond-pad pins on TopMetal2 for routing (57 nets). This is a fault of the
-  sign-off command, listed in `signoff/pending` with a 'tool:' reason. The
-  own routing-layer check (`scripts/check_routing_layers.tcl`) stands in for
-  it and finds no signal wire above Metal5.
-- The merge tests one previous component per cycle, not W per cycle as the
-  specification requires (second-review case S1). The list memories of the
-  plan hold two entries a word and the label table has one read port, so
-  the rate needs a change of the plan's memories.
-- Five mutants survive (within the bar); the bench does not drive scan
-  shift in RTL.
-- The bench's own closure-latency check at the pins is loose (10 us). The
-  10-cycle target is held by the core's assertion closure_to_fifo in every
-  bench run (four cycles measured by design).
-
-Every open item stands in `signoff/pending` or here with its figure.
+  bond-pad pins on TopMetal2 for routing (57 nets), retried on sign-off
+  1.6d. This is a fault of the sign-off command, listed in `signoff/pending`
+  with a 'tool:' reason. The own routing-layer check
+  (`scripts/check_routing_layers.tcl`) stands in for it and finds no signal
+  wire above Metal5.
+- Three mutants survive the sign-off's mutation check (within its bar): a
+  view slot that costs the merge a cycle (caught by the merge window bench,
+  which the mutation check does not run), a clock gate's test pin (acts
+  only with scan_en at 1), and the index pass's drain flag (an index one
+  cycle earlier, with the same results).
+- The grid check scales the average current map, so the memories' burst in
+  the index pass was solved once by hand (run 005); the busiest-window
+  factor comes from register activity of the RTL, which reads power about
+  10% higher than gate-level activity.
+- The bench's own closure-latency check at the pins is loose (10 us); the
+  10-cycle target is held by the core's assertion closure_to_fifo.
