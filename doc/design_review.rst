@@ -142,14 +142,14 @@ committed. Rows M1 to M7 come from it.
        754 cycles, the queues fill and samples are dropped, against 64
        cycles required at W = 4.
      - serious
-     - Open. The merge takes one previous component per cycle, bound by the
-       previous-list fetch of one word per cycle and by one label resolve a
-       cycle on the label table's read port, so 256 components take 257
-       cycles against the 43 that a window of 6 requires. A 64-bit list word
-       holds at most two 28-bit entries, so W entries a cycle need wider
-       list memories and more label read ports than the plan gives. The segment queue
-       peaks at 5 of 8 and no sample is dropped (run 003).
-     - +test=merge with the 256-component case, +test=workload
+     - Partly fixed after the RTL freeze: the window joins up to W
+       components a cycle (W = 3) and queues unions and feature operations,
+       so the rule holds up to 4W (rows M1 to M7). Beyond that the list
+       read, the label reads, the label write and the feature read each
+       serve one component a cycle: 256 components take 252 cycles against
+       86, with the segment queue at 6 of 8 and no sample dropped (run
+       006). The rest is listed in signoff/pending.
+     - +test=merge with the 256-component case, the merge window bench
    * - S2
      - Labels of joined components stay taken until the whole component
        closes, so a long scratch that joins many components empties the

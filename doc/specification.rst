@@ -941,12 +941,14 @@ the fast corner.
      - The ADC window leaves data stable for 10 - 4.5 + 1.0 = 6.5 ns of
        each 10 ns half period at the pins. The capture clock arrives up to 3.3 ns
        after its pin edge while the data path from the pad is short, so hold
-       is the binding side, and hold repair delays the data to centre the
-       window on the capture edge.
+       binds first, and hold repair delays the data towards the centre of the
+       window. After that repair the ADC capture flops hold the chip's least
+       setup slack (+0.281 ns in run 007).
    * - Output
      - Two-cycle path against out_clk. The host's 7.5 ns setup leaves
        17.02 - 7.5 = 9.52 ns from the launching out_clk edge to valid data
        at the pads, and its 0 ns hold allows no change before that edge.
+       The constraints load every output with 10 pF for the board.
    * - Ring
      - Single-cycle paths of 100 ns. The 40 ns budgets at the ring pins
        leave 60 ns inside the chip for each direction.
