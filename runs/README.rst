@@ -91,5 +91,16 @@ the figure was not measured.
      - 32,227
      - `007 <007-closure.rst>`_
 
-``signoff.csv`` holds the main figures of run 007 as the sign-off command
-wrote them with ``--record``. Its record check compares later runs with it.
+   * - 008
+     - 8eb7660 (release 1.0)
+     - make signoff from a clean checkout
+     - +0.281 (sign-off)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0 (router), pass (deck)
+     - 32,227
+     - `008 <008-release.rst>`_
+
+``signoff.csv`` holds the main figures of runs 007 and 008, which are
+equal, as the sign-off command wrote them with ``--record``. Its record check compares later runs with it.

@@ -12,19 +12,19 @@ a 75-pad ring on a 2691.84 um square die.
 
 ![Layout](runs/images/final_007.png)
 
-**Status: not signed off.** The figures below come from run 007, one `make
-signoff` from a clean checkout of commit 3bb0c3b (record in
-`runs/007-closure.rst`). Its sign-off passed 27 checks and failed `rebuilt`,
-because the committed views were still those of run 005; with the views of
-run 007 committed, `rebuilt` passes on the same build. Two items stay open in
-`signoff/pending`: the sign-off routing check's reading of the pad cells'
-bond pads (a fault of the sign-off command, with the project's own layer
-check standing in), and the merge rate beyond 4W components. One own check
-fails on one clock trunk wire (see Open items). The release run follows.
+**Release 1.0, commit 8eb7660. SIGNOFF OPEN: not signed off.** The figures
+below come from the release run 008, one `make signoff` from a clean checkout
+of commit 8eb7660 (record in `runs/008-release.rst`), and equal those of the
+closure run 007 (`runs/007-closure.rst`). The whole sign-off passes 28
+checks. Two items stay open in `signoff/pending`: the sign-off routing
+check's reading of the pad cells' bond pads (a fault of the sign-off command,
+with the project's own layer check standing in), and the merge rate beyond 4W
+components. One own check fails on one clock trunk wire. Commits after
+8eb7660 change only documents and run records.
 
 ## Targets and results
 
-| Target (specification) | Measured | Run 007 check | State |
+| Target (specification) | Measured | Run 008 check | State |
 |---|---|---|---|
 | Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.281 ns over func, shift and capture at every corner | sign-off slack | met |
 | Hold with 50 ps uncertainty, every corner | hold slack +0.044 ns (fast corner) | sign-off slack | met |
@@ -58,7 +58,7 @@ fails on one clock trunk wire (see Open items). The release run follows.
   of each mode in `build/views`.
 - `doc/pinout.rst`: the 75 pads around the die, generated from the layout.
 - `doc/images/`: the IR drop of each rail and the grid current density at
-  1.25 times peak, from run 007.
+  1.25 times peak, from run 007 (the layout of run 008).
 - `doc/integration.rst`: notes for the board and chip integration.
 
 ## Building
@@ -76,7 +76,7 @@ OpenROAD, Verilator and KLayout.
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, ECO, fill, seal ring and GDS |
 | `make views` | The hand-off views into `build/views` |
-| `make signoff` | Builds through GDS and the views, runs the whole sign-off with `--record`, measures the busiest-window power factor, then runs the own checks and their bad inputs (72 minutes for the build and sign-off in run 007) |
+| `make signoff` | Builds through GDS and the views, runs the whole sign-off with `--record`, measures the busiest-window power factor, then runs every own check and its bad input (73 minutes in run 008) |
 | `make merge-window` | The merge window bench |
 | `make own-checks` | The project's checks of the targets that sign-off does not measure |
 | `make own-checks-bad` | Each own check on a bad input, where it must fail |
