@@ -104,18 +104,23 @@ pnr-finish: pnr-eco
 # GatPoly fill takes about 28 minutes on one core.
 PNR_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 PNR_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+# Seal ring and kit fill of a merged GDS. Arguments: results folder, logs folder
+define seal_and_fill
+	@echo "pnr: seal ring"
+	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(1)/6_final.def) && \
+	  $(PNR_KLAYOUT) -r $(PNR_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+	  -rd input=$(1)/6_1_merged.gds -rd output=$(1)/6_2_sealed.gds \
+	  > $(2)/6_2_seal.log 2>&1
+	@echo "pnr: fill"
+	$(PNR_KLAYOUT) -r $(PNR_KIT_SCRIPTS)/filler.py -rd output_file=$(1)/6_final.gds \
+	  $(1)/6_2_sealed.gds > $(2)/6_3_fill.log 2>&1
+	@echo "pnr: GDS in $(1)/6_final.gds"
+endef
+
 pnr-gds: pnr-finish
 	@echo "pnr: merged GDS"
 	$(PNR_MAKE) $(PNR_RESULTS)/6_1_merged.gds
-	@echo "pnr: seal ring"
-	die=$$(awk '/^DIEAREA/ {print ($$7 - $$3) / 1000; exit}' $(PNR_RESULTS)/6_final.def) && \
-	  $(PNR_KLAYOUT) -r $(PNR_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
-	  -rd input=$(PNR_RESULTS)/6_1_merged.gds -rd output=$(PNR_RESULTS)/6_2_sealed.gds \
-	  > $(PNR_LOGS)/6_2_seal.log 2>&1
-	@echo "pnr: fill"
-	$(PNR_KLAYOUT) -r $(PNR_KIT_SCRIPTS)/filler.py -rd output_file=$(PNR_RESULTS)/6_final.gds \
-	  $(PNR_RESULTS)/6_2_sealed.gds > $(PNR_LOGS)/6_3_fill.log 2>&1
-	@echo "pnr: GDS in $(PNR_RESULTS)/6_final.gds"
+	$(call seal_and_fill,$(PNR_RESULTS),$(PNR_LOGS))
 
 # Picture of the final layout
 pnr-final-picture: pnr-finish

@@ -24,9 +24,11 @@ views: $(VIEWS_FILES)
 views-update: views
 	cp $(VIEWS_COMMITTED:views/%=$(VIEWS_DIR)/%) views/
 
-# The final layout, built only where it is missing
+# The final layout of the frozen flow, built only where it is missing
+ifeq ($(VIEWS_RESULTS),build/flow/results/ihp-sg13g2/sandfish/base)
 $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.def $(VIEWS_RESULTS)/6_final.gds &:
 	$(MAKE) final
+endif
 
 # Sealed and filled GDS
 $(VIEWS_DIR)/sandfish.gds: $(VIEWS_RESULTS)/6_final.gds
