@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/sandfish.toml
+ECO_CONFIG := signoff/sandfish_eco1.toml
 THREADS ?= 8
 
 .PHONY: all test ci bench function merge-window place picture equivalence early floorplan-check signoff clean
@@ -17,6 +18,7 @@ EQ_PLACED_NETLIST = $(PLACED_NETLIST)
 # tool-specific steps
 include tools/synth.mk
 include tools/pnr.mk
+include tools/eco.mk
 include tools/sim.mk
 
 # own checks of the targets that sign-off does not measure
@@ -130,11 +132,39 @@ ci: function merge-window place equivalence early floorplan-check
 
 test: ci
 
-# hand-off views, whole sign-off, then the own checks
+# Release 1.0 as the frozen flow builds it, and release 1.1, its metal-only ECO
+# Both levels are signed off side by side. A lock keeps the two records of runs/signoff.csv apart.
+ECO_RESULTS_DIR = build/flow/results/ihp-sg13g2/sandfish/$(ECO_VARIANT)
+ECO_VIEWS_DIR = build/views_$(ECO_VARIANT)
+ECO_CHECKS = FINAL_RESULTS=$(ECO_RESULTS_DIR) SIGNOFF_DIR=build/signoff/sandfish_$(ECO_VARIANT) \
+  SIM_NETLIST=$(ECO_RESULTS_DIR)/6_final.v
+RECORD_LOCK = $(BUILD)/record.lock
+
+.PHONY: signoff signoff-release signoff-eco views-eco views-eco-update eco-checks
+
 signoff: final
+	$(MAKE) -j2 signoff-release signoff-eco
+	$(MAKE) eco-checks
+
+# Release 1.0 with its views
+signoff-release:
 	$(MAKE) views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
-	$(MAKE) -k peak-window own-checks own-checks-bad
+	flock $(RECORD_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+
+# Release 1.1 with its views
+signoff-eco: eco
+	$(MAKE) views-eco
+	flock $(RECORD_LOCK) signoff run $(ECO_CONFIG) -j $(THREADS) --record
+
+views-eco: eco-gds
+	$(MAKE) views VIEWS_RESULTS=$(ECO_RESULTS_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+views-eco-update: views-eco
+	$(MAKE) views-update VIEWS_RESULTS=$(ECO_RESULTS_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG)
+
+# Every own check on the ECO's layout
+eco-checks:
+	$(MAKE) -k peak-window own-checks own-checks-bad $(ECO_CHECKS)
 
 .PHONY: pinout
 

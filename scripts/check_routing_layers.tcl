@@ -1,6 +1,7 @@
 # Routing layers and clock trunks
 
 source [file join [file dirname [info script]] layout_views.tcl]
+source [file join [file dirname [info script]] clock_trunks.tcl]
 
 set def_file [setting LAYERS_DEF build/flow/results/ihp-sg13g2/sandfish/base/6_final.def]
 set failures 0
@@ -23,67 +24,7 @@ proc um {value} {
   return [format %.2f [ord::dbu_to_microns $value]]
 }
 
-# Walk each clock tree from its pad
-# The walk passes buffers, inverters, clock multiplexers and clock gates on their clock inputs, and stops at
-# every other load, which is a sink. A net is a trunk net when it drives no sink, so the last buffer level
-# keeps default width.
-set pass_through {
-  {^sg13g2_(buf|inv)_} {^(A)$}
-  {^sg13g2_mux2_} {^(A0|A1)$}
-  {^sg13g2_(slgcp|lgcp)_} {^(CLK)$}
-}
-proc tree_output {iterm} {
-  global pass_through
-  set master [[[$iterm getInst] getMaster] getName]
-  set pin [[$iterm getMTerm] getName]
-  foreach {cell inputs} $pass_through {
-    if {[regexp $cell $master]} {
-      if {![regexp $inputs $pin]} {
-        return ""
-      }
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [$output getNet]
-        }
-      }
-    }
-  }
-  return ""
-}
-foreach port {clk adc_clk ring_clk} {
-  set pad [$block findInst u_pad_$port]
-  if {$pad eq "NULL" || [$pad findITerm p2c] eq "NULL" || [[$pad findITerm p2c] getNet] eq "NULL"} {
-    puts "layers: FAIL clock pad u_pad_$port drives no net"
-    exit 1
-  }
-  set root [[$pad findITerm p2c] getNet]
-  set queue [list $root]
-  set seen($port) [list [$root getName]]
-  while {$queue ne {}} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set drives_sink 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      # Skip antenna diodes, which load the net but take no clock
-      if {[regexp {^sg13g2_antenna} [[[$iterm getInst] getMaster] getName]]} {
-        continue
-      }
-      set next [tree_output $iterm]
-      if {$next eq ""} {
-        set drives_sink 1
-      } elseif {[$next getName] ni $seen($port)} {
-        lappend seen($port) [$next getName]
-        lappend queue $next
-      }
-    }
-    set clock_net([$net getName]) $port
-    set trunk([$net getName]) [expr {!$drives_sink}]
-  }
-  puts "layers: $port tree has [llength $seen($port)] nets, [llength [lmap name $seen($port) {expr {$trunk($name) ? $name : [continue]}}]] of them above the last buffer level"
-}
+walk_clock_trees $block clock_net trunk
 
 # Segments of a routed net
 proc wire_shapes {net} {
@@ -109,8 +50,6 @@ proc wire_shapes {net} {
 }
 
 # Check every routed wire by its net
-# A narrow segment within 1.5 um of a pin of its own net is a taper into that pin and is allowed. The router
-# leaves the pin at minimum width and may jog once on the way out, up to about 1.2 um from the pin's edge.
 set signal_wires 0
 set high_signal 0
 set clock_top1 0
@@ -172,19 +111,7 @@ foreach net [$block getNets] {
       continue
     }
 
-    # Skip patches under 1 um long, which the router adds at vias and wire ends
-    if {max($dx, $dy) < [ord::microns_to_dbu 1.0]} {
-      continue
-    }
-    set taper 0
-    set reach [ord::microns_to_dbu 1.5]
-    foreach iterm [$net getITerms] {
-      set pin [$iterm getBBox]
-      if {[$pin xMin] - $reach <= [lindex $box 2] && [$pin xMax] + $reach >= [lindex $box 0]
-          && [$pin yMin] - $reach <= [lindex $box 3] && [$pin yMax] + $reach >= [lindex $box 1]} {
-        set taper 1
-      }
-    }
+    set taper [allowed_narrow $net $box]
     if {!$taper} {
       incr narrow
       if {$narrow <= 10} {
