@@ -67,3 +67,21 @@ sim-merge-window:
 	  fi; \
 	done; \
 	exit $$failed
+
+# Run one bench run, print its errors and fail unless it passes, for example
+# make sim-bench-run BENCH_RUN="+test=resets_ring +verilator+rand+reset+2"
+BENCH_RUN ?= +test=workload
+
+.PHONY: sim-bench-run
+
+sim-bench-run:
+	@mkdir -p $(BENCH_DIR)
+	@name=$$(echo "$(BENCH_RUN)" | tr -d '+' | tr '= ' '-_'); \
+	echo "sim: bench $(BENCH_RUN)"; \
+	poppy sim $(BENCH_KIT) $(BENCH_SOURCES) --top sandfish_tb --seed $(BENCH_SEED) --threads $(BENCH_THREADS) \
+	  $(BENCH_RUN) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$name.log 2>&1; \
+	status=$$?; \
+	grep -E "ERROR|BENCH" $(BENCH_DIR)/$$name.log | head -60; \
+	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(BENCH_DIR)/$$name.log | grep -c '^BENCH PASS$$')" -ne 1 ]; then \
+	  echo "sim: FAIL $(BENCH_RUN), see $(BENCH_DIR)/$$name.log"; exit 1; \
+	fi
