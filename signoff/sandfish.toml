@@ -1,4 +1,4 @@
-include = ["signoff/sandfish.limits.toml", "signoff/sandfish_design.toml"]
+include = ["signoff/sandfish.limits.toml", "signoff/sandfish_design.toml", "signoff/sandfish_faults.toml"]
 
 # release 1.0 as built by the frozen flow
 [files]

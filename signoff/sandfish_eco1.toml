@@ -1,4 +1,4 @@
-include = ["signoff/sandfish_eco1.limits.toml", "signoff/sandfish_design.toml"]
+include = ["signoff/sandfish_eco1.limits.toml", "signoff/sandfish_design.toml", "signoff/sandfish_faults.toml"]
 
 # release 1.1, the metal-only ECO of release 1.0's routed database
 [files]

@@ -1826,10 +1826,12 @@ module sandfish_tb;
       read_status("frame from the first edge after ring_rst_n", 64);
     end
 
+    // The odd count puts a one in the frame's first bit, so that a shift lost at
+    // the fourth edge changes the setting.
     note("a frame from the fourth ring_clk edge after ring_rst_n is taken whole");
     begin
       settings_t sent = s;
-      sent.samples_per_bin = 8'd10;
+      sent.samples_per_bin = 8'd11;
       push_rotation(64);
       wait_slots();
       @(posedge ring_clk);
@@ -1843,7 +1845,7 @@ module sandfish_tb;
         @(posedge ring_clk);
       #20;
       ring_load(sent);
-      samples_per_bin = 10;
+      samples_per_bin = 11;
       push_rotation(64, '{defect(40, 41, STYLE_PIT)});
       push_rotation(64, '{defect(41, 42, STYLE_DARK)});
       read_status("frame from the fourth edge after ring_rst_n", 64);
