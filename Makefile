@@ -166,6 +166,22 @@ views-eco-update: views-eco
 eco-checks:
 	$(MAKE) -k peak-window own-checks own-checks-bad $(ECO_CHECKS)
 
+.PHONY: eco-jog-picture
+
+# Close-up of the repaired jog, release 1.0 on the left and the ECO on the right
+JOG_NET = clknet_3_0_0__00691_
+JOG_AREA = 1190 1256 1202 1266
+JOG_PICTURES = $(BUILD)/pictures
+eco-jog-picture:
+	@mkdir -p $(JOG_PICTURES)
+	@for level in base $(ECO_VARIANT); do \
+	  JOG_DEF=build/flow/results/ihp-sg13g2/sandfish/$$level/6_final.def JOG_AREA="$(JOG_AREA)" JOG_NET=$(JOG_NET) \
+	  JOG_IMAGE=$(JOG_PICTURES)/jog_$$level.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit eco/picture_jog.tcl 2>&1 | grep '^picture:' || exit 1; \
+	done
+	convert $(JOG_PICTURES)/jog_base.png $(JOG_PICTURES)/jog_$(ECO_VARIANT).png -resize 40% +append \
+	  runs/images/jog_$(ECO_VARIANT).png
+
 .PHONY: pinout
 
 # Pinout table of the final layout
