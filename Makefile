@@ -72,7 +72,7 @@ check-routing-layers:
 
 # Drop and current density maps at 1.25 times peak, from the grid check, with a copy for the documents
 MAPS_DIR ?= $(BUILD)/maps
-MAPS_RUN ?= run 007
+MAPS_RUN ?= run 009
 power-maps: check-grid-density
 	@$(PYTHON_EXE) scripts/power_maps.py $(CHECKS_DIR)/grid --run "$(MAPS_RUN)" --out $(MAPS_DIR)
 	cp $(MAPS_DIR)/VDD_drop.png $(MAPS_DIR)/VSS_drop.png $(MAPS_DIR)/current_density.png doc/images/
@@ -140,7 +140,7 @@ ECO_CHECKS = FINAL_RESULTS=$(ECO_RESULTS_DIR) SIGNOFF_DIR=build/signoff/sandfish
   SIM_NETLIST=$(ECO_RESULTS_DIR)/6_final.v
 RECORD_LOCK = $(BUILD)/record.lock
 
-.PHONY: signoff signoff-release signoff-eco views-eco views-eco-update eco-checks
+.PHONY: signoff signoff-release signoff-eco views-eco views-eco-update eco-checks power-maps-eco
 
 signoff: final
 	$(MAKE) -j2 signoff-release signoff-eco
@@ -165,6 +165,10 @@ views-eco-update: views-eco
 # Every own check on the ECO's layout
 eco-checks:
 	$(MAKE) -k peak-window own-checks own-checks-bad $(ECO_CHECKS)
+
+# Drop and density maps of the ECO's layout
+power-maps-eco:
+	$(MAKE) power-maps $(ECO_CHECKS)
 
 .PHONY: eco-jog-picture
 
