@@ -139,7 +139,7 @@ density of the two rails, all at 1.25 times peak power. On the drop maps
 the scale is in mV, and on the density map in percent of the allowed
 density. Dark grey marks places without a cell pin or a grid wire.
 
-.. |maps-run| replace:: 007
+.. |maps-run| replace:: 009 (release 1.1, the ECO level)
 
 The maps come from run |maps-run|.
 
@@ -376,10 +376,15 @@ pattern through all eight chains holds adc_clk and ring_clk low.
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into
-``build/views``, and ``make signoff`` builds them too. The LEF and the three
-Liberty files are committed under ``views/``, and sign-off compares those
-copies with the rebuilt ones. The GDS, the netlists and the SPEF are never
+The hand-off is release 1.1, the sign-off level ``sandfish_eco1``. Its
+layout is release 1.0's routed database with one clock trunk jog redrawn by
+a metal-only ECO, with no cell added, removed, moved or resized (run 009).
+``make views-eco`` builds its views from the ECO's final database into
+``build/views_eco1``, and ``make signoff`` builds them too. The LEF and the
+three Liberty files of this level are committed under ``views/``, and
+sign-off compares those copies with the rebuilt ones of both levels.
+``make views`` builds release 1.0's views into ``build/views`` in the same
+way. The GDS, the netlists and the SPEF are never
 committed. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``.
 
@@ -388,7 +393,7 @@ committed. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
    :widths: 26 30 24 20
 
    * - View
-     - File in ``build/views``
+     - File in ``build/views_eco1``
      - Corner
      - Mode
    * - Sealed, filled GDS
@@ -434,9 +439,6 @@ Open items
 * Sign-off is not complete. Its routing check reads the kit pad cells' own
   bond-pad pins on TopMetal2 as signal routing (57 nets), which is a fault
   of the sign-off command. No signal wire is routed above Metal5.
-* One clock trunk wire of 9,147 is narrower than twice the minimum width: a
-  3 um jog on Metal5 in the clk tree that the router drew at the default
-  width.
 * A segment over more than 12 components of the previous rotation takes
   about one merge cycle per component. No sample is dropped in the
   specification's worst case, and you see no effect at the pins.
@@ -461,12 +463,11 @@ Each figure is given with the run that measured it. The run records are in
 
    * - Figure
      - Limit
-     - Run 007 (RTL 1ba9b1b)
+     - Run 009 (release 1.1)
      - Measured by
    * - Sign-off verdict
      - pass
-     - open: 28 checks pass once the views of the run are committed,
-       routing open (see `Open items`_)
+     - open: 30 checks pass, routing open (see `Open items`_)
      - sign-off
    * - Worst setup slack, all modes and corners
      - 0 ns or more

@@ -1214,7 +1214,7 @@ within both limits. The grid check does not repeat that case, because it
 needs a simulation of the window.
 
 ``make power-maps`` draws the maps below from the grid check's results. They
-show run 007 at 1.25 times peak at the fast corner. Dark grey marks places without a cell pin (drop) or a grid wire
+show run 009 (release 1.1) at 1.25 times peak at the fast corner. Dark grey marks places without a cell pin (drop) or a grid wire
 (current density).
 
 .. image:: images/VDD_drop.png

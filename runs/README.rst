@@ -102,5 +102,18 @@ the figure was not measured.
      - 32,227
      - `008 <008-release.rst>`_
 
-``signoff.csv`` holds the main figures of runs 007 and 008, which are
-equal, as the sign-off command wrote them with ``--record``. Its record check compares later runs with it.
+   * - 009
+     - f736170 (release 1.1)
+     - make signoff from a clean checkout, metal-only ECO of release 1.0
+     - +0.281 (sign-off)
+     - 0
+     - +0.044 (fast)
+     - 0
+     - 0 (router), pass (deck)
+     - 32,227
+     - `009 <009-release-1.1.rst>`_
+
+``signoff.csv`` holds the main figures of each level as the sign-off
+command wrote them with ``--record``: ``sandfish`` from runs 007, 008 and
+009, which are equal, and ``sandfish_eco1`` from run 009. Its record check
+compares later runs with it.

@@ -10,27 +10,43 @@ FPGA on a 16-bit port with a forwarded clock. The core runs at 117.5 MHz.
 The chip is one flat level, `sandfish`: about 33,000 cells, ten SRAMs and
 a 75-pad ring on a 2691.84 um square die.
 
-![Layout](runs/images/final_007.png)
+![Layout](runs/images/final_009.png)
 
-**Release 1.0, commit 8eb7660. SIGNOFF OPEN: not signed off.** The figures
-below come from the release run 008, one `make signoff` from a clean checkout
-of commit 8eb7660 (record in `runs/008-release.rst`), and equal those of the
-closure run 007 (`runs/007-closure.rst`). The whole sign-off passes 28
-checks. Two items stay open in `signoff/pending`: the sign-off routing
-check's reading of the pad cells' bond pads (a fault of the sign-off command,
-with the project's own layer check standing in), and the merge rate beyond 4W
-components. One own check fails on one clock trunk wire. Commits after
-8eb7660 change only documents and run records.
+**Release 1.1, commit f736170. SIGNOFF OPEN: not signed off.** Release 1.1
+is release 1.0 (commit 8eb7660) with one clock trunk jog redrawn by a
+metal-only ECO on its routed database, signed off as the level
+`sandfish_eco1`; no cell was added, removed, moved or resized. The figures
+below come from the release run 009, one `make signoff` from a clean
+checkout of commit f736170 (record in `runs/009-release-1.1.rst`), which
+rebuilt release 1.0, signed off both levels and ran every own check on the
+ECO's layout. The sign-off of `sandfish_eco1` passes 30 checks (release
+1.0 as released, 29). Two items stay open in `signoff/pending`: the sign-off routing check's reading of the pad
+cells' bond pads (a fault of the sign-off command, with the project's own
+layer check standing in), and the merge rate beyond 4W components. Every own
+check passes. Commits after f736170 change documents and run records, and add a make
+target for the maps of the ECO's layout, which the run drew by hand with the
+same command.
+
+Changed since release 1.0:
+
+- The clock trunk jog that release 1.0 left at the default width is redrawn
+  at twice the minimum width by `eco/trunk_width.tcl` (one net rerouted, on
+  Metal5 only), so every clock trunk wire now meets the width target.
+- The hand-off views, the drop and density maps and the integration notes
+  are those of the ECO level.
+- Every reset check of the bench is seen to fail on a planted fault
+  (`tests/faults`, six `[[fault]]` entries); the fourth-edge frame check
+  needed an odd setting in its frame to be able to fail.
 
 ## Targets and results
 
-| Target (specification) | Measured | Run 008 check | State |
+| Target (specification) | Measured | Run 009 check | State |
 |---|---|---|---|
 | Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.281 ns over func, shift and capture at every corner | sign-off slack | met |
 | Hold with 50 ps uncertainty, every corner | hold slack +0.044 ns (fast corner) | sign-off slack | met |
 | ADC inputs 4.5 ns max, 1.0 ns min per edge; outputs 7.5 ns against out_clk; ring 40 ns | constrained as stated; slack included above | sign-off sdc and slack | met |
 | Insertion from the pad at most 3.5 ns, skew at most 0.6 ns (clk, adc_clk) | clk 2.39 / 0.27 ns; adc_clk 2.07 (rise), 2.21 (fall) / 0.24 ns | own clock check on sign-off's extraction | met |
-| Clock trunks at twice minimum width, clk trunk on TopMetal1 | clk trunk on TopMetal1 (786 um); 9,146 of 9,147 trunk wires at twice the minimum width, one 3 um jog on Metal5 at the default width | own layer check | missed by one wire |
+| Clock trunks at twice minimum width, clk trunk on TopMetal1 | clk trunk on TopMetal1 (786 um); 9,145 of 9,145 trunk wires at twice the minimum width away from their pins (release 1.0: one 3 um Metal5 jog at the default width) | own layer check | met |
 | Signals on Metal1 to Metal5, TopMetal1 for grid and trunks, TopMetal2 power only | no signal wire above Metal5, no other net on TopMetal1 or TopMetal2 | own layer check | met (sign-off routing open, see below) |
 | Square die fixed at RTL freeze, 2691.84 um | 2691.84 um, utilization 53.6% | sign-off goals, own outline check | met |
 | Static IR drop 2% per rail at 1.25 times peak | 0.45% (VDD), 0.34% (VSS) at the fast corner | own grid check (sign-off ir 0.206% at typical) | met |
@@ -47,18 +63,22 @@ components. One own check fails on one clock trunk wire. Commits after
 | Clock-domain crossings | 13 of 13 items | sign-off crossings | met |
 | Power | 26.0 mW at typical (21.2 slow, 31.7 fast); peak core current 29.4 mA (fast corner, busiest microsecond) | sign-off power, own grid check | reported |
 | Sealed, filled GDS passing DRC and LVS | DRC and LVS pass | sign-off drc and lvs | met |
-| Hand-off views | LEF and Liberty at three corners equal to the committed ones | sign-off rebuilt | met |
+| Hand-off views | LEF and Liberty at three corners of the ECO level equal to the committed ones, on both levels | sign-off rebuilt | met |
+| Metal-only ECO of release 1.0 | 0 cells added, removed, resized or moved, 1 net rerouted (plan: 1); netlist, clock tree, placement, base layers, pins, pin order, outline and every layer but Metal5 unchanged | sign-off frozen and goals | met |
+| Reset checks of the bench seen to fail | six planted faults, each caught by its bench run and message | sign-off faults | met |
 | Cells about 32,000 | 33,399 cells, 32,227 without buffers and ties (W = 3) | synthesis | met |
 
 ## Hand-off
 
+The hand-off is release 1.1, the ECO level `sandfish_eco1`.
+
 - `views/`: the abstract LEF with bond pads and the Liberty models of the
-  slow, typical and fast corners in func mode. `make views` rebuilds them
-  with the GDS, the netlists with and without supply pins, SPEF and the SDC
-  of each mode in `build/views`.
+  slow, typical and fast corners in func mode, of the ECO level.
+  `make views-eco` rebuilds them with the GDS, the netlists with and without
+  supply pins, SPEF and the SDC of each mode in `build/views_eco1`.
 - `doc/pinout.rst`: the 75 pads around the die, generated from the layout.
 - `doc/images/`: the IR drop of each rail and the grid current density at
-  1.25 times peak, from run 007 (the layout of run 008).
+  1.25 times peak, from run 009 (the ECO's layout).
 - `doc/integration.rst`: notes for the board and chip integration.
 
 ## Building
@@ -75,8 +95,12 @@ OpenROAD, Verilator and KLayout.
 | `make synth` | Synthesis into `build/synth` |
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, ECO, fill, seal ring and GDS |
-| `make views` | The hand-off views into `build/views` |
-| `make signoff` | Builds through GDS and the views, runs the whole sign-off with `--record`, measures the busiest-window power factor, then runs every own check and its bad input (73 minutes in run 008) |
+| `make views` | Release 1.0's views into `build/views` |
+| `make eco` | The metal-only ECO on release 1.0's final database, then its final database, GDS, seal ring, fill and picture in the `eco1` variant |
+| `make views-eco` | The hand-off views of the ECO level into `build/views_eco1` |
+| `make signoff` | Builds release 1.0 through GDS, then side by side signs off release 1.0 (`signoff/sandfish.toml`) and runs the ECO and signs off its level (`signoff/sandfish_eco1.toml`), each with its views and `--record`; then measures the busiest-window power factor and runs every own check and its bad input on the ECO's layout (102 minutes in run 009) |
+| `make eco-checks` | Every own check and its bad input on the ECO's layout |
+| `make eco-jog-picture` | Close-up of the repaired jog before and after |
 | `make merge-window` | The merge window bench |
 | `make own-checks` | The project's checks of the targets that sign-off does not measure |
 | `make own-checks-bad` | Each own check on a bad input, where it must fail |
@@ -96,7 +120,14 @@ never committed.
 - `runs/README.rst`: the run table and the records of each run
 - `tools/README.rst`: which tool runs each step
 
-## Closed since run 005
+## Closed since release 1.0
+
+- Clock trunk width: the one narrow jog is redrawn by the ECO, and the own
+  layer check passes on the released layout.
+- Reset checks: the four checks that release 1.0 listed as never seen to
+  fail each fail on a planted fault.
+
+## Closed before release 1.0
 
 - Merge rate up to 4W components (review S1), with a window bench that
   asserts it, and review rows M1 to M7 of the new merge.
@@ -109,10 +140,9 @@ never committed.
 
 ## Open items
 
-- Clock trunk width: one trunk wire of 9,147 is at the default width, a
-  3 um jog on Metal5 in the clk tree (clknet_3_0_0__00691_) that the router
-  drew as a taper away from any pin. The own layer check fails on it; no
-  fix was tried.
+- The frozen flow would draw the narrow jog again in a full rebuild; the
+  changes that would stop it are written in the run record for the next
+  revision and not made, so that make still rebuilds release 1.0.
 - Merge rate beyond 4W components: a segment over more components takes
   about one cycle per component (252 cycles for 256 at W = 3, against 86),
   because the list read, the label reads, the label write and the feature
@@ -136,3 +166,10 @@ never committed.
   10% higher than gate-level activity.
 - The bench's own closure-latency check at the pins is loose (10 us); the
   10-cycle target is held by the core's assertion closure_to_fifo.
+- Some reset checks are caught by their planted faults only indirectly: the
+  samples on the first edges after rst_n are discarded by the tracker, so
+  only a tag that survives into a later sample is seen; the adc_rst_n case
+  is caught through the sample of the subtest before it; the ring_rst_n
+  frame and update checks only through the records at the end of the run.
+  Several fault messages name a record or a time that depends on the
+  bench's earlier stimulus.
