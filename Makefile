@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/sandfish.toml
-ECO_CONFIG := signoff/sandfish_eco1.toml
 THREADS ?= 8
 
 .PHONY: all test ci bench function merge-window place picture equivalence early floorplan-check signoff clean
@@ -18,7 +17,6 @@ EQ_PLACED_NETLIST = $(PLACED_NETLIST)
 # tool-specific steps
 include tools/synth.mk
 include tools/pnr.mk
-include tools/eco.mk
 include tools/sim.mk
 
 # own checks of the targets that sign-off does not measure
@@ -72,7 +70,7 @@ check-routing-layers:
 
 # Drop and current density maps at 1.25 times peak, from the grid check, with a copy for the documents
 MAPS_DIR ?= $(BUILD)/maps
-MAPS_RUN ?= run 009
+MAPS_RUN ?= run 010
 power-maps: check-grid-density
 	@$(PYTHON_EXE) scripts/power_maps.py $(CHECKS_DIR)/grid --run "$(MAPS_RUN)" --out $(MAPS_DIR)
 	cp $(MAPS_DIR)/VDD_drop.png $(MAPS_DIR)/VSS_drop.png $(MAPS_DIR)/current_density.png doc/images/
@@ -132,59 +130,14 @@ ci: function merge-window place equivalence early floorplan-check
 
 test: ci
 
-# Release 1.0 as the frozen flow builds it, and release 1.1, its metal-only ECO
-# Both levels are signed off side by side. A lock keeps the two records of runs/signoff.csv apart.
-ECO_RESULTS_DIR = build/flow/results/ihp-sg13g2/sandfish/$(ECO_VARIANT)
-ECO_VIEWS_DIR = build/views_$(ECO_VARIANT)
-ECO_CHECKS = FINAL_RESULTS=$(ECO_RESULTS_DIR) SIGNOFF_DIR=build/signoff/sandfish_$(ECO_VARIANT) \
-  SIM_NETLIST=$(ECO_RESULTS_DIR)/6_final.v
-RECORD_LOCK = $(BUILD)/record.lock
+.PHONY: signoff
 
-.PHONY: signoff signoff-release signoff-eco views-eco views-eco-update eco-checks power-maps-eco
-
+# Revision 2 through GDS, its views, the whole sign-off with --record, then the busiest-window power factor
+# and every own check with its bad input
 signoff: final
-	$(MAKE) -j2 signoff-release signoff-eco
-	$(MAKE) eco-checks
-
-# Release 1.0 with its views
-signoff-release:
 	$(MAKE) views
-	flock $(RECORD_LOCK) signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
-
-# Release 1.1 with its views
-signoff-eco: eco
-	$(MAKE) views-eco
-	flock $(RECORD_LOCK) signoff run $(ECO_CONFIG) -j $(THREADS) --record
-
-views-eco: eco-gds
-	$(MAKE) views VIEWS_RESULTS=$(ECO_RESULTS_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG)
-
-views-eco-update: views-eco
-	$(MAKE) views-update VIEWS_RESULTS=$(ECO_RESULTS_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG)
-
-# Every own check on the ECO's layout
-eco-checks:
-	$(MAKE) -k peak-window own-checks own-checks-bad $(ECO_CHECKS)
-
-# Drop and density maps of the ECO's layout
-power-maps-eco:
-	$(MAKE) power-maps $(ECO_CHECKS)
-
-.PHONY: eco-jog-picture
-
-# Close-up of the repaired jog, release 1.0 on the left and the ECO on the right
-JOG_NET = clknet_3_0_0__00691_
-JOG_AREA = 1190 1256 1202 1266
-JOG_PICTURES = $(BUILD)/pictures
-eco-jog-picture:
-	@mkdir -p $(JOG_PICTURES)
-	@for level in base $(ECO_VARIANT); do \
-	  JOG_DEF=build/flow/results/ihp-sg13g2/sandfish/$$level/6_final.def JOG_AREA="$(JOG_AREA)" JOG_NET=$(JOG_NET) \
-	  JOG_IMAGE=$(JOG_PICTURES)/jog_$$level.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -gui -exit eco/picture_jog.tcl 2>&1 | grep '^picture:' || exit 1; \
-	done
-	convert $(JOG_PICTURES)/jog_base.png $(JOG_PICTURES)/jog_$(ECO_VARIANT).png -resize 40% +append \
-	  runs/images/jog_$(ECO_VARIANT).png
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record
+	$(MAKE) -k peak-window own-checks own-checks-bad
 
 .PHONY: pinout
 

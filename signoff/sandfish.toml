@@ -1,6 +1,6 @@
 include = ["signoff/sandfish.limits.toml", "signoff/sandfish_design.toml", "signoff/sandfish_faults.toml"]
 
-# release 1.0 as built by the frozen flow
+# the chip as the flow builds it
 [files]
 synth = "build/synth/sandfish.v"
 def = "build/flow/results/ihp-sg13g2/sandfish/base/6_final.def"

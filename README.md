@@ -27,7 +27,13 @@ check passes. Commits after f736170 change documents and run records, and add a 
 target for the maps of the ECO's layout, which the run drew by hand with the
 same command.
 
-Changed since release 1.0:
+Main now carries revision 2 of the chip, in which the merge joins while the
+run is open (work in progress, not yet frozen). The metal-only ECO level
+`sandfish_eco1` and its make targets have left main, so release 1.1 and its
+ECO are rebuilt and signed off from their own commit: check out f736170 and
+run `make signoff`. The figures and states below are still those of run 009.
+
+Changed in release 1.1 since release 1.0:
 
 - The clock trunk jog that release 1.0 left at the default width is redrawn
   at twice the minimum width by `eco/trunk_width.tcl` (one net rerouted, on
@@ -73,9 +79,10 @@ Changed since release 1.0:
 The hand-off is release 1.1, the ECO level `sandfish_eco1`.
 
 - `views/`: the abstract LEF with bond pads and the Liberty models of the
-  slow, typical and fast corners in func mode, of the ECO level.
-  `make views-eco` rebuilds them with the GDS, the netlists with and without
-  supply pins, SPEF and the SDC of each mode in `build/views_eco1`.
+  slow, typical and fast corners in func mode, of the ECO level of release
+  1.1 (rebuilt from commit f736170). `make views` builds the views of main's
+  layout, with the GDS, the netlists with and without supply pins, SPEF and
+  the SDC of each mode, in `build/views`.
 - `doc/pinout.rst`: the 75 pads around the die, generated from the layout.
 - `doc/images/`: the IR drop of each rail and the grid current density at
   1.25 times peak, from run 009 (the ECO's layout).
@@ -94,13 +101,9 @@ OpenROAD, Verilator and KLayout.
 | `make test` | The CI test, about 7 minutes on 8 threads: the bench, coverage and mutants, the merge window bench, placement, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
 | `make synth` | Synthesis into `build/synth` |
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
-| `make final` | Clock tree, routing, ECO, fill, seal ring and GDS |
-| `make views` | Release 1.0's views into `build/views` |
-| `make eco` | The metal-only ECO on release 1.0's final database, then its final database, GDS, seal ring, fill and picture in the `eco1` variant |
-| `make views-eco` | The hand-off views of the ECO level into `build/views_eco1` |
-| `make signoff` | Builds release 1.0 through GDS, then side by side signs off release 1.0 (`signoff/sandfish.toml`) and runs the ECO and signs off its level (`signoff/sandfish_eco1.toml`), each with its views and `--record`; then measures the busiest-window power factor and runs every own check and its bad input on the ECO's layout (102 minutes in run 009) |
-| `make eco-checks` | Every own check and its bad input on the ECO's layout |
-| `make eco-jog-picture` | Close-up of the repaired jog before and after |
+| `make final` | Clock tree, routing, repair on the routed design, fill, seal ring and GDS |
+| `make views` | The hand-off views into `build/views` |
+| `make signoff` | Builds the chip through GDS and its views, runs the whole sign-off of `signoff/sandfish.toml` with `--record`, then measures the busiest-window power factor and runs every own check and its bad input |
 | `make merge-window` | The merge window bench |
 | `make own-checks` | The project's checks of the targets that sign-off does not measure |
 | `make own-checks-bad` | Each own check on a bad input, where it must fail |
