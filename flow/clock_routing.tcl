@@ -30,13 +30,116 @@ foreach net [sta::find_all_clk_nets] {
   }
 }
 
-# Give them twice the minimum width and spacing
-create_ndr -name clock_double -width *2 -spacing *2
+# Give them twice the minimum width
+# The rule keeps the layer's own spacing. With twice the spacing as well, the router wrote a trunk wire at the
+# default width, outside the rule, wherever the doubled spacing did not fit beside a via landing or a memory edge.
+create_ndr -name clock_double -width *2 -spacing *1
 foreach net $trunks {
   $net setSigType CLOCK
   assign_ndr -ndr clock_double -net [$net getName]
 }
 puts "clock: [llength $trunks] nets above the last buffer level at twice the width, $leaves leaf nets at the minimum"
+
+# Close the Metal5 tracks over a memory that meet a grid via
+# Over a memory fed from TopMetal1 straps, Metal4 belongs to the memory, so a trunk on Metal5 can change track
+# there only by a jog against the layer direction, and the router drew such a jog at the minimum width beside a
+# via landing. Each row of landings is blocked across the whole memory, so that the open tracks run straight
+# over it and the trunks change track beside the memory on Metal4. The blockages keep the layer's spacing from
+# the landings, since the router reports a blockage that touches a supply as a violation. The final report of
+# the flow deletes every routing blockage before it writes the DEF.
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+
+# Collect the supply straps and via landings on Metal5
+set landings {}
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        if {[$wire getTechLayer] eq $metal5} {
+          lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+        }
+        continue
+      }
+      foreach box [$wire getViaBoxes] {
+        if {[$box getTechLayer] eq $metal5} {
+          lappend landings [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+
+# Take the landings over each memory that no Metal5 strap covers
+set blocked_memories 0
+set blocked_rows 0
+set blockages 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set outline [$inst getBBox]
+  set inside {}
+  foreach landing $landings {
+    lassign $landing x_min y_min x_max y_max
+    if {$x_min < [$outline xMin] || $x_max > [$outline xMax] || $y_min < [$outline yMin] || $y_max > [$outline yMax]} {
+      continue
+    }
+    set on_strap 0
+    foreach strap $straps {
+      lassign $strap strap_x_min strap_y_min strap_x_max strap_y_max
+      if {$x_min >= $strap_x_min && $x_max <= $strap_x_max && $y_min >= $strap_y_min && $y_max <= $strap_y_max} {
+        set on_strap 1
+        break
+      }
+    }
+    if {!$on_strap} {
+      lappend inside $landing
+    }
+  }
+  if {$inside eq {}} {
+    continue
+  }
+
+  # Gather the landings into rows, each with the spans that its landings take across it
+  set rows {}
+  foreach landing [lsort -integer -index 1 $inside] {
+    lassign $landing x_min y_min x_max y_max
+    set height [expr {$y_max - $y_min}]
+    set clearance [$metal5 getSpacing $height $height]
+    set span [list [expr {$x_min - $clearance}] [expr {$x_max + $clearance}]]
+    if {$rows ne {} && $y_min <= [lindex $rows end 1]} {
+      lset rows end 1 [expr {max([lindex $rows end 1], $y_max)}]
+      lset rows end 2 [concat [lindex $rows end 2] [list $span]]
+    } else {
+      lappend rows [list $y_min $y_max [list $span]]
+    }
+  }
+
+  # Block each row across the memory between its landings
+  foreach row $rows {
+    lassign $row low high spans
+    set x [$outline xMin]
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span span_min span_max
+      if {$span_min > $x} {
+        odb::dbObstruction_create $block $metal5 $x $low $span_min $high
+        incr blockages
+      }
+      set x [expr {max($x, $span_max)}]
+    }
+    if {$x < [$outline xMax]} {
+      odb::dbObstruction_create $block $metal5 $x $low [$outline xMax] $high
+      incr blockages
+    }
+  }
+  incr blocked_memories
+  incr blocked_rows [llength $rows]
+}
+puts "clock: $blocked_rows rows of grid vias over $blocked_memories memories closed on Metal5 by $blockages blockages"
 
 # Keep the core clock trunk on TopMetal1
 # OpenROAD has no layer range for a single net, so the router's own command for it comes from the script
