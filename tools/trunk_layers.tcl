@@ -14,6 +14,18 @@ set trunk_net [[$top_buffer findITerm X] getNet]
 set_net_routing -layers TopMetal1 [get_nets [$trunk_net getName]]
 puts "clock: trunk net [$trunk_net getName] held on TopMetal1"
 
+# Hold the other nets with the double-width rule to Metal4 and Metal5
+# laypnr cures an antenna on Metal5 with a bridge over TopMetal1, and it drew such a bridge on a clock net at
+# the minimum width of both layers, outside the rule.
+set rule_nets {}
+foreach net [$block getNets] {
+  if {$net ne $trunk_net && ![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
+    lappend rule_nets [$net getName]
+  }
+}
+set_net_routing -layers Metal4-Metal5 [get_nets $rule_nets]
+puts "clock: [llength $rule_nets] other nets with the double-width rule held on Metal4 and Metal5"
+
 # Hold every other net without the double-width rule to Metal1 to Metal5
 # Without this the detailed router took a few jogs of signal and leaf clock nets up to TopMetal1, which the
 # top layer of the clock trunks opens to it.
