@@ -416,6 +416,19 @@ for the value 0 and otherwise the position of the leading one plus 1 (1 to
 below bit 0 reads as 0. For e of 3 or more the value lies between
 (4 + m) << (e - 3) and ((5 + m) << (e - 3)) - 1.
 
+Records of revision 2 can differ from those of release 1.x in two ways.
+
+* Start and length of a component that spreads over more than 256 bins. The
+  merge of revision 2 joins a segment's components while the run is still
+  open and the segment's own arc last, so the joins come in another order,
+  and the arc rule of *Sandfish-SSA specification* (section Arcs) depends
+  on the order only for such components. Every other field, and the arc of
+  every component within 256 consecutive bins, is the same.
+* The kind, where the classifier settings change at an index and rotations
+  are shorter than an index pass. A pass can then still retire components
+  after the merge has taken the next index entry, so those are classified
+  with the settings of the newer rotation (see Where requests meet).
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
@@ -519,6 +532,17 @@ Where requests meet
    * - A segment during the initialization pass
      - Dropped. A run segment is counted in dropped_segments, an index
        entry is not.
+   * - A restart between the end of a run and the merge's take-over of its
+       segment
+     - The components that the run joined while it was open are counted in
+       discarded_components either as separate components or as one. A
+       segment or index entry that the restart removes from the segment
+       unit, the segment queue or the merge is not counted in
+       dropped_segments.
+   * - A run that joined nothing ends while the label pool is empty
+     - The segment waits while an index pass runs or waits, and takes the
+       first label that the pass frees. It is dropped and counted in
+       dropped_segments only when no pass runs or waits.
    * - A ring update and rst_n
      - A pending update is cancelled and the settings return to their
        defaults. Updates are ignored while the core is in reset, and
@@ -542,6 +566,9 @@ Where requests meet
      - A component retired between the accepted index and the merge's
        processing of that index entry is classified with the old or the new
        settings. Earlier ones use the old settings and later ones the new.
+       A pass that still runs after the merge has taken the next index
+       entry, which only a rotation shorter than a pass allows, retires its
+       components with the newer settings.
    * - out_stop at a record boundary
      - A record that starts up to two out_clk periods after out_stop rises
        is sent whole. Whether one starts in that time is free.

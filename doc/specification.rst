@@ -492,6 +492,29 @@ sends, after the run that the index closed, an index entry (``SEG_INDEX``)
 carrying the track of the new rotation. A run that crosses the index is
 split there, and the merge joins the halves.
 
+While a run is open, the segment unit shows it to the merge in registers
+that it updates with each sample taken, so the merge can join components
+before the run ends (see `Open run`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Value
+   * - open_valid
+     - a run is open
+   * - open_first
+     - the run's first flagged bin
+   * - open_last
+     - the last flagged bin of the run so far
+   * - open_from_zero
+     - the run began at bin 0
+
+The fields describe the samples taken up to the previous cycle. A run that
+closes leaves them in the cycle in which its segment enters the segment
+unit's output register, and a new run can show itself in the same cycle.
+
 
 Merge
 -----
@@ -501,14 +524,15 @@ Components
 
 A segment of rotation r + 1 joins the component of each segment of rotation
 r that it touches. Two segments touch when their bin ranges share a bin, or
-when one contains bin 0 and the other contains bin 511. A segment with
-open_end counts as containing bin 511. Segments of one rotation join each
-other only through a component that they both touch.
+when one contains bin 0 and the other contains bin 511 or has open_end.
+Segments of one rotation join each other only through a component that they
+both touch.
 
 A component closes when no segment of the rotation after its last segment
 touches any of its segments. Its features then go to the classifier. The
-record of a component whose last segment lies in rotation r is written at the
-latest once the merge has processed the index that ends rotation r + 1.
+record of a component whose last segment lies in rotation r is written at
+the latest when the index pass that starts with the index ending rotation
+r + 1 has finished (see `Index entry and index pass`_).
 
 Features
 ~~~~~~~~
@@ -544,12 +568,14 @@ label, over F0, F1 and F2 at one address.
        channel peak of any segment was 4095 (a rotation count held at 63
        does not set it)
 
+Every field except the arc is a saturating sum, a maximum or an OR, so it
+does not depend on the order in which segments and components are joined.
+
 Arcs
 ~~~~
 
 An arc (a, la) covers la bins from bin a upward, modulo 512. When arc B =
-(b, lb) joins the arc A = (a, la) held by the entry that receives the result
-(the component for a segment, the winner for a union), the result is the
+(b, lb) joins the arc A = (a, la) of the result so far, the result is the
 shorter of the two candidates below, and A's candidate on a tie::
 
     d  = (b - a) mod 512      L1 = min(512, max(la, d + lb))   start a
@@ -557,7 +583,26 @@ shorter of the two candidates below, and A's candidate on a tie::
 
 A scratch over bins 500 to 511 and 0 to 10 thus keeps start 500 and length
 23, not a full circle. An arc that reaches the whole circle (length 512) is
-given start 0, so that its record does not depend on which label won.
+given start 0.
+
+When every bin of a component lies within 256 consecutive bins (modulo
+512), the rule gives the shortest arc that covers all its segments, whatever
+the order of joins, because the candidate that wraps the other way is then
+always longer than 256 bins. Only a component that spreads over more than
+256 bins gets an arc that depends on the order, which is fixed as follows.
+Such a component can get a longer arc than it covers. Pits at bins 0, 200
+and 400 joined by a segment over bins 0 to 400 give (0, 201), then
+(400, 313), and with the segment (0, 512), a full circle.
+
+A segment's own arc joins last. The merge joins the roots that a segment
+touches in the order in which the window first meets them: the tail
+register, then the previous list's entries in list order, then the head
+register (see `Window`_). A root met again through a later entry, or
+through a union made earlier for the same segment, is not joined again. The
+first root's entry is taken as it is, each further root's entry joins as B
+into the result so far (A), and the segment joins as B at the end. The
+result is written to the segment's label. A segment that touches no
+component keeps its own arc.
 
 Labels
 ~~~~~~
@@ -570,16 +615,26 @@ each step. The root is not written back into the label's entry, so a chain
 costs one read per step each time it is followed until the index pass frees
 its labels.
 
-The window joins every component that the current segment touches in one
-cycle. The resolve loop takes the lowest root among the overlapping entries,
-the wrap registers under test and the current segment's running label, and
-makes it the segment's label. Every other root among them loses to it. The
-union set of the cycle (up to W + 2 losers and their winner) is applied to
-every label that the merge holds in registers in the next cycle, so the
-window always sees current roots. This loop must close in one clock period,
-because each segment's label depends on the last. A segment that touches no
-component takes a new label from the free list. When the list is empty the
-segment is dropped and counted in dropped_segments.
+The segment's label is held in the running-label register, from the
+segment's first window cycle to its release, and while the run is still
+open. In each window cycle the resolve loop takes the lowest root among the
+running label, the entries joined in that cycle and the wrap registers under
+test, and makes it the running label. Every other root among them loses to
+it. The union set of the cycle (up to W + 2 losers and their winner) is
+applied to every label that the merge holds in registers in the next cycle,
+so the window always sees current roots. This loop must close in one clock
+period, because each segment's label depends on the last. A segment that has
+joined nothing when it is released takes a new label from the free list.
+When the list is empty while an index pass runs or waits, the segment's last
+window cycle waits for the pass to free a label. When the list is empty and
+no pass runs or waits, the segment is dropped and counted in
+dropped_segments.
+
+The pool holds 512 labels. A rotation's new labels come back two index
+passes later at the earliest, once their components have closed, so two
+rotations of 256 new components each fill it. The next rotation's first
+segments then wait for the labels that its own pass frees, in label order,
+and the segment queue holds the segments behind them.
 
 Union queue
 ~~~~~~~~~~~
@@ -592,97 +647,134 @@ so its result is first mapped through the queued sets and the unions written
 in the last two cycles (whose winners are kept current in the same way), and
 then through the union set of the cycle in which it is stored. Port B serves
 the initialization pass first, then a new label's root write, then the union
-queue, then the labels that the index pass frees. The window stalls when a
-cycle with losers finds no free set.
-
-Index pass
-~~~~~~~~~~
-
-At each index a background pass walks the label table, one label per cycle,
-on the ports of L that the merge leaves idle. It does two things.
-
-* It closes components. Each feature entry keeps a 2-bit tag of the last
-  rotation in which a segment joined it. A root whose last segment lies two
-  rotations back has had no continuation in the rotation that the index has
-  just ended, so the pass retires it and its record goes to the classifier.
-* It frees labels. Each label entry keeps a 2-bit union tag. A label that was
-  already a non-root at the previous pass can only be named by the list that
-  the index has just retired, so the pass returns it to the free list, and
-  the labels of a long component come back while it is still open.
-
-The pass does not rewrite chains, so a label resolves through its chain by
-one read per step until it is freed. The next index entry waits until the
-pass has finished. The pass reads one label per cycle and sends each root to
-the feature pipeline for its check the next cycle, so closures overlap the
-scan and a pass takes about 515 cycles (770 with 128 closures while segments
-are merged, when checks go in at most every other cycle). Labels to be freed
-wait in an 8-entry queue, and the scan stalls when that queue could
-overflow.
-
-Initialization pass
-~~~~~~~~~~~~~~~~~~~
-
-After rst_n and after a restart the merge runs an initialization pass. It
-discards the open components and counts them in discarded_components,
-empties both segment lists, and links all 512 labels as free, with 512 writes
-on port B of L. During the pass the merge takes each queue entry and drops
-it. A dropped run segment is counted in dropped_segments, and a dropped index
-entry is not counted, but it still starts a rotation and sets that rotation's
-track. A run segment that arrives after the pass but before
-the next index entry is merged against the empty previous list.
+queue, then the labels that the index pass frees. The window does not act in
+a cycle with losers that finds no free set.
 
 Wrap registers
 ~~~~~~~~~~~~~~
 
-At each index the tail word and the head word of the new previous list are
-read first into two wrap registers. Current segments that contain bin 0 are
-also tested against the tail register, and current segments that contain bin
-511 (or have open_end) against the head register. A component held in a
-wrap register closes only after both ends of the rotation have been tested.
+When an index entry is taken, the tail word and the head word of the new
+previous list are read first into two wrap registers. A segment or open run
+that contains bin 0 is also tested against the tail register, in its first
+window cycle, and a segment that contains bin 511 (or has open_end) against
+the head register, in its last window cycle. A component held in a wrap
+register closes only after both ends of the rotation have been tested. The
+wrap registers are tested beside the W entries of a window cycle and are not
+counted among them.
 
-Prefetch queue and window
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Prefetch queue
+~~~~~~~~~~~~~~
 
 The previous list (one 64-bit word per segment with its first bin, last bin,
 open_end and label) is read one word per cycle into a prefetch queue of 4W
-entries, filled ahead while the window is idle. Each queued label is resolved
-in order, one L read per step, and stays current through the union sets.
+entries, which is filled whenever it has room. Each queued label is resolved
+in order, one L read per step, and stays current through the union sets. A
+label that is a root resolves about three cycles after its entry is read,
+and each step of a chain adds about three cycles.
 
-The window looks at the first W + 1 queued entries in each cycle. Up to W of
-them are taken: an entry that ends before the segment is passed, an entry
-inside the segment is joined and passed, and an entry that reaches beyond the
-segment is joined and kept for the next segment. The extra entry only tells
-whether the segment ends in this cycle, so a segment over exactly W entries
-still takes one cycle. The tail register is tested in the segment's first
-window cycle and the head register in its last one, alongside the queued
-entries. The window waits for an entry that is not yet fetched or resolved.
+Open run
+~~~~~~~~
 
-While no segment is in the merge, in the segment queue or on its way from
-the segment unit, the window passes up to W resolved entries a cycle that
-end below the segment unit's horizon. The horizon is the first bin of the
-open run, or the bin of the last sample taken when no run is open, so no
-later segment of the rotation can touch those entries. The entries that a
-segment does not touch are therefore mostly gone before it arrives.
+The merge works on the open run while it has nothing else to do: the segment
+queue is empty, the segment unit's output register is empty, every earlier
+segment has been released, and the index entry of the rotation has been
+taken and the wrap registers loaded. The merge then copies the open run's
+fields into its current-segment registers every cycle, one cycle after the
+segment unit, and its window treats the run as the current segment.
+
+An entry is touched by the open run when it starts at or below open_last and
+ends at or above open_first. Such an entry is touched whatever the run does
+next, because open_first does not change and open_last only grows, so the
+merge can decide it now. An entry that ends below open_first is passed
+without a window cycle (see `Idle passing`_). An entry that starts beyond
+open_last waits. For the open run an entry is decidable when it is fetched,
+resolved and touched.
+
+The window acts on the open run only when the first W + 1 entries in view
+are decidable, and then takes the first W of them. All W end below the start of the entry that
+follows them, which is at or below open_last, so the run cannot end inside
+them and they leave the queue. Their roots join the running label as in
+every window cycle, and their feature operations are queued. The tail
+register is tested in the run's first window cycle when open_from_zero is
+set. After the last such cycle at least one decidable entry is left for the
+segment's last window cycle.
+
+The open run's state (the running label, the roots joined and the count of
+losers) belongs to the run. When the run closes, its segment passes through
+the segment queue to the merge, which takes it over as its current segment
+with that state, because no other segment can come between. A restart
+discards the run with its state.
+
+Window
+~~~~~~
+
+The window looks at the first W + 1 queued entries in each cycle. For a
+segment that the merge has taken over, an entry is decidable when it is
+fetched, resolved and does not start beyond the segment's last bin. An entry
+that ends before the segment is passed, an entry inside the segment is
+joined and passed, and an entry that reaches beyond the segment is joined
+and kept for the next segment. An entry that starts beyond the segment ends
+it without being decided for it. The window also ends the segment when the
+previous list has no more entries.
+
+A window cycle is a cycle in which the window acts for a segment, on its
+open run or after take-over. The window acts after take-over in two cases
+only:
+
+* The segment's end is in view, with every entry before it decidable. The
+  end is an entry that starts beyond the segment, or the end of the list,
+  within the first W + 1 entries, or an entry that reaches beyond the
+  segment (which is joined and kept) within the first W. The window takes
+  the decidable entries up to the end (W at most, none for a segment that
+  touches nothing), tests the head register where it applies, writes the
+  segment to the current list and releases it. This is the segment's last
+  window cycle.
+* Otherwise, when the first W entries are decidable, none of them reaches
+  beyond the segment, and the entry after them is fetched and starts at or
+  below the segment's last bin, the window takes the W entries and the
+  segment stays. An entry at position W + 1 that reaches beyond the segment
+  is decided in the next window cycle.
+
+In any other cycle the window waits, for an entry that is not yet fetched
+or resolved, for room in the union or operation queue, for a new label from
+the free pool, or for the feature register of the segment before (see
+`Feature pipeline`_). A waiting cycle is not a window cycle. The window
+therefore takes W entries in every window cycle of a segment but the last,
+and 1 to W in the last (none when the segment decides nothing).
+
+Idle passing
+~~~~~~~~~~~~
+
+While the merge has no current segment (it may be working on the open run)
+and no segment is in the segment queue or in the segment unit's output
+register, the window passes up to W resolved entries a cycle that end below
+the segment unit's horizon. The horizon is open_first while a
+run is open, and the bin of the last sample taken otherwise, so no later
+segment of the rotation can touch those entries. Idle passing comes before
+the open run's window, and its cycles are not window cycles. The entries
+that a segment does not touch are therefore mostly gone before it arrives.
 
 Feature pipeline
 ~~~~~~~~~~~~~~~~
 
 Each root that joins a segment for the first time is one feature operation,
-and the segment's end is one more unless it ends with a join. The window
-puts the operations of each cycle as one set into an operation queue of four
-sets, and the pipeline takes one operation per cycle. The window stalls when
-a cycle with operations finds no free set. The first operation of a segment
-reads the segment's sums from a register, so a segment's first operation is
-not queued while the first operation of the segment before is still queued.
-A segment that is dropped, or ends without operations, does not wait.
+and the segment's own operation (sums, area and arc) is one more. A window
+cycle puts its operations as one set into an operation queue of four sets,
+and the pipeline takes one operation per cycle. The roots' operations go in
+as they are decided, during the open run too, and the segment's own
+operation goes in last, in the set of its last window cycle, in the order
+given under `Arcs`_. The segment's own operation reads the segment's sums
+from a register, so the last window cycle of a segment waits while the own
+operation of the segment before is still queued.
 
-A new label is written as a root into L only when the operation that ends
-its segment leaves the queue, so the index pass never checks a label whose
+A new label is written as a root into L only when the segment's own
+operation leaves the queue, so the index pass never checks a label whose
 features are still queued.
 
 An operation reads an entry on port A of F0 to F2, registers the SRAM
-output, adds and compares in 24-bit adders and min/max logic, and accumulates
-the segment's result. The last operation writes the result to the segment's
+output, adds and compares in 24-bit adders and min/max logic, and
+accumulates the segment's result. The segment's own operation reads nothing
+and joins the segment into the result, which is written to the segment's
 label on port B one cycle later. Results in flight at the adder stage and at
 the write stage are forwarded to a following operation on the same root. A
 read of an address that port B writes in the same cycle is not made, and the
@@ -691,22 +783,137 @@ takes the pipeline ahead of the queue, but only every other cycle while the
 queue holds operations.
 
 Queued operations keep their order, so each one sees the results of those
-before it. Every other root that a queued operation names has a segment in
-the previous rotation, so the index pass cannot close it before the
-operation runs. The next index entry waits until both queues are empty, and
-a restart empties them with the prefetch queue before the initialization
-pass starts. The losers of each cycle are counted out of the open components
-when they are decided, so discarded_components is right while unions are
-still queued.
+before it. The roots that an open run has joined keep their entries until
+the segment's own operation writes the result, and none of them can close
+meanwhile, because each has a segment in the previous rotation.
+
+Index entry and index pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The merge takes an index entry as soon as three things hold:
+
+* the segment before it has been released (written to the current list,
+  or dropped),
+* the union and operation queues and the feature pipeline hold no segment's
+  work (closure checks do not count), and
+* the pass of the index before it has started.
+
+Taking the entry swaps the lists, steps the rotation, empties the prefetch
+queue and starts the reads of the wrap registers and of the new previous
+list in the same cycle. The wait for the queues lasts at most 8(W + 3) + 3
+cycles, 51 at W = 3, because four operation sets of up to W + 3 operations
+drain at one every other cycle while checks go in.
+
+Each index also starts a background pass, which walks the label table, one
+label per cycle, on the ports of L that the merge leaves idle. It does two
+things.
+
+* It closes components. Each feature entry keeps a 2-bit tag of the last
+  rotation in which a segment joined it. A root whose tag is two rotations
+  behind the pass's own index has had no continuation in the rotation that
+  the index ended, so the pass retires it and its record goes to the
+  classifier.
+* It frees labels. Each label entry keeps a 2-bit union tag. A label whose
+  union is two rotations behind the pass's own index can only be named by
+  the list that the index has retired, so the pass returns it to the free
+  list, and the labels of a long component come back while it is still open.
+
+A pass starts in the cycle after its index entry is taken, or after the pass
+before it finishes if that is later, so at most one pass waits. Each pass compares
+tags against its own index's rotation. A tag one rotation ahead of it comes
+from a segment or union of the next rotation and is left alone. The live
+tags thus span four rotations, from two behind the running pass to one
+ahead of it, which 2-bit tags tell apart.
+
+The pass does not rewrite chains, so a label resolves through its chain by
+one read per step until it is freed. The pass reads one label per cycle and
+sends each root to the feature pipeline for its check the next cycle, so
+closures overlap the scan. A pass takes 515 cycles when the merge leaves L
+idle. Each read of port A by the resolver or the free pool delays it by one
+cycle, and each label that it must read again, because its 8-entry free
+queue is full or a check cannot go in, by three.
+
+Short rotations
+~~~~~~~~~~~~~~~
+
+When a rotation is shorter than a pass, the pass of its ending index waits
+for the pass before it. Nothing else waits, so a single short rotation costs
+the merge nothing. When the pass of the previous index has still not
+started at the next index entry, which needs two short rotations in a row,
+the index entry waits for it. The segments behind a waiting index entry stay
+in the segment queue, the next rotation's open run is not worked on, and
+those segments can miss form 2 of the rule (see `Merge busy time`_).
+
+Nothing waits when every rotation lasts at least as long as the longest
+pass. In one rotation the resolver reads port A at most 258 x (1 + s) times
+for chains of up to s steps (256 list entries and the two wrap words), and
+the free pool at most 256 times, so with s = 4 a pass takes at most
+515 + 1,290 + 256 = 2,061 cycles plus three for each label read again. A
+rotation of index_holdoff samples lasts at least (index_holdoff - 16) x 2.35
+cycles at the merge less 60 cycles, because the sample FIFO can deliver 16
+samples late and an index entry can wait 51 cycles for the queues. The rule
+therefore holds for
+
+* index_holdoff of at least 1,536 samples, which gives at least 3,512
+  cycles and leaves 1,451 cycles for labels read again, when no label
+  chain has more than four steps.
+
+The default of 2,048 samples gives at least 4,715 cycles. Below 1,536
+samples the rule still holds after any single rotation shorter than a pass.
+Rotations shorter than a pass in a row make index entries wait longer each
+time. Below about 515 cycles, a pass with the merge idle, they fill the
+segment queue after some rotations, the tracker stalls and samples are
+dropped. You must not set index_holdoff below 220 samples (515 cycles at
+the scan rate) for more than a few rotations in a row.
+
+Label chains are not bounded by the design. A chain forms when a root that
+has children loses in a later union, and labels are then followed one step
+at a time until the pass frees them two rotations after their union. With
+labels taken from the free list in falling order along the angle, a row of
+segments that each join two neighbouring components of the previous
+rotation builds a chain as long as the row, up to 126 steps. The rotation
+after it resolves its list at about three cycles per step, thousands of
+cycles in all, so the merge falls behind the run, the passes run long, and
+a repeated row can fill the segment queue and drop samples. The bound above
+and the backlog below assume chains of at most four steps.
+
+Initialization pass and restarts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After rst_n and after a restart the merge runs an initialization pass. It
+discards the open components and counts them in discarded_components,
+empties both segment lists, and links all 512 labels as free, with 512 writes
+on port B of L. During the pass the merge takes each queue entry and drops
+it. A dropped run segment is counted in dropped_segments, and a dropped index
+entry is not counted, but it still starts a rotation and sets that rotation's
+track. A run segment that arrives after the pass but before the next index
+entry is merged against the empty previous list.
+
+A restart first empties the prefetch, union and operation queues, the
+feature pipeline, the running pass and the pass that waits, and drops the
+segment in the merge and the open run. The count of open components follows
+the segments that the merge has taken over, so a restart counts exactly:
+
+* The losers of a window cycle after take-over are counted out of the open
+  components in that cycle.
+* The losers of an open run are counted out when the merge takes its segment
+  over. A restart during the open run discards the run, so
+  discarded_components counts each component that the run had joined as a
+  separate one.
+* A segment that the merge has not yet taken over counts nothing.
+
+rst_n during an open run clears the count with everything else, so the run
+leaves no trace.
 
 Closure
 ~~~~~~~
 
 A component closes in the index pass after the rotation in which no segment
-continued it (see Index pass). The pass retires at most one closing component
-per cycle. A closure enters the feature pipeline in the cycle in which it is
-retired, ahead of segment operations, and frees its root label. From that cycle its record reaches the defect FIFO
-within 9 cycles, inside the specification's limit of 10 cycles.
+continued it (see `Index entry and index pass`_). The pass retires at most
+one closing component per cycle. A closure enters the feature pipeline in
+the cycle in which it is retired, ahead of segment operations, and frees its
+root label. From that cycle its record reaches the defect FIFO within 9
+cycles, inside the specification's limit of 10 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -722,56 +929,185 @@ within 9 cycles, inside the specification's limit of 10 cycles.
    * - Record to the write into D0 and D1
      - 1
 
-Merge busy time
-~~~~~~~~~~~~~~~
+Backlog and queue depths
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-A segment keeps the window for one cycle per W previous entries that it
-passes or joins, as long as the entries are in the prefetch queue and
-resolved. Joins, unions and feature operations add no cycles while the union
-and operation queues have free sets. Entries beyond the queue arrive at one
-per cycle at most, because each needs one list read and one L read for each
-step of its label's chain, and past four sets each further join costs a
-cycle on port B of L and on port A of F0 to F2. A segment over n separate
-components of the previous rotation therefore takes ceil(n / W) cycles for n
-up to 4W (one cycle for n = 0), and about one cycle per component beyond
-that, more where labels resolve through chains. Entries ahead of a segment
-that it does not touch are passed while the merge is idle, so they cost the
-segment nothing unless it arrives behind other segments.
-
-The table gives the cycles measured by the merge window bench at W = 3 and
-8 samples per bin (``make merge-window``).
+A segment over n separate components of the previous rotation spans at least
+2n - 1 bins. At 8 samples per bin a bin takes 18.8 cycles at the scan rate
+and 8 cycles while the tracker drains the sample FIFO, so the open run makes
+an entry decidable at most every 16 cycles, or up to eight at once when
+gap bridging (gap = 15) reaches over one-bin components. Each entry costs
+the merge one list read, one L read per chain step, one union write and one
+feature operation, so the merge keeps up with the run. It falls behind only
+in three places, and it catches up at W entries a cycle from the prefetch
+queue and one list read a cycle beyond it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 60
+
+   * - Cause
+     - Backlog, at most
+   * - An index entry waiting for the queues, then the wrap reads and the
+       first list reads
+     - 51 cycles, then about 10 cycles and three more for each chain step
+       of the tail and head labels
+   * - Segments ahead in the segment queue
+     - ceil(m / W) cycles each once their entries are resolved
+   * - A label chain
+     - three cycles per step, one entry at a time
+
+The queues are sized from these figures at W = 3. At W = 2 a burst of eight
+needs 11 entries against 4W = 8 and five sets against four, so it takes a
+few cycles more to reach the view. The run needs at least 16 more bins to
+end, so nothing else changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Queue
+     - Depth
+     - Derived from
+   * - Prefetch queue
+     - 4W
+     - W + 1 entries in view plus the list and L read latency of three
+       cycles, and the eight entries of a gap-bridging burst with the entry
+       after them (4W = 12 at W = 3)
+   * - Union and operation queues
+     - 4 sets
+     - the ceil(8 / W) window cycles of a burst in a row, 3 at W = 3, plus
+       the set still draining
+   * - Free queue of the index pass
+     - 8
+     - one freed child and one closed root a cycle against port B, which
+       unions and new roots take first
+   * - Segment queue
+     - 8
+     - the longest hold of one entry, an index entry of 51 cycles plus
+       about 10 cycles of wrap reads, against segments at least 16 cycles
+       apart, so at most four segments wait behind it
+
+Merge busy time
+~~~~~~~~~~~~~~~
+
+The window's work for a segment is counted in previous entries, the
+previous rotation's segments that the window decides for it (passes or
+joins) in its window cycles. A component with several segments in the
+previous rotation counts each of them, because W is defined over entries.
+An entry passed by idle passing, an entry that only shows where the segment
+ends, and the wrap registers are not counted. An entry that is joined and
+kept is counted for each segment that joins it.
+
+For a segment over n such entries, the rule is stated in three ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Form
+     - Rule
+   * - 1
+     - The segment has exactly ceil(n / W) window cycles, and one for
+       n = 0, counting those on its open run.
+   * - 2
+     - Counting its take-over cycle as cycle 1, the segment is released in
+       cycle ceil(m / W) at the latest (cycle 1 for m = 0), where m is the
+       number of its entries still undecided at take-over.
+   * - 3
+     - In every window cycle with more than W decidable entries, W are
+       decided.
+
+The take-over cycle is the first cycle in which the merge holds the segment
+as its current segment. It follows the later of the segment's arrival from
+the segment queue and the release of the segment before it. In every window
+cycle the decidable entries are counted from the first in the view, up to
+the first that is not decidable, and at most W + 1 are counted.
+
+Forms 1 and 3 hold for every segment that the merge releases, because the
+window acts only when it can take W entries or finish the segment. Form 2
+also needs every entry that the segment decides after take-over to be
+fetched and resolved when the window reaches it, and the window not to wait.
+It holds for a segment that the merge takes over from its open run when,
+at take-over, its remaining entries and the end are in view and resolved.
+The window has then decided all but at most W of the run's entries, so
+m <= W and the segment is released in its take-over cycle unless it waits
+for the feature register of the segment before, a free label or room in a
+queue. The RTL asserts form 2 for every such segment and forms 1 and 3 for
+every segment. The run's last flagged bin is followed by gap + 1 unflagged
+bins, at least 8 samples and 8 cycles, before the run ends, so the entries
+that the run reached last have that long to resolve. A segment can miss
+form 2 by design in these cases:
+
+* it arrives behind another segment or behind an index entry, and more of
+  its entries than the prefetch queue holds, or entries with label chains,
+  are not resolved at take-over,
+* its entries are still being resolved at take-over, behind the wrap reads
+  at the start of a rotation or behind label chains,
+* it is handed over before the wrap registers of its rotation are loaded,
+  for example a short run at bin 0 behind an index entry that waited for
+  the queues,
+* its last window cycle waits for the feature register of the segment
+  before, for a free label (also while a pass frees one), or for room in a
+  queue, or
+* its index entry waited for the pass (see `Short rotations`_).
+
+The merge window bench (``make merge-window``) measures the cases below at
+W = 3 and 8 samples per bin. The figures come from that target on the
+revision 2 RTL before its first synthesis. Form 2 is given as the cycle of
+release after take-over, and form 3 held in every window cycle of these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 22 22
 
    * - Case
-     - Specification
-     - Window, cycles
-     - Samples in that time
-   * - One segment over n = 1 to 12 one-bin components
+     - Rule at W = 3 (form 1)
+     - Window cycles, measured
+     - Release cycle after take-over
+   * - One segment over n = 1 to 24 one-bin components
      - ceil(n / 3)
-     - ceil(n / 3)
-     - 1 or 2
-   * - One segment over n = 13 to 24 one-bin components
-     - 5 to 8
-     - 8 to 21
-     - at most 9
-   * - One segment over 16 and 24 components whose labels resolve through
-       four-step chains
-     - 6 and 8
-     - 23 and 55
-     - at most 24
+     - ceil(n / 3) for every n
+     - 1
+   * - One segment over 4, 8, 16 and 24 components whose labels resolve
+       through four-step chains
+     - 2, 3, 6 and 8
+     - 2, 3, 6 and 8
+     - 1
    * - One segment over 256 one-bin components, then a one-bin segment
        every two bins
      - 86
-     - 252
-     - 107
+     - 86
+     - 1
+   * - Eight one-bin components made decidable at once by gap bridging at
+       gap = 15
+     - 3
+     - 3
+     - 1
+   * - A segment over four components taken over with all its entries
+       undecided, behind another segment
+     - 2
+     - 2
+     - 2
+   * - A rotation of 1,536 samples after a rotation that makes a long
+       pass, then a run over pits at bins 1, 3, 5, 7 and 9 from bin 0, at
+       index_holdoff 1,536 (no index entry waits)
+     - 2
+     - 2
+     - 1
+   * - The same run after one rotation of 12 bins at index_holdoff 96
+     - 2
+     - 2
+     - 1
+   * - Two rotations of 12 bins in a row at index_holdoff 96, then the
+       run (the index entry waits, form 2 exempt)
+     - 2
+     - to be measured
+     - to be measured
 
-In the last case the segment queue peaks at 6 of its 8 entries and no sample
-is dropped. Beyond 4W the merge misses the specification's rule, because the
-list, label and feature ports each serve one component per cycle (see the run
-records for the designs that were tried).
+In the same runs no sample was dropped and the segment queue held at most
+one entry.
+
 
 Classifier
 ----------
