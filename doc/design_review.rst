@@ -14,6 +14,13 @@ design's description in the specification while the RTL was being written,
 and the RTL and the description were changed for each row before the RTL was
 committed. Rows M1 to M7 come from it.
 
+Revision 2, in which the merge joins while the run is open, was reviewed
+twice before its RTL was written. Rows V1 to V3 come from the review of the
+plan. Rows V4 to V13 come from a review of the revised Merge section of the
+specification by a reviewer who had no part in the change, who worked
+concrete cases through it by hand. The specification was changed for each
+row before the RTL was written, except V4, which is stated as a limit.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -306,6 +313,133 @@ committed. Rows M1 to M7 come from it.
      - No test empties the free list while the operation queue holds a
        segment's first operation; the argument in the fix column stands
        alone
+   * - V1
+     - The rule as first measured counted only the cycles after hand-over.
+       In merge_n6 at W = 3 the six pits become decidable 37.6 cycles apart
+       and are joined one by one, so the segment is released one cycle
+       after hand-over whatever W is, and a window that decides one entry a
+       cycle passes too.
+     - serious
+     - Fixed: the window decides the open run's entries only in whole
+       windows (W + 1 decidable, W taken), and the rule is asserted in three
+       forms: exactly ceil(n / W) window cycles, release within ceil(m / W)
+       cycles of take-over, W decided in every window cycle with more than
+       W decidable.
+     - Merge window bench, all three forms on every requested case; RTL
+       assertions of forms 1 and 3 on every segment in every bench run
+   * - V2
+     - After 256 even pits, odd pits and a 12-bin rotation, the index entry
+       waits at least 515 cycles for the pass. A run over pits at 1, 3, 5,
+       7 and 9 behind it is never joined while open and is released at
+       least 91 cycles after hand-over, against 2.
+     - serious
+     - Fixed: the index entry swaps the lists, loads the wrap registers and
+       starts the prefetch at once, and only the next pass waits for the
+       one before it. The index_holdoff bound (1,536 samples, four-step
+       chains) is derived, and what waits below it is stated.
+     - +test=merge: short_rotation cases at the bound and below it, and two
+       short rotations in a row
+   * - V3
+     - A run opening at bin 19 over 13 pits at bins 20 to 44 joins all of
+       them, and adc_rst_n at bin 46 reports one discarded component where
+       the model gives 13.
+     - minor
+     - Fixed: an open run's losers are counted out only at take-over, and
+       a restart during the run counts each joined component.
+     - +test=resets_core, +test=resets_adc: rst_n, adc_rst_n and a restart
+       at bin 46 of that run, against the model's discarded_components
+   * - V4
+     - Label chains have no bound. With falling labels, 128 entries and a
+       staircase of segments each joining two neighbours, the next rotation
+       resolves through 8,001 steps (about 24,000 cycles) against a
+       rotation of 9,626, so the segment queue fills and samples are
+       dropped at the default settings.
+     - serious
+     - Not fixed in revision 2. The chains are those of release 1.x, where
+       the same staircase drops samples too. The specification states that
+       chains are not bounded, how they form, and that the index_holdoff
+       bound and the backlog assume chains of at most four steps. Writing
+       the root back (path compression) is left for a later revision.
+     - None; listed as an open item
+   * - V5
+     - Form 2 was asserted for a short run at bin 2 taken over while the
+       tail, head and first entry still resolve through eight-step chains
+       at the start of a rotation; it is released in about cycle 27
+       against 1. The stated 16 cycles of margin are 8.
+     - serious
+     - Fixed: form 2 is stated and asserted only for a segment taken over
+       from its open run with its remaining entries and its end in view and
+       resolved; entries still being resolved at take-over are a listed
+       exemption. The margin reads 8 samples and 8 cycles.
+     - RTL assertion of form 2; merge window bench
+   * - V6
+     - 256 even pits, then 256 odd pits, repeated, leave the label pool
+       empty when the first runs of every second rotation end, because the
+       index entry no longer waits for the pass that frees their labels.
+       Six runs are dropped, and the count depends on an order that the
+       specification did not give.
+     - serious
+     - Fixed: a segment that needs a label while the pool is empty waits
+       while an index pass runs or waits and takes the first label freed;
+       it is dropped only when no pass runs or waits.
+     - +test=merge: the short-rotation cases after 256 even and 256 odd
+       pits, checked against the model's records and dropped_segments
+   * - V7
+     - The two window cases overlap when the segment's end is an entry
+       that reaches beyond it at view position W + 1: one reading loses
+       the join, another decides four entries in one cycle.
+     - serious
+     - Fixed: the end case takes precedence and applies to an entry that
+       starts beyond the segment or the end of the list within the first
+       W + 1, or an entry that reaches beyond it within the first W.
+     - RTL assertions of forms 1 and 3; the model's records in every run
+   * - V8
+     - Pits at bins 0, 200 and 400 under one segment over bins 0 to 400
+       give a full-circle arc in the stated order, where release 1.x gives
+       length 401; the class can change.
+     - minor
+     - Order kept, and the case is stated in the specification's Arcs
+       section and in the interface notes on records that can differ from
+       release 1.x (components over more than 256 bins).
+     - Model in every bench run (same order as the specification)
+   * - V9
+     - "A segment with open_end counts as containing bin 511" made segments
+       touch that the window never joins.
+     - minor
+     - Fixed in the wording: one contains bin 0 and the other contains bin
+       511 or has open_end.
+     - +test=wrap
+   * - V10
+     - A restart one cycle before or after take-over gives 13 or 1
+       discarded components, and whether a flushed segment is counted in
+       dropped_segments was unclear.
+     - minor
+     - Both counts are allowed between a run's end and its take-over, and
+       segments removed by a restart are not counted (interface, Where
+       requests meet).
+     - +test=resets_adc
+   * - V11
+     - The V2 row could not be built at the bound, and two short rotations
+       in a row, which do wait, were neither tested nor described.
+     - minor
+     - Fixed: the case table has a rotation at the bound after a long pass,
+       one short rotation and two in a row, and the specification states
+       that short rotations in a row can fill the segment queue.
+     - +test=merge: short_rotation cases
+   * - V12
+     - The queue depths were derived only for W of 3 or more.
+     - minor
+     - The derivation is stated at W = 3 with the W = 2 burst figures.
+     - None; W = 3 is built
+   * - V13
+     - Wording that read as a stall: an index entry waiting for a dropped
+       segment, idle passing during the open run, and figures that
+       disagreed.
+     - minor
+     - Fixed in the wording: released means written or dropped, idle
+       passing runs while the merge works on the open run, and each figure
+       is stated once.
+     - None beyond the bench runs
 
 The first review also recomputed the pads per edge, the DDR and output
 windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of
