@@ -5,7 +5,7 @@ BUILD ?= build
 SIGNOFF_CONFIG := signoff/sandfish.toml
 THREADS ?= 8
 
-.PHONY: all test ci bench function merge-window place picture equivalence early floorplan-check signoff clean
+.PHONY: all test ci bench function merge-window place placed-timing placed-timing-bad picture equivalence early floorplan-check signoff clean
 
 all: place
 
@@ -118,6 +118,17 @@ equivalence: place eq-placed
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
+# placed timing of the label-resolve loop and the feature pipeline at the slow corner
+placed-timing: place
+	$(call layout_check,placed_timing,PLACED_TIMING_DEF=$(PLACED_DEF),scripts/placed_timing.tcl)
+	@grep "^placed:" $(CHECKS_DIR)/logs/placed_timing.log
+
+# the same readout on a placed layout with a running-label register moved to a die corner
+placed-timing-bad: place
+	@mkdir -p $(CHECKS_DIR)/bad
+	@$(PYTHON_EXE) tests/far_register.py $(PLACED_DEF) $(CHECKS_DIR)/bad/far_register.def
+	$(call expect_failure,placed_timing,env PLACED_TIMING_DEF=$(CHECKS_DIR)/bad/far_register.def $(LAYOUT_CHECK) scripts/placed_timing.tcl,placed: FAIL 3 groups beyond 5% of the period)
+
 # floorplan and scan targets on the placed layout
 floorplan-check: place
 	FLOORPLAN_DEF=$(PLACED_DEF) $(FLOORPLAN_CHECK)
@@ -126,7 +137,7 @@ floorplan-check: place
 # the merge's window cycles against the specification's rate
 merge-window: sim-merge-window
 
-ci: function merge-window place equivalence early floorplan-check
+ci: function merge-window place placed-timing placed-timing-bad equivalence early floorplan-check
 
 test: ci
 
