@@ -97,6 +97,8 @@ package sandfish_model_pkg;
       start = stored_start;
       length = from_stored;
     end
+    if (length == BINS)
+      start = 0;
   endfunction
 
   function automatic bit contains_bin(int first, int last, bit open_end, int bin);
@@ -474,6 +476,7 @@ package sandfish_model_pkg;
       return id;
     endfunction
 
+    // sums, area and arc of a segment, joined into the result last
     local function void add_segment(int root, segment_t s);
       longint scatter = longint'(s.sum[0]) + s.sum[1];
       longint reflectivity = longint'(s.sum[2]) + s.sum[3];
@@ -510,30 +513,72 @@ package sandfish_model_pkg;
       end
     endfunction
 
-    // join loser into winner; the winner is the earlier created
-    local function int unite(int a, int b);
-      int winner = (components[a].created <= components[b].created) ? a : b;
-      int loser = (winner == a) ? b : a;
+    // Join the next root's entry into the result so far, which the holder
+    // keeps. The result then goes to the earlier created of the two, which
+    // stands for the lower label, and the other becomes its child.
+    local function int unite(int holder, int other);
+      int winner = (components[holder].created <= components[other].created) ? holder : other;
+      int loser = (winner == holder) ? other : holder;
       int start;
       int length;
-      components[winner].scatter += components[loser].scatter;
-      components[winner].reflectivity += components[loser].reflectivity;
-      components[winner].area += components[loser].area;
-      components[winner].saturated |= components[loser].saturated;
-      combine_arc(components[winner].start, components[winner].length,
-                  components[loser].start, components[loser].length, start, length);
-      components[winner].start = start;
-      components[winner].length = length;
-      if (components[loser].first_rotation < components[winner].first_rotation)
-        components[winner].first_rotation = components[loser].first_rotation;
-      if (components[loser].last_rotation > components[winner].last_rotation) begin
-        components[winner].last_rotation = components[loser].last_rotation;
-        components[winner].last_track = components[loser].last_track;
+      components[holder].scatter += components[other].scatter;
+      components[holder].reflectivity += components[other].reflectivity;
+      components[holder].area += components[other].area;
+      components[holder].saturated |= components[other].saturated;
+      combine_arc(components[holder].start, components[holder].length,
+                  components[other].start, components[other].length, start, length);
+      components[holder].start = start;
+      components[holder].length = length;
+      if (components[other].first_rotation < components[holder].first_rotation)
+        components[holder].first_rotation = components[other].first_rotation;
+      if (components[other].last_rotation > components[holder].last_rotation) begin
+        components[holder].last_rotation = components[other].last_rotation;
+        components[holder].last_track = components[other].last_track;
       end
-      components[winner].continued |= components[loser].continued;
+      components[holder].continued |= components[other].continued;
+      clip_component(holder);
+      if (winner != holder)
+        move_result(holder, winner);
       components[loser].parent = winner;
-      clip_component(winner);
       return winner;
+    endfunction
+
+    local function void move_result(int from, int to);
+      components[to].scatter = components[from].scatter;
+      components[to].reflectivity = components[from].reflectivity;
+      components[to].area = components[from].area;
+      components[to].saturated = components[from].saturated;
+      components[to].start = components[from].start;
+      components[to].length = components[from].length;
+      components[to].first_rotation = components[from].first_rotation;
+      components[to].last_rotation = components[from].last_rotation;
+      components[to].last_track = components[from].last_track;
+      components[to].continued = components[from].continued;
+    endfunction
+
+    local function void add_root(ref int roots[$], input int root);
+      foreach (roots[i])
+        if (roots[i] == root)
+          return;
+      roots.push_back(root);
+    endfunction
+
+    // Roots in the order the window first meets them: the tail register
+    // across the wrap, the previous list's bins in list order, then the head
+    // register across the wrap.
+    local function void touched_roots(segment_t s, ref int roots[$]);
+      int tail = previous.size() - 1;
+      if (previous.size() == 0)
+        return;
+      if (contains_bin(s.first, s.last, s.open_end, 0)
+          && contains_bin(previous[tail].first, previous[tail].last, previous[tail].open_end, BINS - 1))
+        add_root(roots, find(previous[tail].component));
+      foreach (previous[i])
+        if (previous[i].first <= s.last && s.first <= previous[i].last)
+          add_root(roots, find(previous[i].component));
+      if (contains_bin(s.first, s.last, s.open_end, BINS - 1)
+          && contains_bin(previous[0].first, previous[0].last, previous[0].open_end, 0))
+        add_root(roots, find(previous[0].component));
     endfunction
 
     local function void merge_segment(segment_t s);
@@ -549,19 +594,7 @@ package sandfish_model_pkg;
       // close what the new segment has passed
       close_passed(s.first);
 
-      // previous segments it touches
-      foreach (previous[i])
-        if (touches(previous[i].first, previous[i].last, previous[i].open_end,
-                    s.first, s.last, s.open_end)) begin
-          int r = find(previous[i].component);
-          bit known = 0;
-          foreach (roots[j])
-            if (roots[j] == r)
-              known = 1;
-          if (!known)
-            roots.push_back(r);
-        end
-
+      touched_roots(s, roots);
       if (roots.size() == 0) begin
         component_t c;
         c.parent = components.size();
@@ -581,12 +614,12 @@ package sandfish_model_pkg;
         components.push_back(c);
         root = c.parent;
       end else begin
-        roots.sort() with (components[item].created);
+        // the first root's entry as it is, each further root into it, the segment last
         root = roots[0];
+        for (int i = 1; i < roots.size(); i++)
+          root = unite(root, roots[i]);
       end
       add_segment(root, s);
-      for (int i = 1; i < roots.size(); i++)
-        root = unite(root, roots[i]);
       current.push_back('{first: s.first, last: s.last, open_end: s.open_end, component: root});
     endfunction
 

@@ -958,23 +958,30 @@ module sandfish_tb;
       push_rotation(BINS, every_other);
       wait_mark(99);
       #2000;
-      request_window("merge_256", 256, 0);
+      request_window("merge_256", 256);
     end
     // the end status must show no dropped sample
     finish_test(BINS);
   endtask
 
-  // Merge window probe requests. A bench that sees inside the design measures the window
-  // cycles of the next run segment after each request; this bench only raises them.
+  // Merge window probe requests. A bench that sees inside the design judges the next run
+  // segment released after each request, or with skip_empty the next that decides an entry;
+  // this bench only raises them. Rule 0 marks a case that the specification lets miss form 2.
   int window_requests;
   int window_entries;
   bit window_rule;
+  bit window_all_undecided;
+  bit window_skip_empty;
   string window_case;
 
-  task automatic request_window(string name, int entries, bit rule = 1);
+  event run_ending;
+
+  task automatic request_window(string name, int entries, bit rule = 1, bit all_undecided = 0, bit skip_empty = 0);
     window_case = name;
     window_entries = entries;
     window_rule = rule;
+    window_all_undecided = all_undecided;
+    window_skip_empty = skip_empty;
     window_requests++;
   endtask
 
@@ -1097,6 +1104,213 @@ module sandfish_tb;
       note($sformatf("%0d teeth done, %0d records matched", n, matched));
     end
     finish_test(128);
+  endtask
+
+  // the samples of one bin from its first position on
+  function automatic void push_positions(int bin, int count, defect_t defects[$] = no_defects);
+    for (int p = 0; p < count; p++) begin
+      int value [CHANNELS];
+      bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel;
+      for (int c = 0; c < CHANNELS; c++) begin
+        value[c] = background(bin, c);
+        if (noise_amplitude > 0)
+          value[c] += $urandom_range(0, 2 * noise_amplitude) - noise_amplitude;
+      end
+      foreach (defects[d])
+        if (bin >= defects[d].first && bin <= defects[d].last && defect_position(defects[d].style, p))
+          apply_defect(defects[d].style, bin, value);
+      for (int c = 0; c < CHANNELS; c++)
+        channel[c] = clip12(value[c]);
+      push_sample(channel);
+    end
+  endfunction
+
+  // load settings that the next index takes, after any update still pending
+  task automatic load_at_index(settings_t value, int bin_count = 64);
+    int takes_before = model.takes;
+    if (model.pending_valid) begin
+      push_rotation(bin_count);
+      wait_taken(takes_before);
+    end
+    takes_before = model.takes;
+    ring_load(value);
+    push_rotation(bin_count);
+    wait_taken(takes_before);
+    wait_slots();
+  endtask
+
+  // Gap bridging at gap = 15 makes every pit between two flagged bins of a
+  // run decidable in the sample that flags the second bin. The pits lie in a
+  // rotation at gap = 0, so each is a component of its own.
+  task automatic test_gap_burst();
+    settings_t narrow = short_settings();
+    settings_t wide;
+    int sizes [6] = '{2, 4, 5, 6, 8, 8};
+    int bursts [6] = '{1, 1, 1, 1, 1, 3};
+    int first [6];
+    int mark_bin [6];
+    int bin_count = 320;
+    int bin = 0;
+    defect_t pits[$];
+    defect_t runs[$];
+    narrow.gap = 0;
+    wide = narrow;
+    wide.gap = 15;
+    note("bursts of up to eight entries made decidable at once by gap bridging at gap = 15");
+    load_at_index(narrow);
+
+    // Runs lie 21 bins apart, so each has ended before the next one's mark.
+    foreach (sizes[c]) begin
+      first[c] = (c == 0) ? 19 : first[c-1] + 16 * bursts[c-1] + 21;
+      mark_bin[c] = first[c] - 2;
+      for (int b = 0; b <= bursts[c]; b++)
+        runs.push_back(defect(first[c] + 16 * b, first[c] + 16 * b, STYLE_PIT));
+      for (int b = 0; b < bursts[c]; b++)
+        for (int k = 0; k < sizes[c]; k++)
+          pits.push_back(defect(first[c] + 16 * b + 1 + 2 * k, first[c] + 16 * b + 1 + 2 * k, STYLE_PIT));
+    end
+
+    // the pits at gap = 0, then the runs at gap = 15
+    push_rotation(bin_count, pits);
+    ring_load(wide);
+    push_index();
+    foreach (sizes[c]) begin
+      push_bins(bin, mark_bin[c] - bin, runs);
+      push_mark(200 + c);
+      bin = mark_bin[c];
+    end
+    push_bins(bin, bin_count - bin, runs);
+    foreach (sizes[c]) begin
+      wait_mark(200 + c);
+      request_window(bursts[c] == 1 ? $sformatf("gap_burst_%0d", sizes[c])
+                                    : $sformatf("gap_burst_%0dx%0d", bursts[c], sizes[c]),
+                     bursts[c] * sizes[c]);
+    end
+    load_at_index(narrow);
+    wait_output_idle();
+    match_records();
+    note($sformatf("gap bursts done, %0d records matched", matched));
+  endtask
+
+  // shortest rotation, in samples, for which the rule is stated
+  localparam int HOLDOFF_BOUND = 1536;
+
+  // Rotations of holdoff samples after a long pass: 256 even pits, odd pits,
+  // then blank rotations and one with pits at bins 1 to 9. At 96 samples each
+  // is shorter than the pass that closes the even pits, and two in a row make
+  // the next index entry wait. The next rotation's run over bins 0 to 9 joins
+  // the five pits. Segments of the short rotations can still wait for a free
+  // label when the request comes, but they decide no entry.
+  task automatic test_short_rotation(int holdoff, int blank_shorts, bit rule, int mark);
+    settings_t quick = short_settings();
+    defect_t even[$];
+    defect_t odd[$];
+    defect_t five[$];
+    int pit_samples = (holdoff > 96) ? holdoff : 96;
+    int bin_count = (holdoff > 512) ? (holdoff + samples_per_bin - 1) / samples_per_bin : 64;
+    quick.gap = 0;
+    quick.index_holdoff = 16'(holdoff);
+    note($sformatf("run over bins 0 to 9 after %0d rotations of %0d samples behind a closing pass", blank_shorts + 1,
+                   holdoff));
+    for (int b = 0; b < BINS; b += 2)
+      even.push_back(defect(b, b, STYLE_PIT));
+    for (int b = 1; b < BINS - 2; b += 2)
+      odd.push_back(defect(b, b, STYLE_PIT));
+    for (int b = 1; b <= 9; b += 2)
+      five.push_back(defect(b, b, STYLE_PIT));
+    load_at_index(quick, (settings.index_holdoff > 512) ? settings.index_holdoff / 8 : bin_count);
+    wait_output_idle();
+    match_records();
+
+    // 256 records at once take longer on the pins than the latency margin
+    latency_checks = 0;
+    push_rotation(BINS, even);
+    push_rotation(BINS, odd);
+    for (int r = 0; r < blank_shorts; r++) begin
+      push_index();
+      push_bins(0, holdoff / samples_per_bin);
+      push_positions(holdoff / samples_per_bin, holdoff % samples_per_bin);
+    end
+    push_index();
+    push_bins(0, pit_samples / samples_per_bin, five);
+    push_positions(pit_samples / samples_per_bin, pit_samples % samples_per_bin, five);
+    push_index();
+    push_bins(0, 2, '{defect(0, 9, STYLE_LIGHT)});
+    push_mark(mark);
+    push_bins(2, bin_count - 2, '{defect(0, 9, STYLE_LIGHT)});
+    push_rotation(bin_count);
+    push_rotation(bin_count);
+    wait_mark(mark);
+    request_window($sformatf("short_rotation_%0dx%0d", blank_shorts + 1, holdoff), 5, rule, 0, 1);
+    wait_slots();
+    wait_output_idle();
+    match_records();
+    latency_checks = 1;
+  endtask
+
+  // Two rotations shorter than the pass that closes the even pits make the
+  // next index entry wait for that pass. Two runs arrive behind it: bin 0,
+  // over nothing, and bins 2 to 8 over pits at 2, 4, 6 and 8, which the
+  // merge takes over with all four entries undecided.
+  task automatic test_undecided_takeover(int mark);
+    settings_t quick = short_settings();
+    defect_t even[$];
+    defect_t odd[$];
+    quick.gap = 0;
+    quick.index_holdoff = 16;
+    note("two runs behind an index entry that waits for a pass");
+    for (int b = 0; b < BINS; b += 2)
+      even.push_back(defect(b, b, STYLE_PIT));
+    for (int b = 1; b < BINS - 2; b += 2)
+      odd.push_back(defect(b, b, STYLE_PIT));
+    load_at_index(quick);
+    wait_output_idle();
+    match_records();
+    latency_checks = 0;
+    push_rotation(BINS, even);
+    push_rotation(BINS, odd);
+    push_rotation(2);
+    push_rotation(10, '{defect(2, 2, STYLE_PIT), defect(4, 4, STYLE_PIT), defect(6, 6, STYLE_PIT),
+                        defect(8, 8, STYLE_PIT)});
+    push_index();
+    push_bins(0, 4, '{defect(0, 0, STYLE_LIGHT), defect(2, 8, STYLE_LIGHT)});
+    push_mark(mark);
+    push_bins(4, 60, '{defect(0, 0, STYLE_LIGHT), defect(2, 8, STYLE_LIGHT)});
+    push_rotation(64);
+    push_rotation(64);
+    wait_mark(mark);
+    request_window("undecided_behind_segment_4", 4, 0, 1, 1);
+    wait_slots();
+    wait_output_idle();
+    match_records();
+    latency_checks = 1;
+  endtask
+
+  // A segment over bins 0 to 400 joins pits at bins 0, 200 and 400. The
+  // roots join in list order and the segment last, which reaches the whole
+  // circle, where joining the segment first would give bins 0 to 400.
+  task automatic test_arc_order();
+    note("arc of a component over more than 256 bins, joined in list order");
+    push_rotation(BINS, '{defect(0, 0, STYLE_PIT), defect(200, 200, STYLE_PIT), defect(400, 400, STYLE_PIT)});
+    push_rotation(BINS, '{defect(0, 400, STYLE_LIGHT)});
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    wait_output_idle();
+    match_records();
+  endtask
+
+  // cases of the merge that joins while the run is open
+  task automatic test_merge_open_run();
+    note("merge of open runs: gap bursts, short rotations, a take-over with every entry undecided, arc order");
+    test_gap_burst();
+    test_short_rotation(HOLDOFF_BOUND, 0, 1, 210);
+    test_short_rotation(96, 0, 1, 211);
+    test_short_rotation(96, 1, 0, 212);
+    test_undecided_takeover(213);
+    load_at_index(short_settings(), 64);
+    test_arc_order();
+    finish_test(64);
   endtask
 
   // a scratch over about 100 short rotations with specks joined into it
@@ -1312,6 +1526,78 @@ module sandfish_tb;
     any_dropped_samples = 0;
     expected_dropped_samples = 0;
     feed_model = 1;
+  endtask
+
+  localparam int RESET_CORE = 0;
+  localparam int RESET_ADC = 1;
+  localparam int RESET_ALL = 2;
+
+  // A run opens at bin 19 over 13 pits at bins 20 to 44 and has joined more
+  // than W of them when the reset comes at bin 46. A restart counts all 13
+  // as discarded components.
+  task automatic test_open_run_reset(int kind, int mark, bit keep_traffic = 0);
+    settings_t s = short_settings();
+    defect_t pits[$];
+    string which = (kind == RESET_CORE) ? "rst_n" : (kind == RESET_ADC) ? "adc_rst_n" : "all resets";
+    s.gap = 0;
+    note($sformatf("%s at bin 46 of a run that has joined pits at bins 20 to 44%s", which,
+                   keep_traffic ? ", samples still flowing" : ""));
+    for (int k = 0; k < 13; k++)
+      pits.push_back(defect(20 + 2 * k, 20 + 2 * k, STYLE_PIT));
+    load_at_index(s);
+    push_rotation(64, pits);
+    push_index();
+    push_bins(0, 46, '{defect(19, 47, STYLE_LIGHT)});
+    push_mark(mark);
+    push_bins(46, 18, '{defect(19, 47, STYLE_LIGHT)});
+    wait_mark(mark);
+    #(5 * ADC_PERIOD + 1.3);
+
+    // reset in the sixth sample of bin 46
+    case (kind)
+      RESET_ADC: begin
+        pulse_adc_rst(200.0, 0.0, keep_traffic);
+        push_bins(0, 2);
+        push_idle(420);
+      end
+      RESET_CORE: begin
+        slots.delete();
+        pending_index_tag = 0;
+        pending_step_tag = 0;
+        pulse_rst(1000.0);
+        model_after_rst(rst_release);
+        #500;
+        cut_allowed = 0;
+        start_core(s, 64, 1, 64);
+      end
+      default: begin
+        slots.delete();
+        pending_index_tag = 0;
+        pending_step_tag = 0;
+        fork
+          pulse_rst(1000.0);
+          begin
+            #117.0;
+            adc_rst_n = 0;
+            #200;
+            adc_rst_n = 1;
+          end
+          begin
+            #31.0;
+            ring_rst_n = 0;
+            #1000;
+            ring_rst_n = 1;
+          end
+        join
+        model_after_rst(rst_release);
+        #300;
+        cut_allowed = 0;
+        start_core(s, 64, 1, 64);
+      end
+    endcase
+    push_rotation(64, '{defect(20, 21, STYLE_PIT), defect(44, 44, STYLE_PARTICLE)});
+    push_rotation(64, '{defect(21, 22, STYLE_PIT)});
+    read_status($sformatf("%s in an open run over 13 components", which), 64);
   endtask
 
   task automatic test_overflow();
@@ -1629,6 +1915,9 @@ module sandfish_tb;
       push_rotation(64, '{defect(30, 31, STYLE_PIT), defect(50, 50, STYLE_PARTICLE)});
       finish_test(64);
     end
+
+    test_open_run_reset(RESET_CORE, 220);
+    finish_test(64);
   endtask
 
   // adc_rst_n alone in each clk cycle of a sample's crossing: the learned background must survive
@@ -1720,6 +2009,9 @@ module sandfish_tb;
       push_rotation(96, '{defect(70, 72, STYLE_PIT)});
       push_rotation(96);
     end
+
+    test_open_run_reset(RESET_ADC, 221);
+    test_open_run_reset(RESET_ADC, 222, 1);
     finish_test(64);
   endtask
 
@@ -2044,7 +2336,10 @@ module sandfish_tb;
       match_records();
     end
     finish_test(64);
+    test_open_run_reset(RESET_ALL, 223);
+    finish_test(64);
     test_capture_mode();
+    test_shift_mode();
   endtask
 
   // In capture mode every domain runs on clk, so steps reach the track with adc_clk idle.
@@ -2119,6 +2414,52 @@ module sandfish_tb;
     adc_on_clk = 0;
   endtask
 
+  // Shift mode opens every clock gate through scan_en while the scan inputs
+  // toggle at random. The resets are held, as in a scan load, so only the
+  // registers without a reset take data. Every reset must then bring the chip
+  // back to work.
+  task automatic test_shift_mode();
+    settings_t s = short_settings();
+    note("shift mode: scan_en high with clk at 25 MHz and the resets held, then traffic");
+    output_checks = 0;
+    adc_on_clk = 1;
+    clk_half = 20.0;
+    @(negedge clk);
+    test_mode = 1;
+    rst_n = 0;
+    adc_rst_n = 0;
+    ring_rst_n = 0;
+    feed_model = 0;
+    repeat (4)
+      @(negedge clk);
+    scan_en = 1;
+    repeat (600) begin
+      @(posedge clk);
+      #2;
+      adc_data = 24'($urandom);
+      adc_frame = 1'($urandom);
+      enc_index = 1'($urandom);
+      enc_step = 1'($urandom);
+      ring_din = 1'($urandom);
+    end
+    @(negedge clk);
+    scan_en = 0;
+    @(negedge clk);
+    test_mode = 0;
+    adc_data = '0;
+    adc_frame = 0;
+    enc_index = 0;
+    enc_step = 0;
+    ring_din = 0;
+    clk_half = clk_period / 2.0;
+    adc_on_clk = 0;
+    power_up(1000.0);
+    start_core(s, 64, 1, 64);
+    push_rotation(64, '{defect(10, 12, STYLE_PIT), defect(40, 40, STYLE_PARTICLE)});
+    push_rotation(64, '{defect(11, 12, STYLE_PIT)});
+    finish_test(64);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -2126,6 +2467,13 @@ module sandfish_tb;
       "merge": begin
         test_merge();
         test_merge_rate();
+        test_merge_open_run();
+      end
+      "merge_open_run": begin
+        noise_amplitude = 4;
+        power_up();
+        start_core(short_settings(), 64);
+        test_merge_open_run();
       end
       "merge_rate": test_merge_rate();
       "labels": begin
@@ -2169,6 +2517,10 @@ module sandfish_tb;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
     note($sformatf("start, clk period %0.3f ns, seed %0d", clk_period, seed));
     run_test(test_name);
+
+    // let a probe of the run report first
+    -> run_ending;
+    #1;
     note($sformatf("%0d records matched (other %0d, pit %0d, particle %0d, scratch %0d), %0d samples sent",
                    matched, class_count[CLASS_OTHER], class_count[CLASS_PIT], class_count[CLASS_PARTICLE],
                    class_count[CLASS_SCRATCH], samples_sent));

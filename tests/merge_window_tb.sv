@@ -9,20 +9,42 @@ module merge_window_tb;
   localparam int QUEUE_DEPTH = 8;
   localparam int QUEUE_WATCH_CYCLES = 2000;
   localparam int RELEASE_TIMEOUT_CYCLES = 20000;
+  localparam int REPORTS = 10;
 
   int window;
   int requests_seen;
   int waited_cycles;
   bit armed;
   bit rule;
+  bit all_undecided;
+  bit skip_empty;
   int entries;
   string name;
-  int active_cycles;
-  int span_cycles;
   int case_peak;
   int case_full_cycles;
   int watch_left;
   string watch_name;
+
+  // tally of the segment in the window, from the release before it
+  longint cycle;
+  int active_cycles;
+  int open_cycles;
+  int span_cycles;
+  int decided;
+  int decided_before_takeover;
+  int cycles_after_takeover;
+  bit taken_over;
+  longint takeover_cycle;
+
+  // whole run
+  int run_peak;
+  int full_cycles;
+  bit full_reported;
+  int form1_misses;
+  int form3_misses;
+  int form3_cycles;
+  int segments_released;
+  int form3_window_cycles;
 
   initial
     window = bench.dut.u_core.u_merge.MERGE_WINDOW;
@@ -31,45 +53,124 @@ module merge_window_tb;
     return (count == 0) ? 1 : (count + window - 1) / window;
   endfunction
 
+  function automatic void clear_tally();
+    active_cycles = 0;
+    open_cycles = 0;
+    span_cycles = 0;
+    decided = 0;
+    decided_before_takeover = 0;
+    cycles_after_takeover = 0;
+    taken_over = 0;
+  endfunction
+
+  function automatic void end_watch();
+    $display("%t merge window: %s, segment queue peak %0d of %0d, full for %0d cycles", $realtime,
+             watch_name, case_peak, QUEUE_DEPTH, case_full_cycles);
+    $display("FIGURE %s_queue_peak %0d", watch_name, case_peak);
+    watch_left = 0;
+  endfunction
+
+  // Judge a requested segment. Forms 1 and 3 hold for every segment, and
+  // form 2 unless the case is one that the specification lets miss it.
+  function automatic void judge_case();
+    int want = expected_cycles(entries);
+    int undecided = entries - decided_before_takeover;
+    int release_cycles = taken_over ? int'(cycle - takeover_cycle) + 1 : -1;
+    int release_bound = expected_cycles(undecided);
+    $display("%t merge window: %s, %0d previous entries, %0d window cycles over %0d, W = %0d", $realtime,
+             name, entries, active_cycles, span_cycles, window);
+    $display("%t merge window: %s, %0d window cycles on the open run deciding %0d entries, %0d undecided at take-over, released in cycle %0d after it (%0d window cycles), %0d decided in all",
+             $realtime, name, open_cycles, decided_before_takeover, undecided, release_cycles, cycles_after_takeover,
+             decided);
+    $display("FIGURE %s_window_cycles %0d", name, active_cycles);
+    $display("FIGURE %s_release_cycles %0d", name, release_cycles);
+    $display("FIGURE %s_undecided_at_takeover %0d", name, undecided);
+
+    // form 1: exactly ceil(n / W) window cycles
+    if (active_cycles != want)
+      bench.fail($sformatf("merge window: %s took %0d window cycles, expected ceil(%0d / %0d) = %0d",
+                           name, active_cycles, entries, window, want));
+
+    // the window must have decided the entries that the case lays out
+    if (decided != entries)
+      bench.fail($sformatf("merge window: %s decided %0d previous entries, the case lays out %0d",
+                           name, decided, entries));
+    if (all_undecided && undecided != entries)
+      bench.fail($sformatf("merge window: %s had %0d of its %0d entries undecided at take-over, the case needs all",
+                           name, undecided, entries));
+
+    // form 2: released by cycle ceil(m / W), the take-over cycle being cycle 1
+    if (!taken_over)
+      bench.fail($sformatf("merge window: %s was released without a take-over", name));
+    else if (release_cycles > release_bound || cycles_after_takeover > release_bound) begin
+      if (rule)
+        bench.fail($sformatf("merge window: %s was released in cycle %0d after take-over (%0d window cycles), expected at most ceil(%0d / %0d) = %0d",
+                             name, release_cycles, cycles_after_takeover, undecided, window, release_bound));
+      else
+        $display("%t merge window: %s is a listed miss of form 2: released in cycle %0d after take-over against ceil(%0d / %0d) = %0d",
+                 $realtime, name, release_cycles, undecided, window, release_bound);
+    end
+  endfunction
+
+  // form 1 on every released segment, with n as the window counts it
+  function automatic void judge_segment();
+    int want = expected_cycles(decided);
+    segments_released++;
+    if (active_cycles != want) begin
+      form1_misses++;
+      if (form1_misses <= REPORTS)
+        bench.fail($sformatf("merge window: a segment over %0d decided entries took %0d window cycles, expected %0d",
+                             decided, active_cycles, want));
+    end
+  endfunction
+
   // Sample every cycle at the falling edge, once the window's state has settled.
   always @(negedge bench.clk) begin
     int occupancy;
-    int want;
+    int taken;
+    int decidable;
     occupancy = int'(bench.dut.u_core.u_segment_queue.count);
+    cycle++;
+
+    // the segment queue never fills
+    if (occupancy > run_peak)
+      run_peak = occupancy;
+    if (occupancy >= QUEUE_DEPTH) begin
+      full_cycles++;
+      if (!full_reported)
+        bench.fail($sformatf("merge window: segment queue full (%0d of %0d)%s", occupancy, QUEUE_DEPTH,
+                             armed ? {" in case ", name} : ""));
+      full_reported = 1;
+    end
     if (watch_left > 0) begin
       if (occupancy > case_peak)
         case_peak = occupancy;
       if (occupancy >= QUEUE_DEPTH)
         case_full_cycles++;
       watch_left--;
-      if (watch_left == 0) begin
-        $display("%t merge window: %s, segment queue peak %0d of %0d, full for %0d cycles", $realtime,
-                 watch_name, case_peak, QUEUE_DEPTH, case_full_cycles);
-        $display("FIGURE %s_queue_peak %0d", watch_name, case_peak);
-      end
+      if (watch_left == 0)
+        end_watch();
     end
 
     // take a new request from the bench
     if (bench.window_requests != requests_seen) begin
       if (armed)
         bench.fail($sformatf("merge window: %s never released a run segment before the next request", name));
+      if (watch_left > 0)
+        end_watch();
       requests_seen = bench.window_requests;
       armed = 1;
       rule = bench.window_rule;
+      all_undecided = bench.window_all_undecided;
+      skip_empty = bench.window_skip_empty;
       entries = bench.window_entries;
       name = bench.window_case;
-      active_cycles = 0;
-      span_cycles = 0;
       waited_cycles = 0;
-      if (!rule) begin
-        watch_name = name;
-        case_peak = occupancy;
-        case_full_cycles = 0;
-        watch_left = RELEASE_TIMEOUT_CYCLES + QUEUE_WATCH_CYCLES;
-      end
+      watch_name = name;
+      case_peak = occupancy;
+      case_full_cycles = 0;
+      watch_left = RELEASE_TIMEOUT_CYCLES + QUEUE_WATCH_CYCLES;
     end
-
-    // count the window cycles of the next run segment
     if (armed) begin
       waited_cycles++;
       if (waited_cycles > RELEASE_TIMEOUT_CYCLES) begin
@@ -77,26 +178,76 @@ module merge_window_tb;
                              RELEASE_TIMEOUT_CYCLES));
         armed = 0;
       end
+    end
+
+    // A reset discards the segment in the window.
+    if (bench.rst_n !== 1'b1 || bench.adc_rst_n !== 1'b1) begin
+      clear_tally();
+    end else begin
+      // count the window cycles of the segment in the window
       if (active_cycles > 0)
         span_cycles++;
+      if (bench.dut.u_core.u_merge.cur_takeover === 1'b1) begin
+        taken_over = 1;
+        takeover_cycle = cycle;
+        decided_before_takeover = decided;
+      end
       if (bench.dut.u_core.u_merge.window_active === 1'b1) begin
+        taken = int'(bench.dut.u_core.u_merge.window_taken);
+        decidable = int'(bench.dut.u_core.u_merge.window_decidable);
         if (active_cycles == 0)
           span_cycles = 1;
         active_cycles++;
-        if (bench.dut.u_core.u_merge.cur_release === 1'b1) begin
-          want = expected_cycles(entries);
-          armed = 0;
-          $display("%t merge window: %s, %0d previous entries, %0d window cycles over %0d, W = %0d", $realtime,
-                   name, entries, active_cycles, span_cycles, window);
-          $display("FIGURE %s_window_cycles %0d", name, active_cycles);
-          if (rule && entries <= 3 * window && active_cycles != want)
-            bench.fail($sformatf("merge window: %s took %0d window cycles, expected ceil(%0d / %0d) = %0d",
-                                 name, active_cycles, entries, window, want));
-          if (!rule)
-            watch_left = QUEUE_WATCH_CYCLES;
+        decided += taken;
+        if (bench.dut.u_core.u_merge.window_open === 1'b1) begin
+          open_cycles++;
+          if (taken_over)
+            bench.fail("merge window: a window cycle on the open run after its take-over");
+        end else if (taken_over) begin
+          cycles_after_takeover++;
+        end
+
+        // form 3: W decided in every window cycle with more than W decidable
+        form3_window_cycles++;
+        if (decidable > window)
+          form3_cycles++;
+        if (decidable > window && taken != window) begin
+          form3_misses++;
+          if (form3_misses <= REPORTS)
+            bench.fail($sformatf("merge window: a window cycle decided %0d of %0d decidable entries, W = %0d%s",
+                                 taken, decidable, window, armed ? {", in case ", name} : ""));
         end
       end
+      if (bench.dut.u_core.u_merge.cur_release === 1'b1) begin
+        if (active_cycles > 0) begin
+          judge_segment();
+          if (armed && !(skip_empty && decided == 0)) begin
+            armed = 0;
+            judge_case();
+            watch_left = QUEUE_WATCH_CYCLES;
+          end
+        end
+        clear_tally();
+      end
     end
+  end
+
+  // Report the run's figures before the bench gives its verdict.
+  always @(bench.run_ending) begin
+    if (watch_left > 0)
+      end_watch();
+    if (armed)
+      bench.fail($sformatf("merge window: %s released no run segment before the end of the run", name));
+    $display("%t merge window: segment queue peak %0d of %0d over the run, full for %0d cycles", $realtime, run_peak,
+             QUEUE_DEPTH, full_cycles);
+    $display("%t merge window: %0d window cycles, %0d with more than W decidable, %0d of them not deciding W", $realtime,
+             form3_window_cycles, form3_cycles, form3_misses);
+    $display("%t merge window: %0d run segments released, %0d not in exactly ceil(n / W) window cycles", $realtime,
+             segments_released, form1_misses);
+    $display("FIGURE run_queue_peak %0d", run_peak);
+    $display("FIGURE run_window_cycles %0d", form3_window_cycles);
+    $display("FIGURE run_form1_misses %0d", form1_misses);
+    $display("FIGURE run_form3_misses %0d", form3_misses);
   end
 
 endmodule
