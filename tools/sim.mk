@@ -48,7 +48,8 @@ sim-bench-one:
 	  $(BENCH_ARGS) +period_ns=$(BENCH_PERIOD)
 
 # Merge window rate: the bench wrapped by a probe that counts each flagged segment's window cycles
-WINDOW_BENCH_RUNS = +test=merge +test=label_chains
+WINDOW_BENCH_RUNS = +test=merge +test=labels +test=workload +test=wrap +test=background +test=output +test=ring \
+  +test=overflow +test=resets_core +test=resets_adc +test=resets_ring +test=resets_all
 
 .PHONY: sim-merge-window
 
