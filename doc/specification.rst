@@ -107,10 +107,29 @@ dropped samples, which must be 0, and the scan rate, which must be at least
 
 The compare window W (parameter ``MERGE_WINDOW``) is the main sizing
 parameter. Values from 2 to 8 are accepted, and the value is set after
-synthesis to bring the design nearest 32,000 cells. With the merge that joins
-W components per cycle, synthesis gives 30,220 cells at W = 2, 32,991 at
-W = 3, 36,127 at W = 4 and 41,121 at W = 5 (29,336, 31,908, 34,625 and
-39,070 without buffers and ties), so W is 3.
+synthesis to bring the design nearest 32,000 cells. Revision 2, whose merge
+joins while the run is open, gives these counts at its first synthesis
+(commit d0429d3), so W is 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - W
+     - Cells
+     - Without buffers and ties
+   * - 2
+     - 31,033
+     - 30,114
+   * - 3
+     - 33,639
+     - 32,546
+   * - 4
+     - 36,410
+     - 35,130
+   * - 5
+     - 40,998
+     - 39,262
 
 
 Operating range
@@ -1054,7 +1073,7 @@ form 2 by design in these cases:
 
 The merge window bench (``make merge-window``) measures the cases below at
 W = 3 and 8 samples per bin. The figures come from that target on the
-revision 2 RTL before its first synthesis. Form 2 is given as the cycle of
+revision 2 RTL at commit d0429d3 with the bench of commit bfe65df. Form 2 is given as the cycle of
 release after take-over, and form 3 held in every window cycle of these runs.
 
 .. list-table::
@@ -1102,8 +1121,8 @@ release after take-over, and form 3 held in every window cycle of these runs.
    * - Two rotations of 12 bins in a row at index_holdoff 96, then the
        run (the index entry waits, form 2 exempt)
      - 2
-     - to be measured
-     - to be measured
+     - 2
+     - 1
 
 In the same runs no sample was dropped and the segment queue held at most
 one entry.
