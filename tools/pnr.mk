@@ -117,9 +117,22 @@ define seal_and_fill
 	@echo "pnr: GDS in $(1)/6_final.gds"
 endef
 
+# The seal ring and fill are redone only when the final DEF or the fill settings change, since the merged GDS
+# carries its own date and the fill takes most of the stage.
+PNR_GDS_INPUTS = $(PNR_RESULTS)/6_final.def $(CURDIR)/flow/fill.json $(PNR_KIT_SCRIPTS)/sealring.py $(PNR_KIT_SCRIPTS)/filler.py
 pnr-gds: pnr-finish
-	@echo "pnr: merged GDS"
-	$(PNR_MAKE) $(PNR_RESULTS)/6_1_merged.gds
+	@if [ -f $(PNR_RESULTS)/6_final.gds ] && sha256sum $(PNR_GDS_INPUTS) | cmp -s - $(PNR_RESULTS)/6_final.gds.sha; then \
+	  echo "pnr: GDS in $(PNR_RESULTS)/6_final.gds is up to date"; \
+	else \
+	  echo "pnr: merged GDS"; \
+	  rm -f $(PNR_RESULTS)/6_final.gds.sha; \
+	  $(PNR_MAKE) $(PNR_RESULTS)/6_1_merged.gds && \
+	  $(MAKE) --no-print-directory pnr-seal-and-fill && \
+	  sha256sum $(PNR_GDS_INPUTS) > $(PNR_RESULTS)/6_final.gds.sha; \
+	fi
+
+.PHONY: pnr-seal-and-fill
+pnr-seal-and-fill:
 	$(call seal_and_fill,$(PNR_RESULTS),$(PNR_LOGS))
 
 # Picture of the final layout
