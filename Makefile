@@ -121,7 +121,6 @@ early: place
 # placed timing of the label-resolve loop and the feature pipeline at the slow corner
 placed-timing: place
 	$(call layout_check,placed_timing,PLACED_TIMING_DEF=$(PLACED_DEF),scripts/placed_timing.tcl)
-	@grep "^placed:" $(CHECKS_DIR)/logs/placed_timing.log
 
 # the same readout on a placed layout with a running-label register moved to a die corner
 placed-timing-bad: place
