@@ -1656,5 +1656,10 @@ of the fixed core with the memories.
    * - Die area
      - 7.246 mm2
 
+Revision 2, whose merge joins while the run is open, is frozen at commit
+d0429d3. Its synthesis gives 33,639 cells at W = 3, of which 32,546 are
+neither buffers nor ties, inside the same fixed outline (utilization 59.6%
+by sign-off's count in run 010, the revision's first full pass).
+
 Any later RTL change needs a reason from a sign-off report, a review finding
 or a failing test, and is listed with that reason in the run records.

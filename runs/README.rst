@@ -113,7 +113,19 @@ the figure was not measured.
      - 32,227
      - `009 <009-release-1.1.rst>`_
 
-``signoff.csv`` holds the main figures of each level as the sign-off
-command wrote them with ``--record``: ``sandfish`` from runs 007, 008 and
-009, which are equal, and ``sandfish_eco1`` from run 009. Its record check
-compares later runs with it.
+   * - 010
+     - fec1ccb (layout), 10e3a8f (sign-off)
+     - first full pass of revision 2, whole sign-off and own checks
+     - +0.257 (sign-off)
+     - 0
+     - +0.057 (fast)
+     - 0
+     - 0 (router), pass (deck)
+     - 32,546
+     - `010 <010-revision-2-first-pass.rst>`_
+
+``signoff.csv`` holds the main figures of the level as the sign-off
+command wrote them with ``--record``, now from run 010 (revision 2). Runs
+007 to 009 wrote release 1.x's figures, and run 009 those of release 1.1's
+ECO level ``sandfish_eco1``, which has left main with its configuration.
+The record check compares later runs with it.
