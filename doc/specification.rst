@@ -1473,6 +1473,12 @@ the sizes below use 100 mA. The workload gives a peak of 29.4 mA in run 007
   ends across the 2.0 mm core, carries 5 mA at peak with a drop of about
   1.8 mV.
 
+The average figure above underrates the rails under dense, busy logic. In
+run 010 the Metal1 rail beside a VSS strap under the merge's free-label
+queue carried 0.308 mA/um at 1.25 times peak with the TopMetal1 straps of
+each net 100.8 um apart, so those straps are 75.6 um apart, which cuts the
+current that a rail gathers on each side of a strap by a quarter.
+
 The strap widths and pitches chosen, and the drop and current density
 measured at 1.25 times peak, are given in the run records.
 

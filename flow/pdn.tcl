@@ -12,8 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap sizes
 # The budget is 19.2 mV per rail at peak (1.6% of 1.2 V) for an estimated peak of 100 mA, and 60% of the
 # LEF DC limit at 125 mA. A mesh fed on all sides drops about I * R_square * pitch / width / 8 on a layer
-# that carries all the current, 3.7 mV on TopMetal2 (10 um every 201.6 um) and 6.6 mV on TopMetal1
-# (4 um every 100.8 um). The two layers share the current, which leaves most of the budget to the Metal1
+# that carries all the current, 3.7 mV on TopMetal2 (10 um every 201.6 um) and 5.0 mV on TopMetal1
+# (4 um every 75.6 um). The two layers share the current, which leaves most of the budget to the Metal1
 # rails and vias. The busiest strap end carries 6.4 mA on TopMetal2 and 3.2 mA on TopMetal1, against 96 mA
 # and 36 mA allowed, and a 10 um ring side takes up to 21 mA from one pad, against 90 mA.
 
@@ -26,14 +26,16 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 
 # Vertical TopMetal1 straps
-# Straps alternate every 50.4 um, and the core centre falls in the middle of a gap, so that the clock trunk
-# from the north pad runs between two straps.
+# Straps alternate every 37.8 um, and the core centre falls in the middle of a gap, so that the clock trunk
+# from the north pad runs between two straps. A Metal1 rail takes its current at each strap of its net, and
+# at 100.8 um the rail beside a strap carried 0.308 mA/um under the merge's busiest logic, over the 0.3 mA/um
+# allowed at 1.25 times peak, so the pitch is 75.6 um.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set core_width [ord::dbu_to_microns [expr {[$core xMax] - [$core xMin]}]]
 set core_height [ord::dbu_to_microns [expr {[$core yMax] - [$core yMin]}]]
 set tm1_width 4.0
-set tm1_pitch 100.8
+set tm1_pitch 75.6
 set tm1_offset [expr {fmod($core_width / 2 + $tm1_pitch / 4, $tm1_pitch / 2)}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -spacing [expr {$tm1_pitch / 2 - $tm1_width}] -offset $tm1_offset -extend_to_core_ring
