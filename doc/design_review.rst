@@ -346,8 +346,10 @@ row before the RTL was written, except V4, which is stated as a limit.
      - minor
      - Fixed: an open run's losers are counted out only at take-over, and
        a restart during the run counts each joined component.
-     - +test=resets_core, +test=resets_adc: rst_n, adc_rst_n and a restart
-       at bin 46 of that run, against the model's discarded_components
+     - +test=resets_core, +test=resets_adc, +test=resets_all: rst_n,
+       adc_rst_n (with the samples stopped and with them still flowing) and
+       all resets together at bin 46 of that run, against the model's
+       discarded_components
    * - V4
      - Label chains have no bound. With falling labels, 128 entries and a
        staircase of segments each joining two neighbours, the next rotation
@@ -401,7 +403,8 @@ row before the RTL was written, except V4, which is stated as a limit.
      - Order kept, and the case is stated in the specification's Arcs
        section and in the interface notes on records that can differ from
        release 1.x (components over more than 256 bins).
-     - Model in every bench run (same order as the specification)
+     - +test=merge: pits at 0, 200 and 400 under a segment over bins 0 to
+       400 give the arc (0, 512), checked against the model
    * - V9
      - "A segment with open_end counts as containing bin 511" made segments
        touch that the window never joins.
