@@ -139,7 +139,7 @@ density of the two rails, all at 1.25 times peak power. On the drop maps
 the scale is in mV, and on the density map in percent of the allowed
 density. Dark grey marks places without a cell pin or a grid wire.
 
-.. |maps-run| replace:: 009 (release 1.1, the ECO level)
+.. |maps-run| replace:: 011 (release 2.0)
 
 The maps come from run |maps-run|.
 
@@ -376,15 +376,12 @@ pattern through all eight chains holds adc_clk and ring_clk low.
 Hand-off views
 --------------
 
-The hand-off is release 1.1, the sign-off level ``sandfish_eco1``. Its
-layout is release 1.0's routed database with one clock trunk jog redrawn by
-a metal-only ECO, with no cell added, removed, moved or resized (run 009).
-``make views-eco`` builds its views from the ECO's final database into
-``build/views_eco1``, and ``make signoff`` builds them too. The LEF and the
-three Liberty files of this level are committed under ``views/``, and
-sign-off compares those copies with the rebuilt ones of both levels.
-``make views`` builds release 1.0's views into ``build/views`` in the same
-way. The GDS, the netlists and the SPEF are never
+The hand-off is release 2.0, revision 2 of the chip, in which the merge
+joins previous-rotation components while the run is still open. ``make
+views`` builds its views from the final layout into ``build/views``, and
+``make signoff`` builds them too. The LEF and the three Liberty files are
+committed under ``views/``, and sign-off compares those copies with the
+rebuilt ones. The GDS, the netlists and the SPEF are never
 committed. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``.
 
@@ -393,7 +390,7 @@ committed. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
    :widths: 26 30 24 20
 
    * - View
-     - File in ``build/views_eco1``
+     - File in ``build/views``
      - Corner
      - Mode
    * - Sealed, filled GDS
@@ -439,9 +436,14 @@ Open items
 * Sign-off is not complete. Its routing check reads the kit pad cells' own
   bond-pad pins on TopMetal2 as signal routing (57 nets), which is a fault
   of the sign-off command. No signal wire is routed above Metal5.
-* A segment over more than 12 components of the previous rotation takes
-  about one merge cycle per component. No sample is dropped in the
-  specification's worst case, and you see no effect at the pins.
+* Records of revision 2 can differ from those of release 1.x in the arc
+  of a component that spreads over more than 256 bins, and in the kind of
+  a component that a late index pass retires after a settings change at an
+  index (see *Sandfish-SSA interface*, section Defect record). Labels
+  resolve through chains that the design does not bound: a staircase of
+  segments with falling labels can make the merge fall behind the scan and
+  drop samples, which you see in dropped_samples. No testbench run
+  reaches it.
 * The static drop analysis covers VDD and VSS with ideal supplies at the
   pads. It leaves out the pads' own current, and IOVDD and IOVSS are not
   analysed.
@@ -463,73 +465,74 @@ Each figure is given with the run that measured it. The run records are in
 
    * - Figure
      - Limit
-     - Run 009 (release 1.1)
+     - Run 011 (release 2.0)
      - Measured by
    * - Sign-off verdict
      - pass
-     - open: 30 checks pass, routing open (see `Open items`_)
+     - open: 29 checks pass, routing open (see `Open items`_)
      - sign-off
    * - Worst setup slack, all modes and corners
      - 0 ns or more
-     - +0.281 ns in func at the slow corner, adc_data[6] to its capture
+     - +0.243 ns in func at the slow corner, adc_data[20] to its capture
        flop
      - sign-off
    * - Worst hold slack, all modes and corners
      - 0 ns or more
-     - +0.044 ns in func at the fast corner, inside the defect FIFO
+     - +0.048 ns in func at the fast corner, in the merge's feature
+       pipeline
      - sign-off
    * - Output setup slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +3.79 ns at the slow corner
+     - +3.66 ns at the slow corner
      - sign-off
    * - Output hold slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +1.09 ns at the fast corner
+     - +1.05 ns at the fast corner
      - sign-off
    * - clk insertion and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.39 ns, 0.27 ns
+     - 2.56 ns, 0.29 ns
      - clock tree check on sign-off's extraction
    * - adc_clk insertion (rising, falling edge) and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.07 ns, 2.21 ns, skew 0.24 ns
+     - 2.29 ns, 2.36 ns, skew 0.28 ns
      - clock tree check on sign-off's extraction
    * - Mean clock arrival at the port registers, slow, typical, fast
      - none
-     - clk 2.15, 1.36, 0.91 ns, adc_clk 1.91, 1.20, 0.79 ns, ring_clk 2.13,
-       1.34, 0.89 ns
+     - clk 2.33, 1.47, 0.98 ns, adc_clk 2.12, 1.32, 0.87 ns, ring_clk 2.18,
+       1.39, 0.94 ns
      - sign-off
    * - Power with pads, workload
      - none
-     - 21.2 mW (slow), 26.0 mW (typical), 31.7 mW (fast)
-     - grid check; sign-off gives 26.04 mW at typical (pads 7.50, clock
-       network 6.55, flops 10.43, logic 1.22, SRAMs 0.34 mW)
+     - 21.4 mW (slow), 26.2 mW (typical), 31.9 mW (fast)
+     - grid check; sign-off gives 26.22 mW at typical (pads 7.52, clock
+       network 6.67, flops 10.52, logic 1.18, SRAMs 0.34 mW)
    * - Core supply current, workload average and peak
      - none
-     - 17.2 mA average at the fast corner, 29.4 mA in the busiest
+     - 17.4 mA average at the fast corner, 29.5 mA in the busiest
        microsecond
-     - grid check, busiest-window factor 1.71
+     - grid check, busiest-window factor 1.70
    * - Static drop at peak power, typical corner
      - 1.6%
-     - VDD 0.206% (2.47 mV), VSS 0.157% (1.88 mV)
+     - VDD 0.18% (2.16 mV), VSS 0.15% (1.74 mV)
      - sign-off
    * - Static drop at 1.25 times peak, fast corner
      - 2%
-     - VDD 0.45% (5.88 mV), VSS 0.34% (4.48 mV)
+     - VDD 0.39% (5.11 mV), VSS 0.31% (4.13 mV)
      - grid check
    * - Grid current density at 1.25 times peak
      - the allowed density, 60% of the derated LEF limit
-     - 89.4% of the allowed density, on the VDD Metal1 rails
+     - 91.9% of the allowed density, on the VSS Metal1 rails
      - grid check
    * - Decoupling cells
      - none
-     - 2,400 ``sg13g2_decap_8`` and 199 ``sg13g2_decap_4``
+     - 2,390 ``sg13g2_decap_8`` and 214 ``sg13g2_decap_4``
      - final layout
    * - Scan chains
      - eight, balanced
-     - seven chains of 959 flops and one of 958, all eight shift
+     - five chains of 961 flops and three of 960, all eight shift
      - scan shift simulation
    * - Cycles to load the longest chain at 25 MHz
      - none
-     - 959 cycles, 38.4 us
+     - 961 cycles, 38.4 us
      - from the chain lengths

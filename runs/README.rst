@@ -124,8 +124,19 @@ the figure was not measured.
      - 32,546
      - `010 <010-revision-2-first-pass.rst>`_
 
+   * - 011
+     - 75a059c (release 2.0)
+     - make signoff from a clean checkout
+     - +0.243 (sign-off)
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0 (router), pass (deck)
+     - 32,546
+     - `011 <011-release-2.0.rst>`_
+
 ``signoff.csv`` holds the main figures of the level as the sign-off
-command wrote them with ``--record``, now from run 010 (revision 2). Runs
+command wrote them with ``--record``, now from run 011 (release 2.0). Runs
 007 to 009 wrote release 1.x's figures, and run 009 those of release 1.1's
 ECO level ``sandfish_eco1``, which has left main with its configuration.
 The record check compares later runs with it.
