@@ -258,21 +258,7 @@ module sandfish_tb;
 
   function automatic void push_bins(int first_bin, int bin_count, defect_t defects[$] = no_defects);
     for (int b = first_bin; b < first_bin + bin_count; b++)
-      for (int p = 0; p < samples_per_bin; p++) begin
-        int value [CHANNELS];
-        bit [CHANNELS-1:0][SAMPLE_BITS-1:0] channel;
-        for (int c = 0; c < CHANNELS; c++) begin
-          value[c] = background(b, c);
-          if (noise_amplitude > 0)
-            value[c] += $urandom_range(0, 2 * noise_amplitude) - noise_amplitude;
-        end
-        foreach (defects[d])
-          if (b >= defects[d].first && b <= defects[d].last && defect_position(defects[d].style, p))
-            apply_defect(defects[d].style, b, value);
-        for (int c = 0; c < CHANNELS; c++)
-          channel[c] = clip12(value[c]);
-        push_sample(channel);
-      end
+      push_positions(b, samples_per_bin, defects);
   endfunction
 
   function automatic void push_rotation(int bin_count, defect_t defects[$] = no_defects, bit step = 1);

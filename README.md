@@ -21,7 +21,8 @@ routing check's reading of the pad cells' bond pads, a fault of the sign-off
 command, with the project's own layer check standing in. Every own check
 passes. Commits after 75a059c change documents, run records, the drop and
 density maps (drawn from run 011 with `make power-maps`) and that target's
-default run label.
+default run label, and fold a repeated loop of the testbench into one
+function, with the same stimulus (its twelve runs pass).
 Release 1.1 and its metal-only ECO are rebuilt and signed off from their
 own commit: check out f736170 and run `make signoff`.
 
