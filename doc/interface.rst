@@ -240,7 +240,7 @@ Settings
 ~~~~~~~~
 
 The settings word is ``settings_t``, with bit 0 = samples_per_bin[0]. Its
-default after rst_n is 104'h01_0200_0102_0400_8001_018c_4208. A field
+default after rst_n is 104'h01_0200_0102_0400_e001_018c_4208. A field
 takes effect at the accepted index after the core takes the update, for the
 whole rotation that starts there, or at once when the update is taken while
 no rotation is in progress. Values outside a range act as given in
@@ -287,7 +287,7 @@ no rotation is in progress. Values outside a range act as given in
      - unflagged bins bridged inside a run
    * - index_holdoff
      - [51:36]
-     - 2048
+     - 3584
      - 0 to 65535
      - samples after an accepted index before another index is accepted
    * - scratch_length
@@ -429,6 +429,23 @@ Records of revision 2 can differ from those of release 1.x in two ways.
   after the merge has taken the next index entry, so those are classified
   with the settings of the newer rotation (see Where requests meet).
 
+Revision 3 bounds the label chains inside the merge. The label that a
+component keeps can differ from revision 2's, but labels are not seen at the
+ports, so a record holds the same fields for the same input and settings.
+Three things that you can see can differ from revision 2 (release 2.0).
+
+* The default index_holdoff is 3,584 samples, where revision 2 had 2,048,
+  because an index pass can now take longer (see *Sandfish-SSA
+  specification*, section Short rotations). With the defaults an index on
+  samples 2,048 to 3,583 of a rotation is ignored and counted in
+  ignored_indexes. A rotation of 512 bins has at least 4,096 samples.
+* The order of records. A pass retires the components that close in the
+  order of their labels, so records can leave in another order, which is
+  free between components (see Where requests meet).
+* In the case of the kind above, which components a late pass retires with
+  the newer settings, and, when the label pool is empty, the cycle in which
+  a waiting segment gets its label.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
@@ -516,6 +533,10 @@ Where requests meet
    * - Read and write of one label table address in one cycle (L)
      - Does not happen, by forwarding as above. The merge has priority over
        the index pass, which uses idle cycles.
+   * - A rank clear of the index pass and a union on one label (L)
+     - A clear is dropped when a loser or rank write to the label comes
+       after the pass read it, so the union's parent or rank stands. A
+       clear that comes first is replaced by the union's write.
    * - Consecutive operations on one root
      - Each sees the results of those before it, by forwarding.
    * - A union and a closure on one root

@@ -106,18 +106,25 @@ dropped samples, which must be 0, and the scan rate, which must be at least
 50 MS/s.
 
 The compare window W (parameter ``MERGE_WINDOW``) is the main sizing
-parameter. Values from 2 to 8 are accepted, and the value is set after
-synthesis to bring the design nearest 32,000 cells. Revision 2, whose merge
-joins while the run is open, gives these counts at its first synthesis
-(commit d0429d3), so W is 3.
+parameter. Values from 2 to 8 are accepted. At the first synthesis of each
+revision W is set to the value whose cell count is nearest 32,000, counting
+all cells of the synthesized netlist. That is the count that sign-off
+reports, and buffers and ties are counted because they are cells of the
+hand-off netlist too.
+
+Revision 2, whose merge joins while the run is open, gave the counts below
+at its first synthesis (commit d0429d3) and took W = 3 from the count
+without buffers and ties. By all cells the same counts give W = 2. The
+counts and W of revision 3 are entered here after its first synthesis, and
+until then the design is built at revision 2's W = 3.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 40 40
 
    * - W
-     - Cells
-     - Without buffers and ties
+     - Cells, revision 2
+     - Without buffers and ties, revision 2
    * - 2
      - 31,033
      - 30,114
@@ -621,53 +628,142 @@ through a union made earlier for the same segment, is not joined again. The
 first root's entry is taken as it is, each further root's entry joins as B
 into the result so far (A), and the segment joins as B at the end. The
 result is written to the segment's label. A segment that touches no
-component keeps its own arc.
+component keeps its own arc. The winner of the resolve loop (see `Labels`_)
+decides only which label holds the result, so the rank changes neither the
+order of joins nor the window rule.
 
 Labels
 ~~~~~~
 
-Labels are 9 bits. The label table L (512 x 16) holds for each label its
-parent, or the free-list link while the label is free, and bookkeeping bits.
+Labels are 9 bits. The label table L (512 x 16) holds one entry for each
+label. Bits [8:0] hold the free-list link of a free label, the parent of a
+child, and the rank of a root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bits
+     - Field
+     - Value
+   * - [15:14]
+     - state
+     - 0 free, 1 root, 2 child (3 is not used)
+   * - [13:12]
+     - union tag
+     - for a child, the rotation of the union that made it a child, else 0
+   * - [11:9]
+     - 
+     - 0
+   * - [8:0]
+     - link
+     - for a free label, the next free label, and for a child, its parent
+   * - [8:6]
+     - 
+     - 0 in a root
+   * - [5:4]
+     - rank tag
+     - in a root, the rotation in which its rank was last raised
+   * - [3:0]
+     - rank
+     - in a root, 0 to 8
+
+Rotations are counted by the merge in two bits, stepped when it takes an
+index entry. A root's rank as counted is its rank when its rank tag is the
+current rotation, and 0 otherwise, so a rank counts only the unions of the
+current rotation. A new label is written as a root of rank 0 with rank tag
+0 (16'h4000).
+
 A label read from the previous list is resolved to its root by following
 parents, one port A read per step, with all unions in flight forwarded at
-each step. The root is not written back into the label's entry, so a chain
-costs one read per step each time it is followed until the index pass frees
-its labels.
+each step (see `Prefetch queue`_). The root is not written back into the
+label's entry, so a chain costs one read per step each time it is followed
+until the index pass frees its labels. `Label bound`_ shows that a resolve
+follows at most 16 steps.
 
 The segment's label is held in the running-label register, from the
 segment's first window cycle to its release, and while the run is still
-open. In each window cycle the resolve loop takes the lowest root among the
+open. In each window cycle the resolve loop compares the roots among the
 running label, the entries joined in that cycle and the wrap registers under
-test, and makes it the running label. Every other root among them loses to
-it. The union set of the cycle (up to W + 2 losers and their winner) is
-applied to every label that the merge holds in registers in the next cycle,
-so the window always sees current roots. This loop must close in one clock
-period, because each segment's label depends on the last. A segment that has
-joined nothing when it is released takes a new label from the free list.
-When the list is empty while an index pass runs or waits, the segment's last
-window cycle waits for the pass to free a label. When the list is empty and
-no pass runs or waits, the segment is dropped and counted in
-dropped_segments.
+test. The winner is the root with the highest rank as counted, and among
+equal ranks the lowest label. It becomes the running label, and every other
+root among them loses to it. The winner's rank rises by one when a different
+root among them has the same rank as the winner. A root met through two
+entries, or through an entry and the running label or a wrap register, is
+one root and does not raise the rank.
+
+Each root enters the compare as a 13-bit key of its rank as counted and its
+label, after the tag test, and every pair of keys is compared at once. The
+loop must close in one clock period at 117.5 MHz, because each segment's
+label depends on the last. The union set of the cycle (up to W + 2 losers,
+the winner and the winner's rank) is applied to every root that the merge
+holds in registers in the next cycle, so the window always sees current
+roots and ranks (see `Union queue`_).
+
+A segment that has joined nothing when it is released takes a new label from
+the free pool. When the pool is empty while an index pass runs or waits, the
+segment's last window cycle waits for the pass to free a label. When the
+pool is empty and no pass runs or waits, the segment is dropped and counted
+in dropped_segments.
+
+The free labels form a list linked through L, and the pool keeps two of them
+ready in registers. A new label is the older of the two. A register that
+has been used is filled from the head of the list by one port A read as
+soon as the list holds a label. The index pass's next free write waits for
+that read, so a run of freed labels never holds a waiting segment back for
+longer than the first of them. A label that the index pass frees is written
+onto the head of the list, so the list is last in, first out. The order is
+thus:
+
+* After rst_n and after a restart the initialization pass links label n to
+  label n + 1 and puts label 0 at the head, so new labels are taken in
+  ascending order from label 0.
+* The pass frees labels in the order of its free queue, which is the order
+  in which it reads them (ascending label order), except that a closed root
+  follows its read by the few cycles of its check.
+* A new label is one of the two in the registers first, and then the label
+  freed last.
 
 The pool holds 512 labels. A rotation's new labels come back two index
 passes later at the earliest, once their components have closed, so two
 rotations of 256 new components each fill it. The next rotation's first
-segments then wait for the labels that its own pass frees, in label order,
-and the segment queue holds the segments behind them.
+segments then wait for the labels that its own pass frees, in the order
+above, and the segment queue holds the segments behind them.
 
 Union queue
 ~~~~~~~~~~~
 
-Port B of L writes one label per cycle, so each window cycle's union set
-waits whole in the union queue (four sets) and gives up its losers one per
-cycle. The queued winners follow the union sets of later cycles, so they
-always name current roots. A resolve read returns L as it was when issued,
-so its result is first mapped through the queued sets and the unions written
-in the last two cycles (whose winners are kept current in the same way), and
-then through the union set of the cycle in which it is stored. Port B serves
-the initialization pass first, then a new label's root write, then the union
-queue, then the labels that the index pass frees. The window does not act in
-a cycle with losers that finds no free set.
+Port B of L writes one word per cycle, so each window cycle's union set
+waits whole in the union queue (four sets). A set holds its losers, its own
+winner (the label that won in that cycle), the winner's new rank, and its
+current root with that root's rank. It writes its losers one per cycle, each
+as a child of the current root with the current rotation as union tag. When
+the winner's rank rose in that cycle, the set then writes the new rank, with
+the current rotation as rank tag, to its own winner's entry. The rank write
+goes to that label even when a later set has made it lose, because the later
+set's loser write follows in queue order and replaces the rank with a
+parent. A set therefore takes its losers and at most one rank write, W + 3
+writes at most (6 at W = 3).
+
+The queued sets follow the union sets of later cycles, so a set whose
+current root loses takes the new winner and its rank as current root. A
+resolve read returns L as it was when issued, so its result is mapped
+through the queued sets, the losers and rank writes written in the last two
+cycles, and then the union set of the cycle in which it is stored. The
+mapping matches winners as well as losers. A root that lost takes its
+winner's current root and rank, and a root that won takes its new rank.
+Every register that holds a root (the running label, the resolved entries
+of the prefetch queue, the wrap registers, the current roots of the queued
+sets and the unions written in the last two cycles) is matched in the same
+way, so no register keeps a stale rank.
+
+Port B serves the initialization pass first, then a new label's root write,
+then the union queue, then the free queue of the index pass (frees and rank
+clears). The window does not act in a cycle with losers that finds no free
+set. The union queue drains within the wait of an index entry (see
+`Index entry and index pass`_), because four sets of up to W + 3 writes and
+up to four new root writes ahead of them take at most 4(W + 3) + 4 = 28
+cycles at W = 3, against 51.
 
 Wrap registers
 ~~~~~~~~~~~~~~
@@ -687,9 +783,19 @@ Prefetch queue
 The previous list (one 64-bit word per segment with its first bin, last bin,
 open_end and label) is read one word per cycle into a prefetch queue of 4W
 entries, which is filled whenever it has room. Each queued label is resolved
-in order, one L read per step, and stays current through the union sets. A
-label that is a root resolves about three cycles after its entry is read,
-and each step of a chain adds about three cycles.
+by following parents, one L read per step, and stays current through the
+union sets. The resolver issues at most one read a cycle, for the first
+entry in queue order that is neither resolved nor waiting for a read in
+flight. At an index entry the tail and head words of the new list are read
+first, and their labels are resolved in the same way ahead of the queue, the
+tail label first. Port A serves the resolver first, then the refill of the
+free pool, then the index pass, so a pool refill can wait while three
+chains are followed. A read that returns a child gives the entry its parent, which is
+read when the entry is again the first such one. No read is discarded, so an
+entry costs one read of port A per step and one for its root, and up to
+three chains are followed side by side. A label that is a root resolves
+about three cycles after its entry is read, and each step of a chain adds
+three cycles.
 
 Open run
 ~~~~~~~~
@@ -824,7 +930,7 @@ cycles, 51 at W = 3, because four operation sets of up to W + 3 operations
 drain at one every other cycle while checks go in.
 
 Each index also starts a background pass, which walks the label table, one
-label per cycle, on the ports of L that the merge leaves idle. It does two
+label per cycle, on the ports of L that the merge leaves idle. It does three
 things.
 
 * It closes components. Each feature entry keeps a 2-bit tag of the last
@@ -836,6 +942,20 @@ things.
   union is two rotations behind the pass's own index can only be named by
   the list that the index has retired, so the pass returns it to the free
   list, and the labels of a long component come back while it is still open.
+* It clears stale ranks. A root that its check keeps, with a nonzero rank
+  and a rank tag one or two rotations behind the pass's own index, is
+  written back as a root of rank 0 (16'h4000). This clear keeps 2-bit rank
+  tags from aliasing (see below).
+
+A closed root is freed and needs no clear. Each label thus gives the pass at
+most one port B write, a freed child, a freed closed root or a cleared root.
+These wait in the pass's free queue in the order in which the pass produces
+them and take port B one per cycle after the higher priorities of
+`Union queue`_. A root's clear, like its closure, is decided when its check
+returns. The label may meanwhile have lost a union or had its rank raised,
+so a clear is dropped when port B has written the label as a loser or with a
+rank since the pass's read of it was issued. A clear never changes a rank as
+counted, because the tag that it removes is not the current rotation's.
 
 A pass starts in the cycle after its index entry is taken, or after the pass
 before it finishes if that is later, so at most one pass waits. Each pass compares
@@ -844,6 +964,13 @@ from a segment or union of the next rotation and is left alone. The live
 tags thus span four rotations, from two behind the running pass to one
 ahead of it, which 2-bit tags tell apart.
 
+Rank tags follow the same rule. The pass of rotation r leaves rank tags r
+and r + 1 alone and clears r - 1 and r - 2. Every rank tagged r is written in
+rotation r, before the index of r + 1 is taken, so the pass of r + 1 clears
+all of them that remain, and it has finished before the index of r + 3 is
+taken. A rank tag that equals the current rotation therefore always comes
+from the current rotation.
+
 The pass does not rewrite chains, so a label resolves through its chain by
 one read per step until it is freed. The pass reads one label per cycle and
 sends each root to the feature pipeline for its check the next cycle, so
@@ -851,6 +978,32 @@ closures overlap the scan. A pass takes 515 cycles when the merge leaves L
 idle. Each read of port A by the resolver or the free pool delays it by one
 cycle, and each label that it must read again, because its 8-entry free
 queue is full or a check cannot go in, by three.
+
+Label bound
+~~~~~~~~~~~
+
+A resolve follows at most 16 steps. Its path starts at a label of the
+previous list, which was a root when its segment was released. Every step
+above it is a union made after that release, in the previous rotation or
+the current one, so older unions are never followed. Within one rotation the
+ranks along a path rise strictly, because a root loses only to a root of
+higher rank, or of equal rank, which then rises. A root reaches rank k in
+one rotation only with at least 2^k - 1 losers of that rotation below it,
+because its rank rises only when it joins a different root of the same rank.
+The losers of one rotation are roots of that rotation's previous list, at
+most 255 of them, so a rank never exceeds 8 and a path has at most 8 steps
+of each rotation. The count of labels gives the same bound. The losers of
+both rotations are still allocated, because labels are freed two rotations
+after their union, so a path with a steps of the previous rotation and b of
+the current one needs 2^a - 1 + 2^b - 1 <= 511 labels, which allows at most
+a + b = 16. A resolve therefore
+reads L at most 17 times.
+
+The reference model checks in every window cycle that every rank as counted
+is at least the height of its tree through the unions of the current
+rotation, and that no path from a label of the previous list has more than
+8 steps of either rotation or 16 in all. An RTL assertion checks in every
+bench run that no resolve follows more than 16 steps.
 
 Short rotations
 ~~~~~~~~~~~~~~~
@@ -864,37 +1017,53 @@ in the segment queue, the next rotation's open run is not worked on, and
 those segments can miss form 2 of the rule (see `Merge busy time`_).
 
 Nothing waits when every rotation lasts at least as long as the longest
-pass. In one rotation the resolver reads port A at most 258 x (1 + s) times
-for chains of up to s steps (256 list entries and the two wrap words), and
-the free pool at most 256 times, so with s = 4 a pass takes at most
-515 + 1,290 + 256 = 2,061 cycles plus three for each label read again. A
-rotation of index_holdoff samples lasts at least (index_holdoff - 16) x 2.35
-cycles at the merge less 60 cycles, because the sample FIFO can deliver 16
-samples late and an index entry can wait 51 cycles for the queues. The rule
-therefore holds for
+pass. A pass lies within the rotation of its index, because that rotation
+lasts longer than the pass, and the prefetch and union queues are empty
+when the index entry is taken. In that rotation the resolver reads port A
+at most 258 x 17 = 4,386 times (256 list entries and the two wrap words, at
+most 16 steps each) and the free pool at most 256 times, so the pass takes
+at most 515 + 4,386 + 256 = 5,157 cycles plus three for each label read
+again. Two causes make the pass read a label again, and each is bounded.
 
-* index_holdoff of at least 1,536 samples, which gives at least 3,512
-  cycles and leaves 1,451 cycles for labels read again, when no label
-  chain has more than four steps.
+* The free queue and the checks in flight hold at most eight labels. At
+  most four checks are in flight, so the queue is not empty while they hold
+  five or more. They gain at most one label a cycle, because each label
+  gives the queue at most one entry, and the queue loses one in every cycle
+  in which port B is free for it. A label is refused for room only when
+  they hold eight, and each rise from five to eight needs a cycle in which
+  port B is taken elsewhere or a refill read of the pool is in flight,
+  which also stops the queue. After a refusal the pass takes no label for
+  three cycles, so it is refused again only after three more such cycles.
+  In one rotation port B writes at most 256 new roots, 255 losers and 255
+  rank writes, and at most 256 refill reads hold the queue for two cycles
+  each, 1,278 cycles in all, so at most 426 labels are refused for room.
+* A root is refused when the check before it cannot go in, which happens
+  only when a check went in in the cycle before and operations are queued.
+  Each such refusal follows two roots taken since the one before it, so at
+  most 256 of the 512 labels are refused for it.
 
-The default of 2,048 samples gives at least 4,715 cycles. Below 1,536
-samples the rule still holds after any single rotation shorter than a pass.
-Rotations shorter than a pass in a row make index entries wait longer each
-time. Below about 515 cycles, a pass with the merge idle, they fill the
-segment queue after some rotations, the tracker stalls and samples are
-dropped. You must not set index_holdoff below 220 samples (515 cycles at
-the scan rate) for more than a few rotations in a row.
+At most 682 labels are read again, 2,046 cycles, so the longest pass takes
+5,157 + 2,046 = 7,203 cycles. The rank clears are counted in this figure,
+because they wait in the free queue and take port B only when it is idle.
 
-Label chains are not bounded by the design. A chain forms when a root that
-has children loses in a later union, and labels are then followed one step
-at a time until the pass frees them two rotations after their union. With
-labels taken from the free list in falling order along the angle, a row of
-segments that each join two neighbouring components of the previous
-rotation builds a chain as long as the row, up to 126 steps. The rotation
-after it resolves its list at about three cycles per step, thousands of
-cycles in all, so the merge falls behind the run, the passes run long, and
-a repeated row can fill the segment queue and drop samples. The bound above
-and the backlog below assume chains of at most four steps.
+A rotation of index_holdoff samples lasts at least (index_holdoff - 16) x
+2.35 cycles at the merge less 60 cycles, because the sample FIFO can deliver
+16 samples late and an index entry can wait 51 cycles for the queues. The
+rule therefore holds for
+
+* index_holdoff of at least 3,107 samples, which gives at least 7,203
+  cycles.
+
+The default of 3,584 samples gives at least 8,324 cycles. A rotation of 512
+bins has at least 4,096 samples in the operating range (8 or more samples
+per bin), so the default accepts the index of every rotation that covers at
+least 448 bins at 8 samples per bin. Below 3,107 samples the rule still
+holds after any single rotation shorter than a pass. Rotations shorter than
+a pass in a row make index entries wait longer each time. Below about 515
+cycles, a pass with the merge idle, they fill the segment queue after some
+rotations, the tracker stalls and samples are dropped. You must not set
+index_holdoff below 220 samples (515 cycles at the scan rate) for more than
+a few rotations in a row.
 
 Initialization pass and restarts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -956,8 +1125,9 @@ A segment over n separate components of the previous rotation spans at least
 and 8 cycles while the tracker drains the sample FIFO, so the open run makes
 an entry decidable at most every 16 cycles, or up to eight at once when
 gap bridging (gap = 15) reaches over one-bin components. Each entry costs
-the merge one list read, one L read per chain step, one union write and one
-feature operation, so the merge keeps up with the run. It falls behind only
+the merge one list read, one L read for its root and one per chain step, one
+union write and one feature operation, and a window cycle adds at most one
+rank write, so the merge keeps up with the run. It falls behind only
 in three places, and it catches up at W entries a cycle from the prefetch
 queue and one list read a cycle beyond it:
 
@@ -970,11 +1140,43 @@ queue and one list read a cycle beyond it:
    * - An index entry waiting for the queues, then the wrap reads and the
        first list reads
      - 51 cycles, then about 10 cycles and three more for each chain step
-       of the tail and head labels
+       of the tail and head labels, whose chains are followed side by
+       side, at most 48 for 16 steps
    * - Segments ahead in the segment queue
      - ceil(m / W) cycles each once their entries are resolved
    * - A label chain
-     - three cycles per step, one entry at a time
+     - three cycles per step, at most 48, with up to three chains followed
+       side by side, so one entry every 17 cycles at worst
+   * - A new label while the pool is empty
+     - until the pass frees its first label, about 330 cycles after the
+       index entry in the densest case (see below)
+
+The longest hold of one entry behind the queues and chains is thus
+51 + 10 + 48 = 109 cycles, at the start of a rotation whose tail and head
+labels resolve through 16 steps.
+
+The pool is empty at an index only after rotations that took about 512 new
+labels between them, such as two rotations of 256 one-bin components at
+alternate bins. The rotation that follows needs a new label for each of its
+segments that touches nothing. Its pass frees the components of the older
+of the two rotations, which closed, and at least 255 labels are freed, so
+the first of them is at most the 257th label that the pass reads. With the
+index entry's 51 cycles, the wrap reads and the resolver's reads ahead of
+it, that label is written about 330 cycles after the index entry at most,
+and a refill read brings it to a ready register three cycles later. The
+next labels follow one a cycle. Segments that each need a label come at
+least two bins, 37.6 cycles, apart, so at most eight wait, the one in the
+merge and seven in the segment queue. This relies on the refill rule under
+`Labels`_: with the refill held until the pass has no freed label waiting,
+the wait lasts until the last of the run of freed labels, and the queue
+fills. Inputs that empty the pool with fewer labels to free are not derived
+here.
+The merge then catches up with the run. Previous entries are at least two
+bins apart and each costs the resolver at most 17 reads of port A, at most
+8.5 reads a bin, while a bin takes 18.8 cycles at the scan rate. Segments
+come 16 cycles apart only while the tracker drains the sample FIFO after a
+stall, and a stall needs a full segment queue, which the depth below
+excludes.
 
 The queues are sized from these figures at W = 3. At W = 2 a burst of eight
 needs 11 entries against 4W = 8 and five sets against four, so it takes a
@@ -992,20 +1194,22 @@ end, so nothing else changes.
      - 4W
      - W + 1 entries in view plus the list and L read latency of three
        cycles, and the eight entries of a gap-bridging burst with the entry
-       after them (4W = 12 at W = 3)
+       after them (4W = 12 at W = 3). A deeper queue would not shorten
+       chains, because the resolver reads port A once a cycle
    * - Union and operation queues
      - 4 sets
      - the ceil(8 / W) window cycles of a burst in a row, 3 at W = 3, plus
        the set still draining
    * - Free queue of the index pass
      - 8
-     - one freed child and one closed root a cycle against port B, which
-       unions and new roots take first
+     - one freed child and one closed or cleared root a cycle against port
+       B, which unions and new roots take first, with the refusals bounded
+       under `Short rotations`_
    * - Segment queue
      - 8
-     - the longest hold of one entry, an index entry of 51 cycles plus
-       about 10 cycles of wrap reads, against segments at least 16 cycles
-       apart, so at most four segments wait behind it
+     - the longest hold of one entry, 109 cycles, against segments at least
+       16 cycles apart, so at most seven segments wait behind it, and the
+       wait for a new label with the pool empty, with seven in the queue
 
 Merge busy time
 ~~~~~~~~~~~~~~~
@@ -1062,7 +1266,8 @@ form 2 by design in these cases:
   its entries than the prefetch queue holds, or entries with label chains,
   are not resolved at take-over,
 * its entries are still being resolved at take-over, behind the wrap reads
-  at the start of a rotation or behind label chains,
+  at the start of a rotation or behind label chains (up to 16 steps, 48
+  cycles, against the 8 cycles that the end of a run leaves),
 * it is handed over before the wrap registers of its rotation are loaded,
   for example a short run at bin 0 behind an index entry that waited for
   the queues,
@@ -1072,9 +1277,15 @@ form 2 by design in these cases:
 * its index entry waited for the pass (see `Short rotations`_).
 
 The merge window bench (``make merge-window``) measures the cases below at
-W = 3 and 8 samples per bin. The figures come from that target on the
-revision 2 RTL at commit d0429d3 with the bench of commit bfe65df. Form 2 is given as the cycle of
-release after take-over, and form 3 held in every window cycle of these runs.
+W = 3 and 8 samples per bin. The figures below are revision 2's, from that
+target on the revision 2 RTL at commit d0429d3 with the bench of commit
+bfe65df, where the index_holdoff bound was 1,536 samples. Form 2 is given
+as the cycle of release after take-over, and form 3 held in every window
+cycle of these runs. Revision 3 runs the same cases with its own bound of
+3,107 samples, and adds the staircase of segments that each join two
+neighbouring components, with labels falling and rising along the angle,
+and the deepest case that the reference model finds. Their figures are
+added here once they have run.
 
 .. list-table::
    :header-rows: 1
@@ -1239,7 +1450,8 @@ Memories
    * - L
      - RM_IHPSG13_2P_512x16_c2_bm_bist (402.61 x 219.77)
      - merge
-     - A: resolve reads, B: union, root and free-list writes
+     - A: resolve reads, B: union, rank, root, free-list and rank clear
+       writes
    * - F0, F1, F2
      - RM_IHPSG13_2P_512x32_c2_bm_bist (685.49 x 219.77)
      - merge
