@@ -9,7 +9,7 @@ package sandfish_model_pkg;
   localparam int COUNT_MAX = 16'hffff;
 
   // settings after rst_n, from the interface, section Settings
-  localparam settings_t RESET_SETTINGS = 104'h01_0200_0102_0400_8001_018c_4208;
+  localparam settings_t RESET_SETTINGS = 104'h01_0200_0102_0400_e001_018c_4208;
 
   // one segment of a rotation's list
   typedef struct {
