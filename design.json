@@ -81,6 +81,8 @@
       "+test=wrap",
       "+test=merge",
       "+test=labels",
+      "+test=staircase",
+      "+test=label_pool",
       "+test=background",
       "+test=output",
       "+test=ring",

@@ -675,6 +675,7 @@ module sandfish_tb;
   int expected_dropped_records;
   int expected_dropped_samples = 0;
   int last_dropped_samples;
+  int last_dropped_segments;
   bit any_dropped_samples;
 
   // compare a snapshot with the model at the take it was copied from
@@ -685,6 +686,7 @@ module sandfish_tb;
                    where, seen.dropped_samples, seen.ignored_indexes, seen.dropped_segments, seen.dropped_records,
                    seen.discarded_components, seen.records_written, seen.track, seen.update_ignored, seen.learning));
     last_dropped_samples = seen.dropped_samples;
+    last_dropped_segments = seen.dropped_segments;
     if (any_dropped_samples) begin
       if (seen.dropped_samples == 0)
         fail($sformatf("%s: dropped_samples is 0 after an overload", where));
@@ -1090,6 +1092,160 @@ module sandfish_tb;
       note($sformatf("%0d teeth done, %0d records matched", n, matched));
     end
     finish_test(128);
+  endtask
+
+  // Named stretches of a run, for a probe that reports figures per stretch
+  int phase_count;
+  string phase_name;
+
+  function automatic void begin_phase(string name);
+    phase_name = name;
+    phase_count++;
+  endfunction
+
+  // Staircase: a row of components four bins long and six apart, then a row
+  // of segments that each join two neighbours. With the default gap of 1 the
+  // two bins between them keep every component and every joining segment
+  // apart. The first three components stay pits, so that they take the two
+  // labels held ready and the root freed last by the staircase before, and
+  // the row behind them gets its labels in the order that the free list
+  // gives. The next rotation continues the joined row, so its list resolves
+  // through whatever chains the joins have built.
+  localparam int STAIR_PITCH = 6;
+  localparam int STAIR_LENGTH = 4;
+  localparam int STAIR_LEADS = 3;
+  localparam int STAIR_COMPONENTS = 82;
+
+  task automatic push_staircase();
+    defect_t row[$];
+    defect_t joins[$];
+    for (int k = 0; k < STAIR_LEADS + STAIR_COMPONENTS; k++)
+      row.push_back(defect(STAIR_PITCH * k, STAIR_PITCH * k + STAIR_LENGTH - 1, STYLE_LIGHT));
+    for (int k = STAIR_LEADS; k < STAIR_LEADS + STAIR_COMPONENTS - 1; k++)
+      joins.push_back(defect(STAIR_PITCH * k + STAIR_LENGTH - 1, STAIR_PITCH * (k + 1), STYLE_LIGHT));
+    push_rotation(BINS, row);
+    push_rotation(BINS, joins);
+    push_rotation(BINS, joins);
+    push_rotation(BINS);
+    push_rotation(BINS);
+  endtask
+
+  // One staircase and its status. The counters are read in the blank
+  // rotation after it, once every component has closed.
+  task automatic run_staircase(int number, string order, inout int samples_base, inout int segments_base,
+                               inout int samples_dropped, inout int segments_dropped);
+    string name = $sformatf("staircase_%0d_%s", number, order);
+    wait_slots();
+    begin_phase(name);
+    note($sformatf("staircase %0d, new labels %s along the angle", number, order));
+    push_staircase();
+    wait_slots();
+    read_status(name, BINS);
+    match_records();
+    samples_dropped += last_dropped_samples - samples_base;
+    segments_dropped += last_dropped_segments - segments_base;
+    note($sformatf("staircase %0d: %0d samples and %0d segments dropped, %0d records matched", number,
+                   last_dropped_samples - samples_base, last_dropped_segments - segments_base, matched));
+    samples_base = last_dropped_samples;
+    segments_base = last_dropped_segments;
+  endtask
+
+  // Labels of the initialization pass leave the free list in rising order,
+  // and labels that an index pass returns leave it highest first. The first
+  // staircase after rst_n and after a restart therefore rises along the
+  // angle, and the staircases after it fall, each root losing to the next
+  // lower label and hanging its chain beneath it.
+  task automatic test_staircase();
+    settings_t s = RESET_SETTINGS;
+    int samples_base = 0;
+    int segments_base = 0;
+    int rising_samples = 0;
+    int rising_segments = 0;
+    int falling_samples = 0;
+    int falling_segments = 0;
+    note("label staircases at the default settings, new labels falling and rising along the angle");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, BINS, 2);
+    if (effective(settings).gap + 1 > STAIR_PITCH - STAIR_LENGTH)
+      fail($sformatf("staircase: gap %0d bridges the %0d bins between its components", effective(settings).gap,
+                     STAIR_PITCH - STAIR_LENGTH));
+    run_staircase(1, "rising", samples_base, segments_base, rising_samples, rising_segments);
+    for (int n = 2; n <= 4; n++)
+      run_staircase(n, "falling", samples_base, segments_base, falling_samples, falling_segments);
+
+    // rst_n relearns the background, in case samples were dropped
+    wait_output_idle();
+    pulse_rst(1000.0);
+    model_after_rst(rst_release);
+    #500;
+    cut_allowed = 0;
+    samples_base = 0;
+    segments_base = 0;
+    start_core(s, BINS, 2);
+    run_staircase(5, "rising", samples_base, segments_base, rising_samples, rising_segments);
+
+    // A restart runs the initialization pass again. Wait for it to end
+    // before the first run.
+    wait_output_idle();
+    match_records();
+    pulse_adc_rst(200.0, 3.3);
+    samples_base = 0;
+    #8000;
+    run_staircase(6, "rising", samples_base, segments_base, rising_samples, rising_segments);
+    begin_phase("staircase_end");
+    finish_test(BINS);
+    $display("FIGURE staircase_rising_dropped_samples %0d", rising_samples);
+    $display("FIGURE staircase_rising_dropped_segments %0d", rising_segments);
+    $display("FIGURE staircase_falling_dropped_samples %0d", falling_samples);
+    $display("FIGURE staircase_falling_dropped_segments %0d", falling_segments);
+  endtask
+
+  // Label pool emptied by two rotations of new pits. Two earlier rotations
+  // of pits, closed and freed in turn, put the labels of the second of them
+  // on top of the free list, so the even pits take the highest labels and
+  // the odd pits the rest but one. The next rotation's first pit takes that
+  // one, and the pits behind it wait for the even pits' labels, which their
+  // own index pass frees only once its scan has passed the odd pits' labels.
+  // At the ports every pit is a record of its own, and no segment or sample
+  // is dropped.
+  task automatic test_label_pool();
+    settings_t s = short_settings();
+    defect_t even[$];
+    defect_t odd[$];
+    s.gap = 0;
+    note("label pool emptied by 256 even and 255 odd pits, then pits that wait for their own pass");
+    noise_amplitude = 4;
+    power_up();
+    start_core(s, 64);
+    for (int b = 0; b < BINS; b += 2)
+      even.push_back(defect(b, b, STYLE_PIT));
+    for (int b = 1; b < BINS - 2; b += 2)
+      odd.push_back(defect(b, b, STYLE_PIT));
+
+    // 256 records at once take longer on the pins than the latency margin
+    latency_checks = 0;
+    note("even and odd pits, closed and freed");
+    push_rotation(BINS, even);
+    push_rotation(BINS, odd);
+    push_rotation(64);
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    wait_output_idle();
+    match_records();
+    begin_phase("label_pool");
+    note("even and odd pits that take every label, then even pits that wait for their pass");
+    push_rotation(BINS, even);
+    push_rotation(BINS, odd);
+    push_rotation(BINS, even);
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    wait_output_idle();
+    match_records();
+    latency_checks = 1;
+    finish_test(64);
   endtask
 
   // the samples of one bin from its first position on
@@ -2467,6 +2623,8 @@ module sandfish_tb;
         test_label_chains();
       end
       "label_chains": test_label_chains();
+      "staircase": test_staircase();
+      "label_pool": test_label_pool();
       "background": test_background();
       "output": test_output();
       "ring": test_ring();

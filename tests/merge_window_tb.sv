@@ -46,8 +46,30 @@ module merge_window_tb;
   int segments_released;
   int form3_window_cycles;
 
-  initial
+  // resolve steps: the parent links that each prefetch entry's resolve follows
+  int entry_steps [];
+  int run_longest_steps;
+  longint run_steps;
+  longint run_resolves;
+  longint rotation_steps;
+  longint run_rotation_steps_peak;
+
+  // waits for a label while the pass drains its last frees and the pool is empty
+  int run_drain_waits;
+
+  // figures of the stretch that the bench names
+  int phases_seen;
+  string phase;
+  int phase_queue_peak;
+  int phase_full_cycles;
+  int phase_longest_steps;
+  longint phase_steps;
+  longint phase_rotation_steps_peak;
+
+  initial begin
     window = bench.dut.u_core.u_merge.MERGE_WINDOW;
+    entry_steps = new[4 * window];
+  end
 
   function automatic int expected_cycles(int count);
     return (count == 0) ? 1 : (count + window - 1) / window;
@@ -68,6 +90,16 @@ module merge_window_tb;
              watch_name, case_peak, QUEUE_DEPTH, case_full_cycles);
     $display("FIGURE %s_queue_peak %0d", watch_name, case_peak);
     watch_left = 0;
+  endfunction
+
+  function automatic void end_phase();
+    $display("%t merge window: %s, segment queue peak %0d of %0d (full for %0d cycles), longest resolve %0d steps, %0d steps in all, at most %0d in one rotation",
+             $realtime, phase, phase_queue_peak, QUEUE_DEPTH, phase_full_cycles, phase_longest_steps, phase_steps,
+             phase_rotation_steps_peak);
+    $display("FIGURE %s_queue_peak %0d", phase, phase_queue_peak);
+    $display("FIGURE %s_resolve_longest_steps %0d", phase, phase_longest_steps);
+    $display("FIGURE %s_resolve_steps %0d", phase, phase_steps);
+    $display("FIGURE %s_resolve_rotation_steps_peak %0d", phase, phase_rotation_steps_peak);
   endfunction
 
   // Judge a requested segment. Forms 1 and 3 hold for every segment, and
@@ -142,6 +174,49 @@ module merge_window_tb;
                              armed ? {" in case ", name} : ""));
       full_reported = 1;
     end
+    if (bench.phase_count != phases_seen) begin
+      if (phases_seen > 0)
+        end_phase();
+      phases_seen = bench.phase_count;
+      phase = bench.phase_name;
+      phase_queue_peak = occupancy;
+      phase_full_cycles = 0;
+      phase_longest_steps = 0;
+      phase_steps = 0;
+      phase_rotation_steps_peak = 0;
+    end
+    if (occupancy > phase_queue_peak)
+      phase_queue_peak = occupancy;
+    if (occupancy >= QUEUE_DEPTH)
+      phase_full_cycles++;
+
+    // count the links that each resolve read returns, per prefetch entry
+    if (bench.dut.u_core.u_merge.resolve_evaluate === 1'b1 && bench.dut.u_core.u_merge.resolve_child === 1'b1) begin
+      int entry;
+      entry = int'(bench.dut.u_core.u_merge.read2_entry);
+      entry_steps[entry]++;
+      run_steps++;
+      phase_steps++;
+      rotation_steps++;
+      if (entry_steps[entry] > run_longest_steps)
+        run_longest_steps = entry_steps[entry];
+      if (entry_steps[entry] > phase_longest_steps)
+        phase_longest_steps = entry_steps[entry];
+      if (rotation_steps > run_rotation_steps_peak)
+        run_rotation_steps_peak = rotation_steps;
+      if (rotation_steps > phase_rotation_steps_peak)
+        phase_rotation_steps_peak = rotation_steps;
+    end else if (bench.dut.u_core.u_merge.resolve_evaluate === 1'b1) begin
+      run_resolves++;
+    end
+    if (bench.dut.u_core.u_merge.queue_push === 1'b1)
+      entry_steps[int'(bench.dut.u_core.u_merge.push_entry)] = 0;
+    if (bench.dut.u_core.u_merge.index_fire === 1'b1 || bench.dut.u_core.u_merge.flush === 1'b1)
+      rotation_steps = 0;
+    if (bench.dut.u_core.u_merge.label_stall === 1'b1 && bench.dut.u_core.u_merge.pass_state === 2'd2
+        && bench.dut.u_core.u_merge.free_total === 11'd0)
+      run_drain_waits++;
+
     if (watch_left > 0) begin
       if (occupancy > case_peak)
         case_peak = occupancy;
@@ -244,10 +319,18 @@ module merge_window_tb;
              form3_window_cycles, form3_cycles, form3_misses);
     $display("%t merge window: %0d run segments released, %0d not in exactly ceil(n / W) window cycles", $realtime,
              segments_released, form1_misses);
+    if (phases_seen > 0)
+      end_phase();
+    $display("%t merge window: %0d resolves, longest %0d steps, %0d steps in all, at most %0d in one rotation, %0d cycles of a label wait on a draining pass",
+             $realtime, run_resolves, run_longest_steps, run_steps, run_rotation_steps_peak, run_drain_waits);
     $display("FIGURE run_queue_peak %0d", run_peak);
     $display("FIGURE run_window_cycles %0d", form3_window_cycles);
     $display("FIGURE run_form1_misses %0d", form1_misses);
     $display("FIGURE run_form3_misses %0d", form3_misses);
+    $display("FIGURE run_resolve_longest_steps %0d", run_longest_steps);
+    $display("FIGURE run_resolve_steps %0d", run_steps);
+    $display("FIGURE run_resolve_rotation_steps_peak %0d", run_rotation_steps_peak);
+    $display("FIGURE run_drain_label_waits %0d", run_drain_waits);
   end
 
 endmodule
