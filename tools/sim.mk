@@ -49,7 +49,8 @@ sim-bench-one:
 
 # Merge window rate: the bench wrapped by a probe that counts each flagged segment's window cycles
 WINDOW_BENCH_RUNS = +test=merge +test=labels +test=workload +test=wrap +test=background +test=output +test=ring \
-  +test=overflow +test=resets_core +test=resets_adc +test=resets_ring +test=resets_all
+  +test=overflow +test=resets_core +test=resets_adc +test=resets_ring +test=resets_all +test=staircase \
+  +test=label_pool
 
 .PHONY: sim-merge-window
 
@@ -85,4 +86,51 @@ sim-bench-run:
 	grep -E "ERROR|BENCH" $(BENCH_DIR)/$$name.log | head -60; \
 	if [ $$status -ne 0 ] || [ "$$(grep -v '^\s*$$' $(BENCH_DIR)/$$name.log | grep -c '^BENCH PASS$$')" -ne 1 ]; then \
 	  echo "sim: FAIL $(BENCH_RUN), see $(BENCH_DIR)/$$name.log"; exit 1; \
+	fi
+
+# Label depth search in the label table model, then a replay of the committed worst cases
+LABEL_SEARCH_DIR ?= build/label-search
+LABEL_SEARCH_ARGS ?=
+LABEL_SEARCH_SOURCES = model/label_model_pkg.sv tests/label_search_tb.sv
+LABEL_SEARCH_CASES = $(wildcard tests/cases/label_worst_w*.txt)
+
+.PHONY: label-search label-search-bad
+
+# passes on exit 0 with SEARCH PASS in every log
+label-search:
+	@mkdir -p $(LABEL_SEARCH_DIR)
+	@echo "sim: label search $(LABEL_SEARCH_ARGS)"
+	@failed=0; \
+	poppy sim $(LABEL_SEARCH_SOURCES) --top label_search_tb --threads 1 $(LABEL_SEARCH_ARGS) \
+	  +case_out=$(LABEL_SEARCH_DIR)/label_worst > $(LABEL_SEARCH_DIR)/search.log 2>&1; \
+	status=$$?; \
+	grep -E "ERROR|FIGURE|SEARCH" $(LABEL_SEARCH_DIR)/search.log | grep -v "worst rotation" | head -60; \
+	if [ $$status -ne 0 ] || [ "$$(grep -c '^SEARCH PASS$$' $(LABEL_SEARCH_DIR)/search.log)" -ne 1 ]; then \
+	  echo "sim: FAIL label search, see $(LABEL_SEARCH_DIR)/search.log"; failed=1; \
+	fi; \
+	for case in $(LABEL_SEARCH_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  echo "sim: label case $$case"; \
+	  poppy sim $(LABEL_SEARCH_SOURCES) --top label_search_tb --threads 1 +case=$$case \
+	    > $(LABEL_SEARCH_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E "ERROR|FIGURE|SEARCH" $(LABEL_SEARCH_DIR)/$$name.log | head -12; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -c '^SEARCH PASS$$' $(LABEL_SEARCH_DIR)/$$name.log)" -ne 1 ]; then \
+	    echo "sim: FAIL label case $$case, see $(LABEL_SEARCH_DIR)/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# the same search under release 2.0's lowest-label rule, which must fail
+label-search-bad:
+	@mkdir -p $(LABEL_SEARCH_DIR)
+	@echo "sim: label search with the lowest-label rule, expected to fail"
+	@poppy sim $(LABEL_SEARCH_SOURCES) --top label_search_tb --threads 1 +lowest_label_rule $(LABEL_SEARCH_ARGS) \
+	  > $(LABEL_SEARCH_DIR)/search-bad.log 2>&1; \
+	status=$$?; \
+	grep -E "ERROR [a-z]|FIGURE|SEARCH" $(LABEL_SEARCH_DIR)/search-bad.log | grep -v "worst rotation" | head -60; \
+	if [ $$status -ne 0 ] && [ "$$(grep -c '^SEARCH FAIL$$' $(LABEL_SEARCH_DIR)/search-bad.log)" -eq 1 ]; then \
+	  echo "sim: label search fails under the lowest-label rule, as it must"; \
+	else \
+	  echo "sim: FAIL label search passes under the lowest-label rule, see $(LABEL_SEARCH_DIR)/search-bad.log"; exit 1; \
 	fi
