@@ -21,6 +21,14 @@ specification by a reviewer who had no part in the change, who worked
 concrete cases through it by hand. The specification was changed for each
 row before the RTL was written, except V4, which is stated as a limit.
 
+Revision 3, which bounds every label tree by union by rank, was also reviewed
+twice before its RTL was written. Rows C1 to C3 come from the review of the
+plan, and rows L1 to L5 from a review of the restated Merge section of the
+specification by a reviewer who had no part in the change, who worked
+concrete cases through it by hand and recomputed its figures. The
+specification was changed for each row before the RTL was written. Row V4
+is fixed by revision 3.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -357,12 +365,13 @@ row before the RTL was written, except V4, which is stated as a limit.
        rotation of 9,626, so the segment queue fills and samples are
        dropped at the default settings.
      - serious
-     - Not fixed in revision 2. The chains are those of release 1.x, where
-       the same staircase drops samples too. The specification states that
-       chains are not bounded, how they form, and that the index_holdoff
-       bound and the backlog assume chains of at most four steps. Writing
-       the root back (path compression) is left for a later revision.
-     - None; listed as an open item
+     - Open in revision 2, whose falling staircases of 82 components drop
+       71 samples with resolves of 80 steps. Fixed in revision 3: union by
+       rank, a rank counting only the current rotation's unions, bounds a
+       resolve to 16 steps.
+     - +test=staircase (three rising and three falling staircases, no
+       dropped sample); the RTL assertion of the step bound in every bench
+       run; the label model's search
    * - V5
      - Form 2 was asserted for a short run at bin 2 taken over while the
        tail, head and first entry still resolve through eight-step chains
@@ -443,6 +452,72 @@ row before the RTL was written, except V4, which is stated as a limit.
        passing runs while the merge works on the open run, and each figure
        is stated once.
      - None beyond the bench runs
+   * - C1
+     - Ranks that count labels already freed grow without bound: roots of
+       ranks 0 to 10 kept over a few hundred rotations give a 10-step
+       resolve, and past rank 15 the field overflows.
+     - serious
+     - Fixed: a rank counts only the unions of the current rotation, by a
+       2-bit rank tag in the root's entry that the index pass clears when
+       it is one or two rotations old. A path then has at most 8 steps of
+       each of two rotations.
+     - The label model's long-lived-roots and pair-tree searches over
+       hundreds of rotations; the RTL assertion of the step bound
+   * - C2
+     - A rank written to a queued winner that was mapped to a later root
+       overwrites that root's higher rank, and the history of written
+       unions matches only losers.
+     - serious
+     - Fixed: the rank is written to the set's own winner, a later loser
+       write replaces it, and ranks travel with the queued sets, the
+       history and the broadcast, which match winners as well as losers.
+     - The label model's burst search; bench bursts at gap 15 with the
+       RTL assertion of the step bound
+   * - C3
+     - One root met through two entries in one window cycle counts as a tie
+       and raises its own rank.
+     - minor
+     - Fixed: a rank rises only when a different root has the winner's
+       rank.
+     - The label model's double-entry search and its rank check
+   * - L1
+     - After 256 even and 255 odd pits have taken every label, the pits of
+       the next rotation wait for a refill that the pool holds back while
+       the pass has freed labels to write, so the wait lasts to the last of
+       them. The segment queue fills and samples are dropped.
+     - serious
+     - Fixed: a used ready register is refilled as soon as the list holds a
+       label, and the pass's next free waits for that read. The label wait
+       is in the backlog table, and the segment queue's depth is checked
+       against it in the densest case.
+     - +test=label_pool (on release 2.0's RTL the segment queue fills and
+       15 samples are dropped); the merge window probe's segment queue
+       check in every run
+   * - L2
+     - The model check was stated against the height over two rotations,
+       which every union followed by an index breaks.
+     - minor
+     - Fixed in the wording: the rank covers the height through the current
+       rotation's unions, and a path has at most 8 steps of each rotation.
+     - The label model
+   * - L3
+     - The rank's range was given as 0 to 9 and, in the bound, as at most 8.
+     - minor
+     - Fixed: 0 to 8.
+     - The label model's rank check
+   * - L4
+     - The resolver rule did not say how the wrap labels are resolved nor
+       the priority of port A.
+     - minor
+     - Fixed: the tail and head labels are resolved first, tail first, and
+       port A serves the resolver, the refill and the pass in that order.
+     - +test=wrap
+   * - L5
+     - The list of cases in which one root met twice does not raise its
+       rank left out the wrap registers.
+     - minor
+     - Fixed in the wording.
+     - The label model's wrap search
 
 The first review also recomputed the pads per edge, the DDR and output
 windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of
