@@ -134,6 +134,16 @@ the figure was not measured.
      - 0 (router), pass (deck)
      - 32,546
      - `011 <011-release-2.0.rst>`_
+   * - 012
+     - 3922501 (bench), d0429d3 (RTL)
+     - bench, release 2.0 RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `012 <012-revision-3-fault-first.rst>`_
 
 ``signoff.csv`` holds the main figures of the level as the sign-off
 command wrote them with ``--record``, now from run 011 (release 2.0). Runs
