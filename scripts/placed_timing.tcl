@@ -15,10 +15,10 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
 # Report the worst path into each group of registers
-# The label-resolve loop ends in the running label, the union sets and the labels held in the queue and the
+# The label-resolve loop ends in the running label and its rank, the union sets and the labels and ranks held in the queue and the
 # wrap registers. The feature pipeline ends in its data, combine and write stages.
 set groups {
-  resolve_loop {cur_root* union_set_* broadcast_* g_queue* queue_label* head_root* tail_root*}
+  resolve_loop {cur_root* cur_rank* union_set_* broadcast_* g_queue* queue_label* queue_rank* head_root* tail_root*}
   feature_pipeline {d_* e_* m_* w_* accumulator* held_sum* cur_sum*}
   chip {}
 }
