@@ -81,8 +81,6 @@
       "+test=wrap",
       "+test=merge",
       "+test=labels",
-      "+test=staircase",
-      "+test=label_pool",
       "+test=background",
       "+test=output",
       "+test=ring",

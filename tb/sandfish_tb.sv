@@ -1248,6 +1248,239 @@ module sandfish_tb;
     finish_test(64);
   endtask
 
+  // Label worst case: the deepest resolve that the label model's search has
+  // found, replayed from rst_n at the ports. Each rotation keeps its gap, and
+  // the segments of a rotation follow one another.
+  int case_gaps[$];
+  int case_starts[$];
+  defect_t case_spans[$];
+
+  function automatic bit case_number(string text, output int value);
+    value = 0;
+    if (text.len() == 0 || text.len() > 6)
+      return 0;
+    for (int i = 0; i < text.len(); i++) begin
+      byte character = text.getc(i);
+      if (character < "0" || character > "9")
+        return 0;
+      value = value * 10 + (character - "0");
+    end
+    return 1;
+  endfunction
+
+  function automatic void split_words(string line, ref string words[$]);
+    int start = -1;
+    words.delete();
+    for (int i = 0; i <= line.len(); i++) begin
+      byte character = (i < line.len()) ? line.getc(i) : " ";
+      bit blank = character == " " || character == "\t" || character == "\n" || character == 8'd13;
+      if (!blank && start < 0)
+        start = i;
+      if (blank && start >= 0) begin
+        words.push_back(line.substr(start, i - 1));
+        start = -1;
+      end
+    end
+  endfunction
+
+  function automatic string line_text(string line);
+    int length = line.len();
+    while (length > 0 && (line.getc(length - 1) == "\n" || line.getc(length - 1) == 8'd13))
+      length--;
+    return (length == 0) ? "" : line.substr(0, length - 1);
+  endfunction
+
+  // gap, then FIRST-LAST spans, rising and as far apart as the segment unit keeps them
+  function automatic bit parse_case_rotation(string words[$]);
+    int gap;
+    int end_of_last = -1000;
+    // Read each number in a statement of its own, because Verilator
+    // evaluates an output argument ahead of the rest of an expression.
+    if (words.size() < 2)
+      return 0;
+    if (!case_number(words[1], gap))
+      return 0;
+    if (gap > 15)
+      return 0;
+    case_gaps.push_back(gap);
+    case_starts.push_back(case_spans.size());
+    for (int i = 2; i < words.size(); i++) begin
+      int dash = -1;
+      int first;
+      int last;
+      for (int k = 0; k < words[i].len(); k++)
+        if (words[i].getc(k) == "-" && dash < 0)
+          dash = k;
+      if (dash <= 0 || dash == words[i].len() - 1)
+        return 0;
+      if (!case_number(words[i].substr(0, dash - 1), first) ||
+          !case_number(words[i].substr(dash + 1, words[i].len() - 1), last))
+        return 0;
+      if (last < first || last > BINS - 1 || first < end_of_last + gap + 2)
+        return 0;
+      case_spans.push_back(defect(first, last, STYLE_LIGHT));
+      end_of_last = last;
+    end
+    return 1;
+  endfunction
+
+  // Read a case file. Any line that is not a comment, the window or a
+  // rotation fails the run.
+  function automatic bit read_label_case(string path, int window);
+    int fd;
+    int number = 0;
+    int case_window = -1;
+    int failures = 0;
+    string line;
+    string words[$];
+    case_gaps.delete();
+    case_starts.delete();
+    case_spans.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("label case %s cannot be read", path));
+      return 0;
+    end
+    while ($fgets(line, fd) > 0) begin
+      bit parsed = 0;
+      number++;
+      split_words(line, words);
+      if (words.size() == 0)
+        continue;
+      if (words[0].getc(0) == "#") begin
+        note($sformatf("%s: %s", path, line_text(line)));
+        continue;
+      end
+      if (words[0] == "window") begin
+        int value;
+        parsed = words.size() == 2 && case_window < 0 && case_gaps.size() == 0;
+        if (parsed)
+          parsed = case_number(words[1], value);
+        if (parsed)
+          case_window = value;
+      end else if (words[0] == "rotation")
+        parsed = case_window >= 0 && parse_case_rotation(words);
+      if (!parsed) begin
+        fail($sformatf("label case %s, line %0d does not parse: %s", path, number, line_text(line)));
+        failures++;
+      end
+    end
+    $fclose(fd);
+    case_starts.push_back(case_spans.size());
+    if (failures > 0)
+      return 0;
+    if (case_window != window) begin
+      fail($sformatf("label case %s is for W = %0d, the design has W = %0d", path, case_window, window));
+      return 0;
+    end
+    if (case_gaps.size() == 0) begin
+      fail($sformatf("label case %s has no rotation", path));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void push_case_rotation(int index);
+    defect_t spans[$];
+    for (int i = case_starts[index]; i < case_starts[index + 1]; i++)
+      spans.push_back(case_spans[i]);
+    push_rotation(BINS, spans);
+  endfunction
+
+  // The model's list of a finished rotation must be the case's, so that the
+  // design is known to have merged the case itself.
+  function automatic void check_case_list(int index);
+    int first = case_starts[index];
+    int count = case_starts[index + 1] - first;
+    if (model.previous.size() != count) begin
+      fail($sformatf("label case rotation %0d gave %0d segments, the case has %0d", index + 1,
+                     model.previous.size(), count));
+      return;
+    end
+    foreach (model.previous[i]) begin
+      defect_t want = case_spans[first + i];
+      bit open_end = want.last >= BINS - 1 - case_gaps[index];
+      if (model.previous[i].first != want.first || model.previous[i].last != want.last
+          || model.previous[i].open_end != open_end)
+        fail($sformatf("label case rotation %0d, segment %0d is %0d-%0d open_end %0d, the case has %0d-%0d open_end %0d",
+                       index + 1, i, model.previous[i].first, model.previous[i].last, model.previous[i].open_end,
+                       want.first, want.last, open_end));
+    end
+  endfunction
+
+  task automatic wait_model_rotation(int rotation);
+    while (model.rotation < rotation)
+      @(posedge adc_clk);
+  endtask
+
+  // The deepest cases that the label model found, for W = 2 and W = 3, one
+  // after the other from power-up. +label_case and +label_window replay
+  // another file.
+  task automatic test_label_worst();
+    string path;
+    int window = 3;
+    if ($value$plusargs("label_case=%s", path)) begin
+      void'($value$plusargs("label_window=%d", window));
+      replay_label_case(path, window);
+      return;
+    end
+    for (int w = 2; w <= 3; w++)
+      replay_label_case($sformatf("tests/cases/label_worst_w%0d.txt", w), w);
+  endtask
+
+  task automatic replay_label_case(string path, int window);
+    settings_t s = RESET_SETTINGS;
+    int base;
+    note($sformatf("label model's deepest resolve at W = %0d from %s, 512 bins of 8 samples", window, path));
+    if (!read_label_case(path, window))
+      return;
+    note($sformatf("%0d rotations, %0d segments", case_gaps.size(), case_spans.size()));
+    noise_amplitude = 4;
+    s.gap = 4'(case_gaps[0]);
+    // a pass can close over a hundred of these at once, more than the pins
+    // drain within the latency margin
+    latency_checks = 0;
+    power_up();
+    start_core(s, BINS, effective(s).learn_rotations);
+    wait_slots();
+    base = model.rotation;
+    begin_phase($sformatf("label_worst_w%0d", window));
+
+    // Each rotation is queued while the one before it runs. A new gap is
+    // loaded once the index before it has been taken.
+    foreach (case_gaps[k]) begin
+      if (k > 0 && case_gaps[k] != settings.gap) begin
+        settings_t next = settings;
+        next.gap = 4'(case_gaps[k]);
+        ring_load(next);
+      end
+      push_case_rotation(k);
+      wait_model_rotation(base + 1 + k);
+      if (model.active.gap != case_gaps[k])
+        fail($sformatf("label case rotation %0d runs at gap %0d, the case has %0d", k + 1, model.active.gap,
+                       case_gaps[k]));
+      if (k > 0)
+        check_case_list(k - 1);
+    end
+    push_rotation(BINS);
+    wait_model_rotation(base + 1 + case_gaps.size());
+    check_case_list(case_gaps.size() - 1);
+    note($sformatf("%0d case rotations replayed, %0d records matched so far", case_gaps.size(), matched));
+
+    // close everything, then every counter must be clear
+    begin_phase("label_worst_end");
+    finish_test(BINS);
+    latency_checks = 1;
+    if (last_dropped_samples != 0)
+      fail($sformatf("label case: %0d samples dropped", last_dropped_samples));
+    if (last_dropped_segments != 0)
+      fail($sformatf("label case: %0d segments dropped", last_dropped_segments));
+    $display("FIGURE label_worst_w%0d_rotations %0d", window, case_gaps.size());
+    $display("FIGURE label_worst_w%0d_segments %0d", window, case_spans.size());
+    $display("FIGURE label_worst_w%0d_dropped_samples %0d", window, last_dropped_samples);
+    $display("FIGURE label_worst_w%0d_dropped_segments %0d", window, last_dropped_segments);
+  endtask
+
   // the samples of one bin from its first position on
   function automatic void push_positions(int bin, int count, defect_t defects[$] = no_defects);
     for (int p = 0; p < count; p++) begin
@@ -1913,10 +2146,12 @@ module sandfish_tb;
       #500;
       cut_allowed = 0;
       feed_model = 1;
-      push_rotation(256);
-      push_rotation(256);
-      push_rotation(256, '{defect(20, 21, STYLE_PIT), defect(120, 120, STYLE_PIT), defect(200, 202, STYLE_PIT)});
-      finish_test(256);
+      // full rotations, because the default index_holdoff ignores an index
+      // before sample 3,584
+      push_rotation(BINS);
+      push_rotation(BINS);
+      push_rotation(BINS, '{defect(20, 21, STYLE_PIT), defect(120, 120, STYLE_PIT), defect(200, 202, STYLE_PIT)});
+      finish_test(BINS);
     end
 
     // Samples keep arriving through the reset. They carry no tag, so the
@@ -2017,10 +2252,11 @@ module sandfish_tb;
       feed_model = 1;
       #500;
       cut_allowed = 0;
-      push_rotation(256);
-      push_rotation(256);
-      push_rotation(256, '{defect(20, 21, STYLE_PIT), defect(120, 120, STYLE_PIT), defect(200, 202, STYLE_PIT)});
-      finish_test(256);
+      // full rotations, as the default index_holdoff needs
+      push_rotation(BINS);
+      push_rotation(BINS);
+      push_rotation(BINS, '{defect(20, 21, STYLE_PIT), defect(120, 120, STYLE_PIT), defect(200, 202, STYLE_PIT)});
+      finish_test(BINS);
     end
 
     note("a frame from the first ring_clk edge after rst_n loses its first two or three bits");
@@ -2621,14 +2857,20 @@ module sandfish_tb;
       "labels": begin
         test_labels();
         test_label_chains();
+        test_label_pool();
+        test_label_worst();
       end
       "label_chains": test_label_chains();
       "staircase": test_staircase();
       "label_pool": test_label_pool();
+      "label_worst": test_label_worst();
       "background": test_background();
       "output": test_output();
       "ring": test_ring();
-      "overflow": test_overflow();
+      "overflow": begin
+        test_overflow();
+        test_staircase();
+      end
       "resets_core": test_resets_core();
       "resets_adc": test_resets_adc();
       "resets_ring": test_resets_ring();
