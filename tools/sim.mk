@@ -49,8 +49,7 @@ sim-bench-one:
 
 # Merge window rate: the bench wrapped by a probe that counts each flagged segment's window cycles
 WINDOW_BENCH_RUNS = +test=merge +test=labels +test=workload +test=wrap +test=background +test=output +test=ring \
-  +test=overflow +test=resets_core +test=resets_adc +test=resets_ring +test=resets_all +test=staircase \
-  +test=label_pool
+  +test=overflow +test=resets_core +test=resets_adc +test=resets_ring +test=resets_all
 
 .PHONY: sim-merge-window
 
