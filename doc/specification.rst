@@ -112,29 +112,38 @@ all cells of the synthesized netlist. That is the count that sign-off
 reports, and buffers and ties are counted because they are cells of the
 hand-off netlist too.
 
-Revision 2, whose merge joins while the run is open, gave the counts below
-at its first synthesis (commit d0429d3) and took W = 3 from the count
-without buffers and ties. By all cells the same counts give W = 2. The
-counts and W of revision 3 are entered here after its first synthesis, and
-until then the design is built at revision 2's W = 3.
+Revision 3 gives the counts below at its first synthesis, so W is 2. Its
+counts are from the synthesis of each W on the RTL of revision 3 before its
+freeze. Revision 2 took W = 3 from the count without buffers and ties, and
+its counts are given beside them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 10 22 24 22 22
 
    * - W
+     - Cells, revision 3
+     - Without buffers and ties, revision 3
      - Cells, revision 2
      - Without buffers and ties, revision 2
    * - 2
+     - 31,725
+     - 30,781
      - 31,033
      - 30,114
    * - 3
+     - 35,603
+     - 34,639
      - 33,639
      - 32,546
    * - 4
+     - 38,488
+     - 37,436
      - 36,410
      - 35,130
    * - 5
+     - not synthesized
+     - not synthesized
      - 40,998
      - 39,262
 
@@ -743,7 +752,7 @@ the current rotation as rank tag, to its own winner's entry. The rank write
 goes to that label even when a later set has made it lose, because the later
 set's loser write follows in queue order and replaces the rank with a
 parent. A set therefore takes its losers and at most one rank write, W + 3
-writes at most (6 at W = 3).
+writes at most (5 at W = 2).
 
 The queued sets follow the union sets of later cycles, so a set whose
 current root loses takes the new winner and its rank as current root. A
@@ -762,8 +771,8 @@ then the union queue, then the free queue of the index pass (frees and rank
 clears). The window does not act in a cycle with losers that finds no free
 set. The union queue drains within the wait of an index entry (see
 `Index entry and index pass`_), because four sets of up to W + 3 writes and
-up to four new root writes ahead of them take at most 4(W + 3) + 4 = 28
-cycles at W = 3, against 51.
+up to four new root writes ahead of them take at most 4(W + 3) + 4 = 24
+cycles at W = 2, against 43.
 
 Wrap registers
 ~~~~~~~~~~~~~~
@@ -926,7 +935,7 @@ The merge takes an index entry as soon as three things hold:
 Taking the entry swaps the lists, steps the rotation, empties the prefetch
 queue and starts the reads of the wrap registers and of the new previous
 list in the same cycle. The wait for the queues lasts at most 8(W + 3) + 3
-cycles, 51 at W = 3, because four operation sets of up to W + 3 operations
+cycles, 43 at W = 2 (51 at W = 3), because four operation sets of up to W + 3 operations
 drain at one every other cycle while checks go in.
 
 Each index also starts a background pass, which walks the label table, one
@@ -1178,10 +1187,13 @@ come 16 cycles apart only while the tracker drains the sample FIFO after a
 stall, and a stall needs a full segment queue, which the depth below
 excludes.
 
-The queues are sized from these figures at W = 3. At W = 2 a burst of eight
-needs 11 entries against 4W = 8 and five sets against four, so it takes a
-few cycles more to reach the view. The run needs at least 16 more bins to
-end, so nothing else changes.
+The figures above take the index entry's wait at W = 3, 51 cycles, and hold
+with margin at the built W = 2, where it is 43. The queues are sized at
+W = 2. A gap-bridging burst of eight entries and the entry after them need
+9 entries against 4W = 8, and its ceil(8 / 2) = 4 window cycles in a row
+fill the four sets, so the burst's last entries reach the view a few cycles
+after the first are taken. The run needs at least 16 more bins to end, so
+nothing else changes.
 
 .. list-table::
    :header-rows: 1
@@ -1193,13 +1205,13 @@ end, so nothing else changes.
    * - Prefetch queue
      - 4W
      - W + 1 entries in view plus the list and L read latency of three
-       cycles, and the eight entries of a gap-bridging burst with the entry
-       after them (4W = 12 at W = 3). A deeper queue would not shorten
+       cycles, and all but one of the eight entries of a gap-bridging burst
+       with the entry after them (4W = 8 at W = 2). A deeper queue would not shorten
        chains, because the resolver reads port A once a cycle
    * - Union and operation queues
      - 4 sets
-     - the ceil(8 / W) window cycles of a burst in a row, 3 at W = 3, plus
-       the set still draining
+     - the ceil(8 / W) window cycles of a burst in a row, 4 at W = 2, one of
+       which waits for the set still draining
    * - Free queue of the index pass
      - 8
      - one freed child and one closed or cleared root a cycle against port
