@@ -1289,42 +1289,38 @@ form 2 by design in these cases:
 * its index entry waited for the pass (see `Short rotations`_).
 
 The merge window bench (``make merge-window``) measures the cases below at
-W = 3 and 8 samples per bin. The figures below are revision 2's, from that
-target on the revision 2 RTL at commit d0429d3 with the bench of commit
-bfe65df, where the index_holdoff bound was 1,536 samples. Form 2 is given
-as the cycle of release after take-over, and form 3 held in every window
-cycle of these runs. Revision 3 runs the same cases with its own bound of
-3,107 samples, and adds the staircase of segments that each join two
-neighbouring components, with labels falling and rising along the angle,
-and the deepest case that the reference model finds. Their figures are
-added here once they have run.
+W = 2 and 8 samples per bin. The figures come from that target on the
+revision 3 RTL at commit a2a7d98 with the bench of commit 6022a3a. Form 2
+is given as the cycle of release after take-over, and form 3 held in every
+window cycle of these runs. Revision 2's figures at W = 3 are in its run
+records.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 16 22 22
 
    * - Case
-     - Rule at W = 3 (form 1)
+     - Rule at W = 2 (form 1)
      - Window cycles, measured
      - Release cycle after take-over
    * - One segment over n = 1 to 24 one-bin components
-     - ceil(n / 3)
-     - ceil(n / 3) for every n
+     - ceil(n / 2)
+     - ceil(n / 2) for every n
      - 1
-   * - One segment over 4, 8, 16 and 24 components whose labels resolve
-       through four-step chains
-     - 2, 3, 6 and 8
-     - 2, 3, 6 and 8
+   * - One segment over 4, 8, 16 and 24 components whose labels were
+       joined in unions of four earlier rotations
+     - 2, 4, 8 and 12
+     - 2, 4, 8 and 12
      - 1
    * - One segment over 256 one-bin components, then a one-bin segment
        every two bins
-     - 86
-     - 86
+     - 128
+     - 128
      - 1
-   * - Eight one-bin components made decidable at once by gap bridging at
-       gap = 15
-     - 3
-     - 3
+   * - Two, four, five, six and eight one-bin components made decidable at
+       once by gap bridging at gap = 15, and three bursts of eight in a row
+     - 1, 2, 3, 3, 4 and 12
+     - 1, 2, 3, 3, 4 and 12
      - 1
    * - A segment over four components taken over with all its entries
        undecided, behind another segment
@@ -1333,22 +1329,54 @@ added here once they have run.
      - 2
    * - A rotation of 1,536 samples after a rotation that makes a long
        pass, then a run over pits at bins 1, 3, 5, 7 and 9 from bin 0, at
-       index_holdoff 1,536 (no index entry waits)
-     - 2
-     - 2
+       index_holdoff 1,536
+     - 3
+     - 3
      - 1
    * - The same run after one rotation of 12 bins at index_holdoff 96
-     - 2
-     - 2
+     - 3
+     - 3
      - 1
    * - Two rotations of 12 bins in a row at index_holdoff 96, then the
        run (the index entry waits, form 2 exempt)
-     - 2
-     - 2
+     - 3
+     - 3
      - 1
 
 In the same runs no sample was dropped and the segment queue held at most
-one entry.
+one entry, except the label pool case, where it held three while segments
+waited for labels.
+
+The label cases of revision 3 give these figures in the same runs. The
+staircase is a row of 82 components four bins long and six apart at the
+default gap of 1, then segments that each join two neighbours, three times
+with new labels falling along the angle and three times rising.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Case
+     - Longest resolve (steps)
+     - Segment queue peak
+     - Samples dropped
+   * - Staircases, falling and rising (revision 2: 80 steps, queue full,
+       71 samples)
+     - 0
+     - 1
+     - 0
+   * - Label pool emptied by 256 even and 255 odd pits, then pits that
+       wait for their own pass (revision 2: queue full, 15 samples)
+     - 0
+     - 3
+     - 0
+   * - The label model's deepest cases for W = 2 and W = 3, replayed
+     - 3
+     - 1
+     - 0
+
+No bench run followed more than 3 steps in a resolve, against the bound of
+16. The label model's search (``make label-search``) found at most 4.
 
 
 Classifier
