@@ -1919,5 +1919,10 @@ d0429d3. Its synthesis gives 33,639 cells at W = 3, of which 32,546 are
 neither buffers nor ties, inside the same fixed outline (utilization 59.6%
 by sign-off's count in run 010, the revision's first full pass).
 
+Revision 3, whose label trees are bounded by rank, is frozen at commit
+a2a7d98. Its synthesis gives 31,725 cells at W = 2, of which 30,781 are
+neither buffers nor ties, inside the same fixed outline. Its first full pass
+is run 013.
+
 Any later RTL change needs a reason from a sign-off report, a review finding
 or a failing test, and is listed with that reason in the run records.

@@ -144,6 +144,16 @@ the figure was not measured.
      - -
      - -
      - `012 <012-revision-3-fault-first.rst>`_
+   * - 013
+     - c44abe4 (RTL a2a7d98)
+     - sealed GDS and sign-off, revision 3 first pass
+     - +0.267 (sign-off)
+     - 0
+     - +0.041 (fast)
+     - 0
+     - 1 (router), 1 M2.b (deck), 17 antenna nets
+     - 30,781
+     - `013 <013-revision-3-first-pass.rst>`_
 
 ``signoff.csv`` holds the main figures of the level as the sign-off
 command wrote them with ``--record``, now from run 011 (release 2.0). Runs
