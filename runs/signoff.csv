@@ -1,3 +1,4 @@
+name,figure,value
 sandfish,bench_dropped_samples,0
 sandfish,bench_scan_rate_msps,50
 sandfish,cell_area_um2,850230

@@ -28,7 +28,7 @@ says = "unexpected record c0010004c11029d5 (kind 3 sat 0 start 0 length 64 first
 name = "ring_core_reset_unsynced"
 patch = "tests/faults/ring_core_reset_unsynced.patch"
 command = 'make sim-bench-run BENCH_RUN="+test=resets_core +verilator+rand+reset+2"'
-says = "missing record 41400800c1009e3c (kind 1 sat 0 start 20 length 2 first_track 3 rotations 1 area 2 scatter 3c reflectivity 3c), closed at 2064106.80 ns"
+says = "missing record 41400800c1009e3c (kind 1 sat 0 start 20 length 2 first_track 3 rotations 1 area 2 scatter 3c reflectivity 3c), closed at 2473746.44 ns"
 
 [[fault]]
 name = "ring_reset_resynced"
