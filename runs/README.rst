@@ -154,6 +154,16 @@ the figure was not measured.
      - 1 (router), 1 M2.b (deck), 17 antenna nets
      - 30,781
      - `013 <013-revision-3-first-pass.rst>`_
+   * - 014
+     - d89814d (flow trials on copies)
+     - detailed route and repair of run 013's global route
+     - -
+     - -
+     - -
+     - 0
+     - 1 (router), 0 antenna nets with jumpers
+     - 30,781
+     - `014 <014-closure-trials.rst>`_
 
 ``signoff.csv`` holds the main figures of the level as the sign-off
 command wrote them with ``--record``, now from run 011 (release 2.0). Runs

@@ -7,76 +7,84 @@ bins, flags the samples that stand out, joins flagged runs across rotations
 into defect components, classifies each closed component as a pit, a
 particle, a scratch or other, and sends a 64-bit record of it to the host
 FPGA on a 16-bit port with a forwarded clock. The core runs at 117.5 MHz.
-The chip is one flat level, `sandfish`: about 33,600 cells, ten SRAMs and
+The chip is one flat level, `sandfish`: about 31,700 cells, ten SRAMs and
 a 75-pad ring on a 2691.84 um square die.
 
-![Layout](runs/images/final_011.png)
+![Layout](runs/images/final_013.png)
 
-**Release 2.0, commit 75a059c. SIGNOFF OPEN: not signed off.** Release 2.0
-is revision 2 of the chip. The figures below come from the release run
-011, one `make signoff` from a clean checkout of commit 75a059c with an
-empty build folder (record in `runs/011-release-2.0.rst`). The sign-off
-passes 29 checks. One item stays open in `signoff/pending`: the sign-off
-routing check's reading of the pad cells' bond pads, a fault of the sign-off
-command, with the project's own layer check standing in. Every own check
-passes. Commits after 75a059c change documents, run records, the drop and
-density maps (drawn from run 011 with `make power-maps`) and that target's
-default run label, and fold a repeated loop of the testbench into one
-function, with the same stimulus (its twelve runs pass).
-Release 1.1 and its metal-only ECO are rebuilt and signed off from their
-own commit: check out f736170 and run `make signoff`.
+**Revision 3, RTL frozen at commit a2a7d98. Not signed off: SIGNOFF FAIL in
+its first full pass.** Revision 3 bounds every label tree of the merge by
+union by rank, so no resolve follows more than 16 steps (specification,
+section Label bound). Its figures below come from run 013, one `make
+signoff` in the working tree at commit c44abe4 (record in
+`runs/013-revision-3-first-pass.rst`), with the own checks run after it on
+the same layout. The sign-off passes 26 checks and fails on 17 antenna nets,
+one Metal2 spacing marker beside a feature table's address pins (the same
+marker fails the kit's DRC), the views (still release 2.0's) and two items
+fixed since (a fault message that moved with the bench, and the record
+file's header). Commits after c44abe4 change documents, run records, the
+record file and the fault message.
 
-Changed since release 1.1:
+The last release is **Release 2.0, commit 75a059c** (SIGNOFF OPEN with only
+the routing check's 'tool:' row, run 011). Its views, pinout, maps and
+integration notes are still the hand-off: check out 75a059c and run `make
+signoff` to rebuild it, and check out f736170 for release 1.1.
 
-- The merge joins previous-rotation components while the run is still open
-  (specification, section Merge), so a segment over n previous entries
-  keeps the window for ceil(n / W) cycles for every n: 86 cycles for 256
-  components at W = 3, against 252 in release 1.1. The rule is checked in
-  three forms by the merge window bench on every case, and forms 1 and 3
-  by RTL assertions in every testbench run. The RTL is frozen again at
-  commit d0429d3 (33,639 cells).
-- The index entry no longer waits for the index pass, an open run's losers
-  are counted at take-over, and the arc of a component over more than 256
-  bins can differ from release 1.x (see `doc/interface.rst`).
-- The router draws every clock trunk wire at twice the minimum width, with
-  Metal5 blockages over the memories' grid via rows; the ECO of release
-  1.1 is no longer needed.
-- The TopMetal1 straps of each net are 75.6 um apart, down from 100.8 um,
-  so the Metal1 rails stay under their current density limit.
-- Hand-off views, maps and integration notes are those of release 2.0.
+Changed since release 2.0:
+
+- Union by rank bounds the label trees (review row V4 and rows C1 to C3):
+  each root keeps a rank of the current rotation's unions with a rotation
+  tag in its label entry, the resolve loop compares rank and label, and the
+  index pass clears ranks two rotations old. On release 2.0's RTL the
+  staircase of row V4 drops 71 samples with resolves of 80 steps (run 012);
+  on revision 3 it drops none and resolves in 0 steps, and no bench run
+  follows more than 3 steps. The label model's search finds at most 4.
+- The resolver reads no label twice for one step, the pool is refilled as
+  soon as the list holds a label (the emptied-pool case dropped 15 samples
+  on release 2.0), and the default index_holdoff is 3,584 samples, for the
+  longest index pass of 7,203 cycles (see `doc/interface.rst`).
+- W is 2, the count nearest 32,000 by all cells (31,725 at W = 2, 35,603 at
+  W = 3): a segment over n previous entries keeps the window for ceil(n / 2)
+  cycles.
+- The bench gains the staircase, the emptied label pool and the label
+  model's deepest cases; `make label-search` runs the model's search and its
+  bad input (the lowest-label rule of release 2.0 fails with 127 steps).
 
 ## Targets and results
 
-| Target (specification) | Measured | Run 011 check | State |
+Figures of revision 3 from run 013. The last column gives the state in that
+run.
+
+| Target (specification) | Measured in run 013 | Check | State |
 |---|---|---|---|
-| Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.243 ns over func, shift and capture at every corner | sign-off slack | met |
-| Hold with 50 ps uncertainty, every corner | hold slack +0.048 ns (fast corner) | sign-off slack | met |
+| Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.267 ns over func, shift and capture at every corner | sign-off slack | met |
+| Hold with 50 ps uncertainty, every corner | hold slack +0.041 ns (fast corner) | sign-off slack | met |
 | ADC inputs 4.5 ns max, 1.0 ns min per edge; outputs 7.5 ns against out_clk; ring 40 ns | constrained as stated; slack included above | sign-off sdc and slack | met |
-| Insertion from the pad at most 3.5 ns, skew at most 0.6 ns (clk, adc_clk) | clk 2.56 / 0.29 ns; adc_clk 2.29 (rise), 2.36 (fall) / 0.28 ns | own clock check on sign-off's extraction | met |
-| Clock trunks at twice minimum width, clk trunk on TopMetal1 | clk trunk on TopMetal1 (812 um); 8,047 of 8,047 trunk wires at twice the minimum width away from their pins, drawn by the router | own layer check | met |
-| Signals on Metal1 to Metal5, TopMetal1 for grid and trunks, TopMetal2 power only | no signal wire above Metal5, no other net on TopMetal1 or TopMetal2 | own layer check | met (sign-off routing open, see below) |
-| Square die fixed at RTL freeze, 2691.84 um | 2691.84 um, utilization 59.6% (sign-off) | sign-off goals, own outline check | met |
-| Static IR drop 2% per rail at 1.25 times peak | 0.39% (VDD), 0.31% (VSS) at the fast corner | own grid check (sign-off ir 0.18% at typical) | met |
-| Grid current density under 60% of the derated LEF DC limit at 1.25 times peak | worst 91.9% of the allowed density (VSS Metal1 rails) | own grid check | met |
+| Insertion from the pad at most 3.5 ns, skew at most 0.6 ns (clk, adc_clk) | clk 2.79 / 0.36 ns; adc_clk 2.27 (rise), 2.37 (fall) / 0.29 ns | own clock check on sign-off's extraction | met |
+| Clock trunks at twice minimum width, clk trunk on TopMetal1 | clk trunk on TopMetal1 (800 um); 0 of 8,848 trunk wires narrow, drawn by the router | own layer check | met |
+| Signals on Metal1 to Metal5, TopMetal1 for grid and trunks, TopMetal2 power only | no signal wire above Metal5 outside TopMetal1; three TopMetal1 wires of one signal net (u_core.u_sample_fifo.read_valid) | own layer check | not met |
+| Square die fixed at RTL freeze, 2691.84 um | 2691.84 um; utilization 59.1% by sign-off, 53.15% of the core by the own outline check of the frozen netlist | sign-off goals, own outline check | met |
+| Static IR drop 2% per rail at 1.25 times peak | 0.41% (VDD), 0.33% (VSS) at the fast corner | own grid check (sign-off ir 0.19% at typical) | met |
+| Grid current density under 60% of the derated LEF DC limit at 1.25 times peak | worst 77.9% of the allowed density (VSS Metal1 rails) | own grid check | met |
 | TopMetal2 spacing 5 um beside lines wider than 5 um over 50 um | no violation | own TopMetal2 check | met |
 | Six VDD and six VSS core pads, one of each on every edge; pad order; pinout | as planned; layout equals `doc/pinout.rst` | own outline check | met |
-| Full scan, eight chains shifted at 25 MHz | five chains of 961 flops and three of 960 shift | own scan shift check | met |
+| Full scan, eight chains shifted at 25 MHz | eight chains of 955 or 956 flops shift | own scan shift check | met |
 | No control output unknown after reset | none unknown on RTL and synthesized netlist | own four-state check | met |
-| Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50 | sign-off bench | met |
-| Merge: a segment over up to W previous entries in one window cycle, each further W one more (W = 3) | ceil(n / 3) for n = 0 to 24, the four-step chains and 256 entries (86 cycles); forms 2 and 3 hold on every case | merge window bench, RTL assertions | met |
+| Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50; no sample dropped in the staircase, the emptied pool and the model's deepest cases | sign-off bench | met |
+| Merge: a segment over up to W previous entries in one window cycle, each further W one more (W = 2) | ceil(n / 2) for n = 0 to 24, 256 entries in 128 cycles; forms 2 and 3 hold on every case; no resolve beyond 3 steps against the bound of 16 | merge window bench, RTL assertions | met |
 | Closure to defect FIFO within 10 cycles | four cycles, asserted in every bench run | core assertion | met |
-| Testbench, gate-level simulation, coverage (90%) and mutants | 12 runs pass on RTL and both netlists from random starts; lines 98.2%, branches 96.1%; mutants 29 of 30 (26 required), control 19 of 20 | sign-off function groups | met |
-| Equivalence of the final netlist with the RTL | sign-off equiv passes 6 of 6 items and rtl 7 of 7 on the final netlist | sign-off equiv and rtl | met |
+| Testbench, gate-level simulation, coverage (90%) and mutants | 12 runs pass on RTL and both netlists from random starts; lines 98.6%, branches 96.4%; mutants 26 of 30 (26 required), control 18 of 20 | sign-off function groups | met |
+| Equivalence of the final netlist with the RTL | sign-off equiv 6 of 6 items and rtl 7 of 7 | sign-off equiv and rtl | met |
 | Clock-domain crossings | 13 of 13 items | sign-off crossings | met |
-| Power | 26.2 mW at typical (21.4 slow, 31.9 fast); peak core current 29.5 mA (fast corner, busiest microsecond) | sign-off power, own grid check | reported |
-| Sealed, filled GDS passing DRC and LVS | DRC and LVS pass | sign-off drc and lvs | met |
-| Hand-off views | LEF and Liberty at three corners equal to the committed ones | sign-off rebuilt | met |
-| Reset checks of the bench seen to fail | six planted faults, each caught by its bench run and message | sign-off faults | met |
-| Cells about 32,000 | 33,639 cells, 32,546 without buffers and ties (W = 3) | synthesis | met |
+| Power | 26.2 mW at typical; busiest-microsecond factor 1.70 of the workload | sign-off power, own grid check | reported |
+| Sealed, filled GDS passing DRC and LVS | LVS passes; DRC fails on one M2.b marker; antenna check fails on 17 nets | sign-off drc, lvs, antenna | not met |
+| Hand-off views | the committed views are release 2.0's | sign-off rebuilt | not met |
+| Reset checks of the bench seen to fail | six planted faults caught; one message updated after run 013 | sign-off faults | met after the fix, not yet rerun |
+| Cells about 32,000 | 31,725 cells, 30,781 without buffers and ties (W = 2) | synthesis | met |
 
 ## Hand-off
 
-The hand-off is release 2.0.
+The hand-off is still release 2.0's; revision 3 has not been handed off.
 
 - `views/`: the abstract LEF with bond pads and the Liberty models of the
   slow, typical and fast corners in func mode. `make views` rebuilds them
@@ -97,14 +105,15 @@ OpenROAD, Verilator and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, about 10 minutes on 8 threads: the bench, coverage and mutants, the merge window bench over all twelve runs, placement, the placed timing of the label-resolve loop and the feature pipeline with its bad input, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
+| `make test` | The CI test, about 12 minutes on 8 threads: the bench, coverage and mutants, the merge window bench over all twelve runs, the label model's search and its bad input, placement, the placed timing of the label-resolve loop and the feature pipeline with its bad input, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
 | `make synth` | Synthesis into `build/synth` |
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, repair on the routed design, fill, seal ring and GDS |
 | `make views` | The hand-off views into `build/views` |
-| `make signoff` | Builds the chip through GDS and its views, runs the whole sign-off of `signoff/sandfish.toml` with `--record`, then measures the busiest-window power factor and runs every own check and its bad input (78 minutes in run 011) |
+| `make signoff` | Builds the chip through GDS and its views, runs the whole sign-off of `signoff/sandfish.toml` with `--record`, then measures the busiest-window power factor and runs every own check and its bad input (about 80 minutes) |
 | `make placed-timing` | Placed setup slack of the label-resolve loop, the feature pipeline and the chip against 5% of the period |
 | `make merge-window` | The merge window bench |
+| `make label-search` | The label model's search for the deepest label trees, and the replay of its worst cases |
 | `make own-checks` | The project's checks of the targets that sign-off does not measure |
 | `make own-checks-bad` | Each own check on a bad input, where it must fail |
 | `make power-maps` | The drop and current density maps |
@@ -123,14 +132,20 @@ never committed.
 - `runs/README.rst`: the run table and the records of each run
 - `tools/README.rst`: which tool runs each step
 
+## Closed since release 2.0
+
+- Label chains (review row V4, rows C1 to C3 and L1 to L5): every label tree
+  is bounded by rank, which the RTL asserts in every bench run (at most 16
+  steps), the staircase and the emptied label pool run without a dropped
+  sample, and the label model's search finds no resolve beyond 4 steps.
+- The count that chooses W is stated (all cells).
+
 ## Closed since release 1.1
 
 - Merge rate for every n (review S1 and rows V1 to V13): the merge joins
   while the run is open, and every case of the merge window bench meets all
   three forms of the rule. `merge:rate` has left `signoff/pending`.
 - Clock trunk width from the flow itself, with no repair after routing.
-- The view-slot mutant that survived release 1.1 is caught by the RTL's
-  window assertions.
 
 ## Closed before release 1.1
 
@@ -144,39 +159,57 @@ never committed.
 
 ## Open items
 
+- Revision 3 is not signed off. In run 013 the antenna check fails on 17
+  nets: long Metal4 clock wires over the memories into small clock buffers,
+  and long Metal2 wires into small gates, which the router's diode repair
+  cannot mend. Jumpers on the layer above mend all 17 on a copy of that
+  run's route, but take signal nets onto TopMetal1 (own layer check), so
+  that change is not in the flow (run 014).
+- One Metal2 spacing marker beside the address pins of the feature table F2
+  (`B_ADDR[7]` and the tied `B_BIST_ADDR[7]`, 0.25 um apart): the router
+  reports more nets than tracks there, and routing the marker's nets and
+  their neighbours again moves the marker by a pin (run 014). The kit's DRC fails on
+  it (M2.b).
+- One signal net, `u_core.u_sample_fifo.read_valid`, has three short
+  TopMetal1 wires that the router drew outside the layers it was given.
+- The views, maps, pinout and integration notes are release 2.0's, and the
+  fault message and record header fixed after run 013 have not been
+  through a sign-off run.
 - Sign-off routing, top layer: the check takes the kit pad cells' own
   bond-pad pins on TopMetal2 for routing (57 nets), retried on sign-off
-  1.6d. This is a fault of the sign-off command, listed in `signoff/pending`
-  with a 'tool:' reason. The own routing-layer check
-  (`scripts/check_routing_layers.tcl`) stands in for it and finds no signal
-  wire above Metal5.
-- Label chains are not bounded (review row V4): with falling labels, a
-  staircase of segments that each join two neighbours makes the next
-  rotation resolve through thousands of chain steps, so the merge can fall
-  behind and drop samples. Found by the review's hand analysis, not by a
-  testbench run; release 1.x has the same chains. Writing the root back
-  into each label on the path would bound them.
-- Two mutants survive the sign-off's mutation check (within its bar): a
-  clock gate's test pin (acts only with scan_en at 1, and the gate-level
-  runs put every flop on its scan input then) and the index pass's drain
-  flag. The drain flag is no longer equivalent: a segment waiting, with the
-  label pool empty, for the last label that the pass frees would be
-  dropped. No bench run reaches that case, because it needs a free-list
-  order that the specification leaves open.
+  1.6d in run 013. This is a fault of the sign-off command, listed in
+  `signoff/pending` with a 'tool:' reason. The own routing-layer check
+  (`scripts/check_routing_layers.tcl`) stands in for it.
+- Four mutants survive the sign-off's mutation check (26 of 30, at its bar):
+  a clock gate's test pin (acts only with scan_en at 1), and three in the
+  merge of revision 3: a view slot's resolved flag, one bit of the
+  broadcast match of a queue entry, and the union set read of the resolve
+  mapping. Two survive in its control draw (18 of 20): the prefetch
+  entries' resolved flag at an index entry, and the index pass's drain
+  flag. The bench's emptied-pool case makes segments wait for labels that
+  a pass frees, but not for the last one: a pass that starts with the pool
+  empty frees at least 255 labels about one a cycle, while segments take at
+  most one every 37.6 cycles, so no bench run reaches the cycle in which the
+  drain flag matters.
+- The rank clear's cancel path (a clear dropped because a union wrote the
+  label after the pass read it) did not run in any bench run.
+- The label wait with an empty pool is derived for the densest case only
+  (specification, Backlog and queue depths); inputs that empty the pool
+  with fewer labels to free are not derived.
 - Form 2 of the rate rule is asserted in the RTL only for segments taken
   over from their open run with their entries in view and resolved; the
-  specification lists the cases that may miss it by design. The window
-  bench checks it on every requested case, and the two-short-rotation case
-  did not show an index entry's wait at take-over.
+  specification lists the cases that may miss it by design.
 - The grid check scales the average current map, so the memories' burst in
   the index pass was solved once by hand (run 005); the busiest-window
   factor comes from register activity of the RTL, which reads power about
   10% higher than gate-level activity. IOVDD and IOVSS are not analysed.
-- Setup slack is 38 ps below release 1.1 (+0.243 ns, an ADC input path
-  whose slack follows the falling adc_clk insertion), and the worst current
-  density 2.5 points above it (91.9%); both are inside their targets.
-- The bench's own closure-latency check at the pins is loose (10 us); the
-  10-cycle target is held by the core's assertion closure_to_fifo.
+- Hold slack is 7 ps below release 2.0 (+0.041 ns against +0.048 ns) and
+  the clk insertion 0.23 ns longer (2.79 ns), both inside their targets;
+  the worst current density fell from 91.9% to 77.9%.
+- The bench's own closure-latency check at the pins is loose (10 us), and
+  the label pool and the model's deepest cases switch it off while a pass
+  closes over a hundred components at once; the 10-cycle target is held by
+  the core's assertion closure_to_fifo.
 - Some reset checks are caught by their planted faults only indirectly: the
   samples on the first edges after rst_n are discarded by the tracker, so
   only a tag that survives into a later sample is seen; the adc_rst_n case
