@@ -441,8 +441,9 @@ is fixed by revision 3.
    * - V12
      - The queue depths were derived only for W of 3 or more.
      - minor
-     - The derivation is stated at W = 3 with the W = 2 burst figures.
-     - None; W = 3 is built
+     - The derivation is stated at W = 3 with the W = 2 burst figures, and
+       at W = 2, the built value, since revision 3.
+     - Merge window bench at W = 2 (revision 3): the gap-15 bursts
    * - V13
      - Wording that read as a stall: an index entry waiting for a dropped
        segment, idle passing during the open run, and figures that

@@ -35,8 +35,8 @@ The routing check's top-layer item is the pending 'tool:' row, as before.
 Causes
 ------
 
-* Antennas. After the router's repair, 18 nets were left that a diode could
-  not mend (laypnr: "Unable to repair antennas on 18 net(s)"): long Metal4
+* Antennas. After the router's repair, 18 nets were left that, by the
+  router's own report, a diode could not mend: long Metal4
   clock wires over the memories into small buffers (down to
   ``sg13g2_buf_1``), a clock gate's test pin, a memory clock pin, and long
   Metal2 wires into small gates. The repair round in ``flow/antennas.tcl``
