@@ -800,6 +800,14 @@ module sandfish_tb;
   // ------------------------------------------------------------------
   // Tests
 
+  // one-bin pits at every even bin, and at the odd bins that leave bin 511 apart from bin 0
+  function automatic void alternate_pits(ref defect_t even[$], ref defect_t odd[$]);
+    for (int b = 0; b < BINS; b += 2)
+      even.push_back(defect(b, b, STYLE_PIT));
+    for (int b = 1; b < BINS - 2; b += 2)
+      odd.push_back(defect(b, b, STYLE_PIT));
+  endfunction
+
   // R9 burst: 64 separate pits, then one scratch over all of them
   function automatic void r9_pits(ref defect_t defects[$]);
     for (int k = 0; k < 64; k++)
@@ -1022,10 +1030,7 @@ module sandfish_tb;
       defect_t even[$];
       defect_t odd[$];
       quick.index_holdoff = 64;
-      for (int b = 0; b < BINS; b += 2)
-        even.push_back(defect(b, b, STYLE_PIT));
-      for (int b = 1; b < BINS - 2; b += 2)
-        odd.push_back(defect(b, b, STYLE_PIT));
+      alternate_pits(even, odd);
       ring_load(quick);
       push_rotation(64);
       push_rotation(64);
@@ -1218,10 +1223,7 @@ module sandfish_tb;
     noise_amplitude = 4;
     power_up();
     start_core(s, 64);
-    for (int b = 0; b < BINS; b += 2)
-      even.push_back(defect(b, b, STYLE_PIT));
-    for (int b = 1; b < BINS - 2; b += 2)
-      odd.push_back(defect(b, b, STYLE_PIT));
+    alternate_pits(even, odd);
 
     // 256 records at once take longer on the pins than the latency margin
     latency_checks = 0;
@@ -1587,10 +1589,7 @@ module sandfish_tb;
     quick.index_holdoff = 16'(holdoff);
     note($sformatf("run over bins 0 to 9 after %0d rotations of %0d samples behind a closing pass", blank_shorts + 1,
                    holdoff));
-    for (int b = 0; b < BINS; b += 2)
-      even.push_back(defect(b, b, STYLE_PIT));
-    for (int b = 1; b < BINS - 2; b += 2)
-      odd.push_back(defect(b, b, STYLE_PIT));
+    alternate_pits(even, odd);
     for (int b = 1; b <= 9; b += 2)
       five.push_back(defect(b, b, STYLE_PIT));
     load_at_index(quick, (settings.index_holdoff > 512) ? settings.index_holdoff / 8 : bin_count);
@@ -1634,10 +1633,7 @@ module sandfish_tb;
     quick.gap = 0;
     quick.index_holdoff = 16;
     note("two runs behind an index entry that waits for a pass");
-    for (int b = 0; b < BINS; b += 2)
-      even.push_back(defect(b, b, STYLE_PIT));
-    for (int b = 1; b < BINS - 2; b += 2)
-      odd.push_back(defect(b, b, STYLE_PIT));
+    alternate_pits(even, odd);
     load_at_index(quick);
     wait_output_idle();
     match_records();
@@ -1673,6 +1669,46 @@ module sandfish_tb;
     wait_slots();
     wait_output_idle();
     match_records();
+  endtask
+
+  // The second half of a run split at the index joins the tail register,
+  // which holds the first half, and the pit at bin 2 in the first window
+  // cycle of a rotation whose index entry waited for a pass, so the prefetch
+  // queue refills right behind the window. The list ends with the first
+  // half's own entry. Its resolve returns in the next cycle, while that
+  // union set still waits to be written, and it must take the set's winner.
+  // The run over bins 8 to 10 then joins the same component, and the run
+  // over bins 4 to 6 the other two pits.
+  task automatic test_resolve_behind_union();
+    settings_t quick = short_settings();
+    defect_t even[$];
+    defect_t odd[$];
+    defect_t runs[$];
+    quick.gap = 0;
+    quick.index_holdoff = 16;
+    note("split run resolved behind the union of its tail register, in a queue that refills after a waiting index");
+    alternate_pits(even, odd);
+    runs = '{defect(0, 2, STYLE_LIGHT), defect(4, 6, STYLE_LIGHT), defect(8, 10, STYLE_LIGHT)};
+    load_at_index(quick);
+    wait_output_idle();
+    match_records();
+
+    // 256 records at once take longer on the pins than the latency margin
+    latency_checks = 0;
+    push_rotation(BINS, even);
+    push_rotation(BINS, odd);
+    push_rotation(2);
+    push_rotation(10, '{defect(2, 2, STYLE_PIT), defect(4, 4, STYLE_PIT), defect(6, 6, STYLE_PIT),
+                        defect(9, 9, STYLE_PIT)});
+    push_index();
+    push_bins(0, 64, runs);
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    wait_output_idle();
+    match_records();
+    note($sformatf("split run resolved behind a union, %0d records matched", matched));
+    latency_checks = 1;
   endtask
 
   // cases of the merge that joins while the run is open
@@ -2846,6 +2882,8 @@ module sandfish_tb;
         test_merge();
         test_merge_rate();
         test_merge_open_run();
+        test_resolve_behind_union();
+        finish_test(64);
       end
       "merge_open_run": begin
         noise_amplitude = 4;

@@ -184,7 +184,12 @@ never committed.
   a clock gate's test pin (acts only with scan_en at 1), and three in the
   merge of revision 3: a view slot's resolved flag, one bit of the
   broadcast match of a queue entry, and the union set read of the resolve
-  mapping. Two survive in its control draw (18 of 20): the prefetch
+  mapping. A merge subtest added since (a split run resolved behind the
+  union of its tail register) fails on a copy with the third planted by
+  hand, but has not been through the mutation check. The view slot flag only
+  holds the open run's window back, and the broadcast bit acts on a queue
+  entry that an index entry always empties before it is read, so no port
+  shows either in the bench runs. Two survive in its control draw (18 of 20): the prefetch
   entries' resolved flag at an index entry, and the index pass's drain
   flag. The bench's emptied-pool case makes segments wait for labels that
   a pass frees, but not for the last one: a pass that starts with the pool
