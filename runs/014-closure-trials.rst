@@ -50,6 +50,12 @@ changes is in the flow.
      - 0
      - 1 Metal2 spacing
      - signal layers pass, but the clk trunk left TopMetal1 (0 um)
+   * - F
+     - a new layout from the floorplan with the clock tree built of
+       sg13g2_buf_4, buf_8 and buf_16 only, diodes only
+     - 22 after the first round
+     - 1 Metal2 spacing, at the same pins
+     - not run
 
 Findings:
 
@@ -63,6 +69,10 @@ Findings:
   facing the logic). The tie cell of ``B_BIST_ADDR[7]`` is level with its
   pin. Whatever was routed again, the router reported more nets than tracks
   at that pair.
+* Larger clock buffers alone do not cure the antennas (trial F, 22 nets),
+  and the Metal2 marker comes back at the same pair of pins in a new layout
+  from the same placement, so it follows from the placement beside F2's
+  address pins, not from the route.
 * Giving the memories' BIST address and data inputs the functional nets
   instead of tie cells was tried in synthesis: the flow then stopped at
   placement on 504 unconstrained endpoints (the BIST pins are timed against
