@@ -159,7 +159,8 @@ never committed.
 
 ## Open items
 
-- Revision 3 is not signed off. In run 013 the antenna check fails on 17
+- Revision 3 is not signed off; each of the first four items below stands
+  in `signoff/pending` with its figure. In run 013 the antenna check fails on 17
   nets: long Metal4 clock wires over the memories into small clock buffers,
   and long Metal2 wires into small gates, which the router's diode repair
   cannot mend. Jumpers on the layer above mend all 17 on a copy of that
