@@ -186,8 +186,9 @@ never committed.
   merge of revision 3: a view slot's resolved flag, one bit of the
   broadcast match of a queue entry, and the union set read of the resolve
   mapping. A merge subtest added since (a split run resolved behind the
-  union of its tail register) fails on a copy with the third planted by
-  hand, but has not been through the mutation check. The view slot flag only
+  union of its tail register) fails on a copy with that read inverted for
+  every set, but the mutation check's own variant, which changes the read of
+  one set, still survives in the CI run of the final commit. The view slot flag only
   holds the open run's window back, and the broadcast bit acts on a queue
   entry that an index entry always empties before it is read, so no port
   shows either in the bench runs. Two survive in its control draw (18 of 20): the prefetch
