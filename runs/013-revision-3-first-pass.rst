@@ -80,6 +80,12 @@ sign-off's slow extraction and 5% OCV on the final DEF of each run.
    * - Window cycles, 256 entries
      - 86 at W = 3
      - 128 at W = 2
+   * - Window cycles of the other cases (merge window bench): n = 1 to 24
+       one-bin components; 4, 8, 16, 24 chained components; gap-15 bursts
+       of 2, 4, 5, 6, 8 and three eights; take-over with all undecided;
+       the three short-rotation cases
+     - ceil(n / 3); 2, 3, 6, 8; 1, 2, 2, 2, 3, 8; 2; 2, 2, 2
+     - ceil(n / 2); 2, 4, 8, 12; 1, 2, 3, 3, 4, 12; 2; 3, 3, 3
    * - Resolve loop, placed slack (make placed-timing)
      - +0.861 ns (run 010)
      - +1.118 ns
