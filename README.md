@@ -105,7 +105,7 @@ OpenROAD, Verilator and KLayout.
 
 | Command | What it does |
 |---|---|
-| `make test` | The CI test, about 12 minutes on 8 threads: the bench, coverage and mutants, the merge window bench over all twelve runs, the label model's search and its bad input, placement, the placed timing of the label-resolve loop and the feature pipeline with its bad input, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
+| `make test` | The CI test, about 15 minutes on 8 threads: the bench, coverage and mutants, the merge window bench over all twelve runs, the label model's search and its bad input, placement, the placed timing of the label-resolve loop and the feature pipeline with its bad input, equivalence of the placed netlist with the RTL, the early sign-off on the placed DEF and the floorplan check (`.ci/run` calls it) |
 | `make synth` | Synthesis into `build/synth` |
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, repair on the routed design, fill, seal ring and GDS |
@@ -118,8 +118,11 @@ OpenROAD, Verilator and KLayout.
 | `make own-checks-bad` | Each own check on a bad input, where it must fail |
 | `make power-maps` | The drop and current density maps |
 
-Every stage is redone when the content of its inputs changes. `build/` is
-never committed.
+Synthesis is redone when the content of its inputs changes, and a new
+netlist redoes every layout stage; the seal ring and fill are redone when
+the final DEF or the fill settings change. A change to a layout script
+alone does not redo the stages after it: run `make pnr-clean` first, which
+empties the layout folder. `build/` is never committed.
 
 ## Documents
 
