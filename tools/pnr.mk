@@ -23,9 +23,20 @@ PNR_MAKE = $(PNR_FLOW) OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=$(CURDIR)/too
 
 .PHONY: pnr-netlist pnr-floorplan pnr-global-place pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-finish pnr-gds pnr-final-picture final pnr-picture pnr-def pnr-clean
 
+# Layout scripts and settings by content
+# The stock Makefile judges stages by date alone, so a changed hook or setting rewrites this file, and
+# the netlist rule below then removes every later stage.
+PNR_SCRIPTS = flow/config.mk tools/pnr.mk tools/trunk_layers.tcl tools/repair_settings.tcl \
+  $(filter-out flow/write_views.tcl flow/write_timing_model.tcl flow/picture.tcl flow/write_def.tcl, \
+    $(sort $(wildcard flow/*.tcl)))
+
+$(PNR_WORK)/scripts.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(PNR_SCRIPTS) | cmp -s - $@ || { echo "pnr: layout scripts or settings changed"; sha256sum $(PNR_SCRIPTS) > $@; }
+
 # Take the synthesized netlist and its constraints
 # Marking the two files old also hides their changes, so a new netlist removes every later stage.
-$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC)
+$(PNR_RESULTS)/1_2_yosys.v: $(PNR_NETLIST) $(PNR_SDC) $(PNR_WORK)/scripts.sha
 	@echo "pnr: netlist $(PNR_NETLIST)"
 	@echo "pnr: constraints $(PNR_SDC)"
 	mkdir -p $(PNR_RESULTS) $(PNR_LOGS) $(PNR_OBJECTS) $(PNR_WORK)/reports/ihp-sg13g2/sandfish/base
