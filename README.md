@@ -118,11 +118,10 @@ OpenROAD, Verilator and KLayout.
 | `make own-checks-bad` | Each own check on a bad input, where it must fail |
 | `make power-maps` | The drop and current density maps |
 
-Synthesis is redone when the content of its inputs changes, and a new
-netlist redoes every layout stage; the seal ring and fill are redone when
-the final DEF or the fill settings change. A change to a layout script
-alone does not redo the stages after it: run `make pnr-clean` first, which
-empties the layout folder. `build/` is never committed.
+Every stage is redone when the content of its inputs changes: synthesis
+on its sources and constraints, every layout stage on a new netlist or a
+changed layout hook or setting, and the seal ring and fill on the final DEF
+or the fill settings. `build/` is never committed.
 
 ## Documents
 
