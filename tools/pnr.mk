@@ -19,14 +19,15 @@ PNR_FLOW = $(MAKE) --no-print-directory -C $(PNR_WORK) -f $(FLOW_HOME)/Makefile 
   DESIGN_CONFIG=$(PNR_CONFIG) WORK_HOME=$(PNR_WORK) FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(PNR_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) SDC_FILE=$(PNR_SDC) \
   -o $(PNR_RESULTS)/1_2_yosys.v -o $(PNR_RESULTS)/1_2_yosys.sdc
-PNR_MAKE = $(PNR_FLOW) OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl
+PNR_MAKE = $(PNR_FLOW) OPENROAD_EXE=$(PNR_EXE) REPAIR_SETTINGS_TCL=$(CURDIR)/tools/repair_settings.tcl \
+  MARKER_LAYERS_TCL=$(CURDIR)/tools/marker_layers.tcl
 
 .PHONY: pnr-netlist pnr-floorplan pnr-global-place pnr-place pnr-cts pnr-grt pnr-route pnr-eco pnr-finish pnr-gds pnr-final-picture final pnr-picture pnr-def pnr-clean
 
 # Layout scripts and settings by content
 # The stock Makefile judges stages by date alone, so a changed hook or setting rewrites this file, and
 # the netlist rule below then removes every later stage.
-PNR_SCRIPTS = flow/config.mk tools/pnr.mk tools/trunk_layers.tcl tools/repair_settings.tcl \
+PNR_SCRIPTS = flow/config.mk tools/pnr.mk tools/trunk_layers.tcl tools/marker_layers.tcl tools/repair_settings.tcl \
   $(filter-out flow/write_views.tcl flow/write_timing_model.tcl flow/picture.tcl flow/write_def.tcl, \
     $(sort $(wildcard flow/*.tcl)))
 

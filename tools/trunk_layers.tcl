@@ -2,15 +2,9 @@
 
 # Hold the trunk between the two trunk buffers on TopMetal1
 # laypnr keeps a net to its own layer range through global and detailed routing, and leaves it only on the
-# way into a pin. The trunk is the output net of the buffer that the clk pad drives.
+# way into a pin. The hook that sources this file has found the trunk, the output net of the buffer that the
+# clk pad drives, and closed TopMetal1 outside its corridor.
 set block [ord::get_db_block]
-set top_buffer ""
-foreach iterm [[[[$block findInst u_pad_clk] findITerm p2c] getNet] getITerms] {
-  if {[[$iterm getMTerm] getName] eq "A"} {
-    set top_buffer [$iterm getInst]
-  }
-}
-set trunk_net [[$top_buffer findITerm X] getNet]
 set_net_routing -layers TopMetal1 [get_nets [$trunk_net getName]]
 puts "clock: trunk net [$trunk_net getName] held on TopMetal1"
 
