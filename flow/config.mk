@@ -71,8 +71,8 @@ export SETUP_SLACK_MARGIN = 0.3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/clock_routing.tcl
 
 # Detailed routing
-# Antennas are repaired with diodes alone by the hook after routing. The stock repair also adds jumpers, and
-# jumpers on Metal5 climbed to TopMetal1, which carries no signal.
+# Antennas are repaired by the hook after routing: diodes first, then jumpers on the layer above where no
+# diode fits. TopMetal1, which carries no signal, is closed to the router outside the clk trunk.
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decap.tcl
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
@@ -83,6 +83,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Repair on the routed design
 # The repair runs as the first step of the filler stage, so the fillers go in after its new cells.
+# It also routes again the nets at the router's markers, with tie nets at a memory's pins lifted off Metal1.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
 
 # Metal fill

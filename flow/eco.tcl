@@ -110,15 +110,31 @@ foreach net $touched {
 }
 puts "eco: $changed new or resized cells, [llength $touched] nets to route again"
 
+# Lift tie nets at markers off Metal1
+# A memory's tie inputs sit between its functional pins, 0.51 um apart on Metal2, and each tie net runs 40 um
+# on Metal1 to its tie cell beside the functional net of the next pin, where the Metal1 tracks are 0.42 um
+# apart. A tie net at a marker leaves its pin on Metal2 and runs on Metal2 or above instead.
+set lifted {}
+foreach net $markers {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie} [[[$iterm getInst] getMaster] getName]]} {
+      lappend lifted [$net getName]
+    }
+  }
+}
+puts "eco: [llength $lifted] tie nets at markers: $lifted"
+# OpenROAD has no layer range for a single net, so the router's own command for it comes from the script
+# that the make include names.
+if {$lifted ne {} && [env_var_exists_and_non_empty MARKER_LAYERS_TCL]} {
+  source $::env(MARKER_LAYERS_TCL)
+}
+
 # Route the cleared nets
 global_route -end_incremental
 detailed_route -output_drc $drc_report -verbose 1
 
-# Repair antennas with diodes and route again
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-  repair_antennas -diode_only
-  detailed_route -output_drc $drc_report -verbose 1
-}
+# Repair antennas as after the first route
+source [file join [file dirname [info script]] antennas.tcl]
 
 # Report what is left
 global_connect
