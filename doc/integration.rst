@@ -376,8 +376,10 @@ pattern through all eight chains holds adc_clk and ring_clk low.
 Hand-off views
 --------------
 
-The hand-off is release 2.0, revision 2 of the chip, in which the merge
-joins previous-rotation components while the run is still open. ``make
+The hand-off is release 3.0, revision 3 of the chip, in which every label
+tree of the merge is bounded by union by rank, so that no label resolves in
+more than 16 steps, and the merge joins previous-rotation components while
+the run is still open, as in revision 2. ``make
 views`` builds its views from the final layout into ``build/views``, and
 ``make signoff`` builds them too. The LEF and the three Liberty files are
 committed under ``views/``, and sign-off compares those copies with the
@@ -436,14 +438,18 @@ Open items
 * Sign-off is not complete. Its routing check reads the kit pad cells' own
   bond-pad pins on TopMetal2 as signal routing (57 nets), which is a fault
   of the sign-off command. No signal wire is routed above Metal5.
-* Records of revision 2 can differ from those of release 1.x in the arc
-  of a component that spreads over more than 256 bins, and in the kind of
-  a component that a late index pass retires after a settings change at an
-  index (see *Sandfish-SSA interface*, section Defect record). Labels
-  resolve through chains that the design does not bound: a staircase of
-  segments with falling labels can make the merge fall behind the scan and
-  drop samples, which you see in dropped_samples. No testbench run
-  reaches it.
+* Records of revision 2 and 3 can differ from those of release 1.x in the
+  arc of a component that spreads over more than 256 bins, and in the kind
+  of a component that a late index pass retires after a settings change at
+  an index (see *Sandfish-SSA interface*, section Defect record). Revision 3
+  changes the default index_holdoff from 2,048 to 3,584 samples and can
+  send the records of one pass in another order than revision 2 (same
+  document and section).
+* Revision 3 bounds every label tree, so a staircase of segments with
+  falling labels no longer makes the merge fall behind the scan; the
+  testbench runs the staircase both ways without a dropped sample. The
+  wait for a label when the pool is empty is derived for the densest disk
+  only (see *Sandfish-SSA specification*, section Backlog and queue depths).
 * The static drop analysis covers VDD and VSS with ideal supplies at the
   pads. It leaves out the pads' own current, and IOVDD and IOVSS are not
   analysed.
