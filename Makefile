@@ -70,7 +70,7 @@ check-routing-layers:
 
 # Drop and current density maps at 1.25 times peak, from the grid check, with a copy for the documents
 MAPS_DIR ?= $(BUILD)/maps
-MAPS_RUN ?= run 011
+MAPS_RUN ?= run 016
 power-maps: check-grid-density
 	@$(PYTHON_EXE) scripts/power_maps.py $(CHECKS_DIR)/grid --run "$(MAPS_RUN)" --out $(MAPS_DIR)
 	cp $(MAPS_DIR)/VDD_drop.png $(MAPS_DIR)/VSS_drop.png $(MAPS_DIR)/current_density.png doc/images/

@@ -139,7 +139,7 @@ density of the two rails, all at 1.25 times peak power. On the drop maps
 the scale is in mV, and on the density map in percent of the allowed
 density. Dark grey marks places without a cell pin or a grid wire.
 
-.. |maps-run| replace:: 011 (release 2.0)
+.. |maps-run| replace:: 016 (release 3.0)
 
 The maps come from run |maps-run|.
 
@@ -471,7 +471,7 @@ Each figure is given with the run that measured it. The run records are in
 
    * - Figure
      - Limit
-     - Run 011 (release 2.0)
+     - Run 016 (release 3.0)
      - Measured by
    * - Sign-off verdict
      - pass
@@ -479,40 +479,40 @@ Each figure is given with the run that measured it. The run records are in
      - sign-off
    * - Worst setup slack, all modes and corners
      - 0 ns or more
-     - +0.243 ns in func at the slow corner, adc_data[20] to its capture
+     - +0.261 ns in func at the slow corner, adc_data[15] to its capture
        flop
      - sign-off
    * - Worst hold slack, all modes and corners
      - 0 ns or more
-     - +0.048 ns in func at the fast corner, in the merge's feature
-       pipeline
+     - +0.046 ns in func at the fast corner, from the tracker's state
+       register into an SRAM data input
      - sign-off
    * - Output setup slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +3.66 ns at the slow corner
+     - +3.51 ns at the slow corner
      - sign-off
    * - Output hold slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +1.05 ns at the fast corner
+     - +1.09 ns at the fast corner
      - sign-off
    * - clk insertion and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.56 ns, 0.29 ns
+     - 2.79 ns, 0.33 ns
      - clock tree check on sign-off's extraction
    * - adc_clk insertion (rising, falling edge) and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.29 ns, 2.36 ns, skew 0.28 ns
+     - 2.26 ns, 2.36 ns, skew 0.28 ns
      - clock tree check on sign-off's extraction
    * - Mean clock arrival at the port registers, slow, typical, fast
      - none
-     - clk 2.33, 1.47, 0.98 ns, adc_clk 2.12, 1.32, 0.87 ns, ring_clk 2.18,
-       1.39, 0.94 ns
+     - clk 2.53, 1.62, 1.10 ns, adc_clk 2.08, 1.30, 0.86 ns, ring_clk 2.10,
+       1.35, 0.92 ns
      - sign-off
    * - Power with pads, workload
      - none
      - 21.4 mW (slow), 26.2 mW (typical), 31.9 mW (fast)
-     - grid check; sign-off gives 26.22 mW at typical (pads 7.52, clock
-       network 6.67, flops 10.52, logic 1.18, SRAMs 0.34 mW)
+     - grid check; sign-off gives 26.21 mW at typical (pads 7.50, clock
+       network 6.50, flops 10.65, logic 1.22, SRAMs 0.34 mW)
    * - Core supply current, workload average and peak
      - none
      - 17.4 mA average at the fast corner, 29.5 mA in the busiest
@@ -520,25 +520,25 @@ Each figure is given with the run that measured it. The run records are in
      - grid check, busiest-window factor 1.70
    * - Static drop at peak power, typical corner
      - 1.6%
-     - VDD 0.18% (2.16 mV), VSS 0.15% (1.74 mV)
+     - VDD 0.19% (2.28 mV), VSS 0.15% (1.85 mV)
      - sign-off
    * - Static drop at 1.25 times peak, fast corner
      - 2%
-     - VDD 0.39% (5.11 mV), VSS 0.31% (4.13 mV)
+     - VDD 0.41% (5.38 mV), VSS 0.33% (4.37 mV)
      - grid check
    * - Grid current density at 1.25 times peak
      - the allowed density, 60% of the derated LEF limit
-     - 91.9% of the allowed density, on the VSS Metal1 rails
+     - 77.8% of the allowed density, on the VSS Metal1 rails
      - grid check
    * - Decoupling cells
      - none
-     - 2,390 ``sg13g2_decap_8`` and 214 ``sg13g2_decap_4``
+     - 2,366 ``sg13g2_decap_8`` and 263 ``sg13g2_decap_4``
      - final layout
    * - Scan chains
      - eight, balanced
-     - five chains of 961 flops and three of 960, all eight shift
+     - one chain of 956 flops and seven of 955, all eight shift
      - scan shift simulation
    * - Cycles to load the longest chain at 25 MHz
      - none
-     - 961 cycles, 38.4 us
+     - 956 cycles, 38.2 us
      - from the chain lengths

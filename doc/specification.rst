@@ -1922,7 +1922,8 @@ by sign-off's count in run 010, the revision's first full pass).
 Revision 3, whose label trees are bounded by rank, is frozen at commit
 a2a7d98. Its synthesis gives 31,725 cells at W = 2, of which 30,781 are
 neither buffers nor ties, inside the same fixed outline. Its first full pass
-is run 013.
+is run 013; release 3.0 (run 016) fills 53.15% of the core by the own
+outline check and 59.1% by sign-off's count, with the RTL unchanged.
 
 Any later RTL change needs a reason from a sign-off report, a review finding
 or a failing test, and is listed with that reason in the run records.

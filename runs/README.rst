@@ -164,9 +164,30 @@ the figure was not measured.
      - 1 (router), 0 antenna nets with jumpers
      - 30,781
      - `014 <014-closure-trials.rst>`_
+   * - 015
+     - edb0f4c (RTL a2a7d98)
+     - sealed GDS, views and sign-off, revision 3 closure
+     - +0.261 (sign-off)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 (router), pass (deck), 0 antenna nets
+     - 30,781
+     - `015 <015-closure.rst>`_
+   * - 016
+     - 3cdc025 (release 3.0)
+     - make signoff from a clean checkout
+     - +0.261 (sign-off)
+     - 0
+     - +0.046 (fast)
+     - 0
+     - 0 (router), pass (deck), 0 antenna nets
+     - 30,781
+     - `016 <016-release-3.0.rst>`_
 
 ``signoff.csv`` holds the main figures of the level as the sign-off
-command wrote them with ``--record``, now from run 011 (release 2.0). Runs
-007 to 009 wrote release 1.x's figures, and run 009 those of release 1.1's
-ECO level ``sandfish_eco1``, which has left main with its configuration.
-The record check compares later runs with it.
+command wrote them with ``--record``, now from run 016 (release 3.0); run
+015 wrote the same figures in the working tree, and run 011 those of
+release 2.0. Runs 007 to 009 wrote release 1.x's figures, and run 009
+those of release 1.1's ECO level ``sandfish_eco1``, which has left main
+with its configuration. The record check compares later runs with it.

@@ -1,17 +1,29 @@
 name,figure,value
 sandfish,bench_dropped_samples,0
+sandfish,bench_label_worst_w2_dropped_samples,0
+sandfish,bench_label_worst_w2_dropped_segments,0
+sandfish,bench_label_worst_w2_rotations,9
+sandfish,bench_label_worst_w2_segments,762
+sandfish,bench_label_worst_w3_dropped_samples,0
+sandfish,bench_label_worst_w3_dropped_segments,0
+sandfish,bench_label_worst_w3_rotations,11
+sandfish,bench_label_worst_w3_segments,709
 sandfish,bench_scan_rate_msps,50
-sandfish,cell_area_um2,850230
+sandfish,bench_staircase_falling_dropped_samples,0
+sandfish,bench_staircase_falling_dropped_segments,0
+sandfish,bench_staircase_rising_dropped_samples,0
+sandfish,bench_staircase_rising_dropped_segments,0
+sandfish,cell_area_um2,833644
 sandfish,core_area_um2,3.84862e+06
 sandfish,die_area_um2,7.246e+06
-sandfish,excepted_endpoints,698
+sandfish,excepted_endpoints,694
 sandfish,exceptions,18
-sandfish,hold_slack_ns,0.048273
+sandfish,hold_slack_ns,0.045666
 sandfish,max_delays_ns,8.51
 sandfish,multicycles,3
 sandfish,period_ns,8.51
-sandfish,power_mw,26.2194
-sandfish,setup_slack_ns,0.242516
-sandfish,synth_cells,33611
-sandfish,timed_endpoints,51890
-sandfish,wire_length_um,2.84474e+06
+sandfish,power_mw,26.21
+sandfish,setup_slack_ns,0.260872
+sandfish,synth_cells,31697
+sandfish,timed_endpoints,51597
+sandfish,wire_length_um,2.8266e+06

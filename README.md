@@ -10,25 +10,25 @@ FPGA on a 16-bit port with a forwarded clock. The core runs at 117.5 MHz.
 The chip is one flat level, `sandfish`: about 31,700 cells, ten SRAMs and
 a 75-pad ring on a 2691.84 um square die.
 
-![Layout](runs/images/final_013.png)
+![Layout](runs/images/final_016.png)
 
-**Revision 3, RTL frozen at commit a2a7d98. Not signed off: SIGNOFF FAIL in
-its first full pass.** Revision 3 bounds every label tree of the merge by
-union by rank, so no resolve follows more than 16 steps (specification,
-section Label bound). Its figures below come from run 013, one `make
-signoff` in the working tree at commit c44abe4 (record in
-`runs/013-revision-3-first-pass.rst`), with the own checks run after it on
-the same layout. The sign-off passes 26 checks and fails on 17 antenna nets,
-one Metal2 spacing marker beside a feature table's address pins (the same
-marker fails the kit's DRC), the views (still release 2.0's) and two items
-fixed since (a fault message that moved with the bench, and the record
-file's header). Commits after c44abe4 change documents, run records, the
-record file and the fault message.
+**Release 3.0, commit 3cdc025: SIGNOFF OPEN with only the routing check's
+'tool:' row.** Release 3.0 is revision 3 of the chip (RTL frozen at commit
+a2a7d98), whose merge bounds every label tree by union by rank, so no
+resolve follows more than 16 steps (specification, section Label bound).
+Its figures come from run 016, one `make signoff` in a clean checkout of
+3cdc025 with an empty build folder (record in
+`runs/016-release-3.0.rst`): synthesis, the layout to a sealed, filled GDS,
+the hand-off views, the whole sign-off of level `sandfish` in func, shift
+and capture at every corner (29 checks pass, the committed views equal the
+rebuilt ones), the busiest-window power factor and every own check with its
+bad input. Commits after 3cdc025 change documents, run records, maps,
+pictures, the record file and the maps' caption only.
 
-The last release is **Release 2.0, commit 75a059c** (SIGNOFF OPEN with only
-the routing check's 'tool:' row, run 011). Its views, pinout, maps and
-integration notes are still the hand-off: check out 75a059c and run `make
-signoff` to rebuild it, and check out f736170 for release 1.1.
+Release 2.0 (commit 75a059c) and release 1.1 (commit f736170) stay
+buildable: check out the commit into a folder of its own, link or create an
+empty `build/` there, and run `make signoff`; each rebuilds its own layout,
+views and sign-off.
 
 Changed since release 2.0:
 
@@ -49,51 +49,80 @@ Changed since release 2.0:
 - The bench gains the staircase, the emptied label pool and the label
   model's deepest cases; `make label-search` runs the model's search and its
   bad input (the lowest-label rule of release 2.0 fails with 127 steps).
+- Layout closure (run 015): TopMetal1 is closed to the router outside the
+  clk trunk's corridor, antennas that no diode mends get jumpers on the
+  layer above, and the repair on the routed design routes the tie nets at
+  router markers off Metal1. The first full pass of revision 3 (run 013)
+  failed on 17 antenna nets, one Metal2 spacing marker and three TopMetal1
+  wires of a signal net; run 016 has none.
 
 ## Targets and results
 
-Figures of revision 3 from run 013. The last column gives the state in that
-run.
+Figures of release 3.0 from run 016. The last column gives the state in
+that run; release 2.0's figure (run 011) follows where a margin moved.
 
-| Target (specification) | Measured in run 013 | Check | State |
+| Target (specification) | Measured in run 016 | Check | State |
 |---|---|---|---|
-| Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.267 ns over func, shift and capture at every corner | sign-off slack | met |
-| Hold with 50 ps uncertainty, every corner | hold slack +0.041 ns (fast corner) | sign-off slack | met |
+| Core clock 117.5 MHz (8.51 ns), slow corner with 5% OCV, setup uncertainty 0.25 ns | setup slack +0.261 ns over func, shift and capture at every corner (release 2.0 +0.243) | sign-off slack | met |
+| Hold with 50 ps uncertainty, every corner | hold slack +0.046 ns at the fast corner, the tracker's state register into an SRAM data input (release 2.0 +0.048) | sign-off slack | met |
 | ADC inputs 4.5 ns max, 1.0 ns min per edge; outputs 7.5 ns against out_clk; ring 40 ns | constrained as stated; slack included above | sign-off sdc and slack | met |
-| Insertion from the pad at most 3.5 ns, skew at most 0.6 ns (clk, adc_clk) | clk 2.79 / 0.36 ns; adc_clk 2.27 (rise), 2.37 (fall) / 0.29 ns | own clock check on sign-off's extraction | met |
-| Clock trunks at twice minimum width, clk trunk on TopMetal1 | clk trunk on TopMetal1 (800 um); 0 of 8,848 trunk wires narrow, drawn by the router | own layer check | met |
-| Signals on Metal1 to Metal5, TopMetal1 for grid and trunks, TopMetal2 power only | no signal wire above Metal5 outside TopMetal1; three TopMetal1 wires of one signal net (u_core.u_sample_fifo.read_valid) | own layer check | not met |
-| Square die fixed at RTL freeze, 2691.84 um | 2691.84 um; utilization 59.1% by sign-off, 53.15% of the core by the own outline check of the frozen netlist | sign-off goals, own outline check | met |
-| Static IR drop 2% per rail at 1.25 times peak | 0.41% (VDD), 0.33% (VSS) at the fast corner | own grid check (sign-off ir 0.19% at typical) | met |
-| Grid current density under 60% of the derated LEF DC limit at 1.25 times peak | worst 77.9% of the allowed density (VSS Metal1 rails) | own grid check | met |
+| Insertion from the pad at most 3.5 ns, skew at most 0.6 ns (clk, adc_clk) | clk 2.79 / 0.33 ns (release 2.0 2.56 / 0.29); adc_clk 2.26 (rise), 2.36 (fall) / 0.28 ns (release 2.0 2.29, 2.36 / 0.28) | own clock check on sign-off's extraction | met |
+| Clock trunks at twice minimum width, clk trunk on TopMetal1 | clk trunk on TopMetal1 (799 um); 0 of 8,924 trunk wires narrow, drawn by the router | own layer check | met |
+| Signals on Metal1 to Metal5, TopMetal1 for grid and trunks, TopMetal2 power only | no signal wire above Metal5; no wire of another net on TopMetal1 or TopMetal2 | own layer check | met |
+| Square die fixed at RTL freeze, 2691.84 um | 2691.84 um; utilization 53.15% of the core by the own outline check (cells 603,390 um2 and memories 1,442,142 um2 in a 1961.8 um core), 59.1% by sign-off | own outline check, sign-off goals | met |
+| Static IR drop 2% per rail at 1.25 times peak | 0.41% (VDD), 0.33% (VSS) at the fast corner (release 2.0 0.39%, 0.31%) | own grid check (sign-off ir 0.19% at typical) | met |
+| Grid current density under 60% of the derated LEF DC limit at 1.25 times peak | worst 77.8% of the allowed density (VSS Metal1 rails; release 2.0 91.9%) | own grid check | met |
 | TopMetal2 spacing 5 um beside lines wider than 5 um over 50 um | no violation | own TopMetal2 check | met |
 | Six VDD and six VSS core pads, one of each on every edge; pad order; pinout | as planned; layout equals `doc/pinout.rst` | own outline check | met |
-| Full scan, eight chains shifted at 25 MHz | eight chains of 955 or 956 flops shift | own scan shift check | met |
+| Full scan, eight chains shifted at 25 MHz | one chain of 956 flops and seven of 955 shift | own scan shift check | met |
 | No control output unknown after reset | none unknown on RTL and synthesized netlist | own four-state check | met |
-| Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50; no sample dropped in the staircase, the emptied pool and the model's deepest cases | sign-off bench | met |
-| Merge: a segment over up to W previous entries in one window cycle, each further W one more (W = 2) | ceil(n / 2) for n = 0 to 24, 256 entries in 128 cycles; forms 2 and 3 hold on every case; no resolve beyond 3 steps against the bound of 16 | merge window bench, RTL assertions | met |
+| Throughput: no dropped samples, 50 MS/s on the dense-defect disk | dropped_samples 0, scan_rate_msps 50; no sample dropped in the staircases (both ways), the emptied pool and the model's deepest cases | sign-off bench | met |
+| Merge: a segment over up to W previous entries in one window cycle, each further W one more (W = 2) | ceil(n / 2) for n = 0 to 24, 256 entries in 128 cycles; forms 2 and 3 hold on every case; no resolve beyond 3 steps against the bound of 16, asserted in every bench run | merge window bench, RTL assertions | met |
 | Closure to defect FIFO within 10 cycles | four cycles, asserted in every bench run | core assertion | met |
 | Testbench, gate-level simulation, coverage (90%) and mutants | 12 runs pass on RTL and both netlists from random starts; lines 98.6%, branches 96.4%; mutants 26 of 30 (26 required), control 18 of 20 | sign-off function groups | met |
 | Equivalence of the final netlist with the RTL | sign-off equiv 6 of 6 items and rtl 7 of 7 | sign-off equiv and rtl | met |
 | Clock-domain crossings | 13 of 13 items | sign-off crossings | met |
 | Power | 26.2 mW at typical; busiest-microsecond factor 1.70 of the workload | sign-off power, own grid check | reported |
-| Sealed, filled GDS passing DRC and LVS | LVS passes; DRC fails on one M2.b marker; antenna check fails on 17 nets | sign-off drc, lvs, antenna | not met |
-| Hand-off views | the committed views are release 2.0's | sign-off rebuilt | not met |
-| Reset checks of the bench seen to fail | six planted faults caught; one message updated after run 013 | sign-off faults | met after the fix, not yet rerun |
+| Sealed, filled GDS passing DRC, LVS and the antenna rules | DRC 3 of 3, LVS 26 of 26, 0 antenna nets | sign-off drc, lvs, antenna | met |
+| Hand-off views | the committed LEF and three Liberty files equal the rebuilt ones (4 of 4) | sign-off rebuilt | met |
+| Reset checks of the bench seen to fail | six planted faults caught (6 of 6) | sign-off faults | met |
+| Sign-off routing | 5 of 6 items; the top-layer item is the 'tool:' row (see Open items) | sign-off routing | open (tool) |
 | Cells about 32,000 | 31,725 cells, 30,781 without buffers and ties (W = 2) | synthesis | met |
+
+What moved against release 2.0, and why:
+
+- clk insertion rose by 0.23 ns and its skew by 0.04 ns, inside the 3.5 ns
+  and 0.6 ns targets. The latest sink is now in the merge's queue, behind
+  the clock gate of the current-segment registers: 10 buffer stages from
+  the pad to the gate's clock pin, which the tree builder reaches with a
+  `sg13g2_buf_1` leaf, and four more below the gate. The tree builder
+  balances gated branches coarsely; the setup slack of the core's own paths
+  is not at the limit (the worst setup path is an ADC input).
+- Hold slack fell by 2 ps (+0.046 against +0.048 ns): the worst path is now
+  an SRAM data input at the fast corner. The repair on the routed design
+  pads hold to 30 ps on its own extraction; sign-off reads 46 ps.
+- The drop rose by 0.02 points on each rail (5.38 and 4.37 mV at 1.25 times
+  peak), with the same workload and a new placement; the worst current
+  density fell from 91.9% to 77.8%.
+- Setup slack rose by 18 ps. The other margins of release 2.0 hold: no
+  narrow trunk wire, the TopMetal2 spacing, the trunk layers.
 
 ## Hand-off
 
-The hand-off is still release 2.0's; revision 3 has not been handed off.
+Release 3.0 is the hand-off.
 
 - `views/`: the abstract LEF with bond pads and the Liberty models of the
-  slow, typical and fast corners in func mode. `make views` rebuilds them
-  with the GDS, the netlists with and without supply pins, SPEF and the SDC
-  of each mode in `build/views`.
-- `doc/pinout.rst`: the 75 pads around the die, generated from the layout.
+  slow, typical and fast corners in func mode, from run 015's layout and
+  equal to run 016's. `make views` rebuilds them with the GDS, the netlists
+  with and without supply pins, SPEF and the SDC of each mode in
+  `build/views`.
+- `doc/pinout.rst`: the 75 pads around the die, generated from the layout
+  (unchanged since release 2.0; the own outline check compares it with run
+  016's layout).
 - `doc/images/`: the IR drop of each rail and the grid current density at
-  1.25 times peak, from run 011.
-- `doc/integration.rst`: notes for the board and chip integration.
+  1.25 times peak, from run 016.
+- `doc/integration.rst`: notes for the board and chip integration, with
+  run 016's figures.
 
 ## Building
 
@@ -110,7 +139,7 @@ OpenROAD, Verilator and KLayout.
 | `make place` | Floorplan, pad ring, grid, scan flops and placement into `build/flow` |
 | `make final` | Clock tree, routing, repair on the routed design, fill, seal ring and GDS |
 | `make views` | The hand-off views into `build/views` |
-| `make signoff` | Builds the chip through GDS and its views, runs the whole sign-off of `signoff/sandfish.toml` with `--record`, then measures the busiest-window power factor and runs every own check and its bad input (about 80 minutes) |
+| `make signoff` | Builds the chip through GDS and its views, runs the whole sign-off of `signoff/sandfish.toml` with `--record`, then measures the busiest-window power factor and runs every own check and its bad input (91 minutes in run 016) |
 | `make placed-timing` | Placed setup slack of the label-resolve loop, the feature pipeline and the chip against 5% of the period |
 | `make merge-window` | The merge window bench |
 | `make label-search` | The label model's search for the deepest label trees, and the replay of its worst cases |
@@ -137,10 +166,16 @@ or the fill settings. `build/` is never committed.
 ## Closed since release 2.0
 
 - Label chains (review row V4, rows C1 to C3 and L1 to L5): every label tree
-  is bounded by rank, which the RTL asserts in every bench run (at most 16
-  steps), the staircase and the emptied label pool run without a dropped
-  sample, and the label model's search finds no resolve beyond 4 steps.
+  is bounded by rank. In run 016 the RTL's step-bound assertion (at most 16
+  steps) held in every bench run, the staircases both ways, the emptied
+  label pool and the model's deepest cases for W = 2 and 3 ran without a
+  dropped sample, and the label model's search finds no resolve beyond 4
+  steps.
 - The count that chooses W is stated (all cells).
+- Antennas, the Metal2 marker at feature table F2's address pins and the
+  TopMetal1 wires of signal nets, which failed revision 3's first full pass
+  (run 013), are fixed at their causes in the layout hooks (run 015) and
+  pass in run 016.
 
 ## Closed since release 1.1
 
@@ -161,44 +196,27 @@ or the fill settings. `build/` is never committed.
 
 ## Open items
 
-- Revision 3 is not signed off; each of the first four items below stands
-  in `signoff/pending` with its figure. In run 013 the antenna check fails on 17
-  nets: long Metal4 clock wires over the memories into small clock buffers,
-  and long Metal2 wires into small gates, which the router's diode repair
-  cannot mend. Jumpers on the layer above mend all 17 on a copy of that
-  run's route, but take signal nets onto TopMetal1 (own layer check), so
-  that change is not in the flow (run 014).
-- One Metal2 spacing marker beside the address pins of the feature table F2
-  (`B_ADDR[7]` and the tied `B_BIST_ADDR[7]`, 0.25 um apart): the router
-  reports more nets than tracks there, and routing the marker's nets and
-  their neighbours again moves the marker by a pin (run 014). The kit's DRC fails on
-  it (M2.b).
-- One signal net, `u_core.u_sample_fifo.read_valid`, has three short
-  TopMetal1 wires that the router drew outside the layers it was given.
-- The views, maps, pinout and integration notes are release 2.0's, and the
-  fault message and record header fixed after run 013 have not been
-  through a sign-off run.
 - Sign-off routing, top layer: the check takes the kit pad cells' own
   bond-pad pins on TopMetal2 for routing (57 nets), retried on sign-off
-  1.6d in run 013. This is a fault of the sign-off command, listed in
+  1.6d in run 016. This is a fault of the sign-off command, listed in
   `signoff/pending` with a 'tool:' reason. The own routing-layer check
-  (`scripts/check_routing_layers.tcl`) stands in for it.
+  (`scripts/check_routing_layers.tcl`) stands in for it and passes.
 - Four mutants survive the sign-off's mutation check (26 of 30, at its bar):
   a clock gate's test pin (acts only with scan_en at 1), and three in the
   merge of revision 3: a view slot's resolved flag, one bit of the
   broadcast match of a queue entry, and the union set read of the resolve
-  mapping. A merge subtest added since (a split run resolved behind the
-  union of its tail register) fails on a copy with that read inverted for
-  every set, but the mutation check's own variant, which changes the read of
-  one set, still survives in the CI run of the final commit. The view slot flag only
-  holds the open run's window back, and the broadcast bit acts on a queue
-  entry that an index entry always empties before it is read, so no port
-  shows either in the bench runs. Two survive in its control draw (18 of 20): the prefetch
-  entries' resolved flag at an index entry, and the index pass's drain
-  flag. The bench's emptied-pool case makes segments wait for labels that
-  a pass frees, but not for the last one: a pass that starts with the pool
-  empty frees at least 255 labels about one a cycle, while segments take at
-  most one every 37.6 cycles, so no bench run reaches the cycle in which the
+  mapping. A merge subtest (a split run resolved behind the union of its
+  tail register) fails on a copy with that read inverted for every set, but
+  the mutation check's own variant, which changes the read of one set,
+  still survives. The view slot flag only holds the open run's window back,
+  and the broadcast bit acts on a queue entry that an index entry always
+  empties before it is read, so no port shows either in the bench runs.
+  Two survive in its control draw (18 of 20): the prefetch entries'
+  resolved flag at an index entry, and the index pass's drain flag. The
+  bench's emptied-pool case makes segments wait for labels that a pass
+  frees, but not for the last one: a pass that starts with the pool empty
+  frees at least 255 labels about one a cycle, while segments take at most
+  one every 37.6 cycles, so no bench run reaches the cycle in which the
   drain flag matters.
 - The rank clear's cancel path (a clear dropped because a union wrote the
   label after the pass read it) did not run in any bench run.
@@ -212,9 +230,6 @@ or the fill settings. `build/` is never committed.
   the index pass was solved once by hand (run 005); the busiest-window
   factor comes from register activity of the RTL, which reads power about
   10% higher than gate-level activity. IOVDD and IOVSS are not analysed.
-- Hold slack is 7 ps below release 2.0 (+0.041 ns against +0.048 ns) and
-  the clk insertion 0.23 ns longer (2.79 ns), both inside their targets;
-  the worst current density fell from 91.9% to 77.9%.
 - The bench's own closure-latency check at the pins is loose (10 us), and
   the label pool and the model's deepest cases switch it off while a pass
   closes over a hundred components at once; the 10-cycle target is held by
@@ -226,3 +241,6 @@ or the fill settings. `build/` is never committed.
   frame and update checks only through the records at the end of the run.
   Several fault messages name a record or a time that depends on the
   bench's earlier stimulus.
+- The tie-net lift in the repair on the routed design acts only on tie nets
+  at a router marker; a memory edge that crowds its Metal1 tracks in
+  another layout is mended there, not prevented at placement.
