@@ -25,10 +25,12 @@ rebuilt ones), the busiest-window power factor and every own check with its
 bad input. Commits after 3cdc025 change documents, run records, maps,
 pictures, the record file and the maps' caption only.
 
-Release 2.0 (commit 75a059c) and release 1.1 (commit f736170) stay
-buildable: check out the commit into a folder of its own, link or create an
-empty `build/` there, and run `make signoff`; each rebuilds its own layout,
-views and sign-off.
+Release 2.0 stays buildable from commit 75a059c: check it out into a folder
+of its own, link or create an empty `build/` there, and run `make signoff`,
+which rebuilds its layout, views and sign-off. That was done once in this
+revision's work (78 minutes, SIGNOFF OPEN with the same 29 checks and
+figures as its release run 011; see `runs/016-release-3.0.rst`). Release
+1.1 is at commit f736170 and was not rebuilt since its release run 009.
 
 Changed since release 2.0:
 
