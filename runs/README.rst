@@ -185,6 +185,93 @@ the figure was not measured.
      - 30,781
      - `016 <016-release-3.0.rst>`_
 
+Releases
+--------
+
+Each release is one commit whose ``make signoff``, run in a clean checkout
+with an empty build folder, rebuilds the chip, its views and its sign-off.
+To rebuild an earlier release, check its commit out into a folder of its
+own, give that folder an empty ``build/`` and run ``make signoff`` there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - RTL
+     - Release run
+     - Sign-off
+   * - 1.0
+     - 8eb7660
+     - revision 1 (1ba9b1b)
+     - `008 <008-release.rst>`_
+     - OPEN, routing top layer ('tool:')
+   * - 1.1
+     - f736170
+     - revision 1, metal-only ECO of release 1.0
+     - `009 <009-release-1.1.rst>`_
+     - OPEN, routing top layer ('tool:'); not rebuilt since run 009
+   * - 2.0
+     - 75a059c
+     - revision 2 (d0429d3)
+     - `011 <011-release-2.0.rst>`_
+     - OPEN, routing top layer ('tool:'); rebuilt once during the work
+       on release 3.0 with the same 29 checks and figures
+   * - 3.0
+     - 3cdc025
+     - revision 3 (a2a7d98)
+     - `016 <016-release-3.0.rst>`_
+     - OPEN, routing top layer ('tool:')
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is revision 3, whose merge bounds every label tree by union by
+rank, so no resolve follows more than 16 steps.
+
+- Union by rank bounds the label trees (review row V4 and rows C1 to C3):
+  each root keeps a rank of the current rotation's unions with a rotation
+  tag in its label entry, the resolve loop compares rank and label, and the
+  index pass clears ranks two rotations old. On release 2.0's RTL the
+  staircase of row V4 drops 71 samples with resolves of 80 steps (run 012);
+  on revision 3 it drops none and resolves in 0 steps.
+- The resolver reads no label twice for one step, the pool is refilled as
+  soon as the list holds a label (the emptied-pool case dropped 15 samples
+  on release 2.0), and the default index_holdoff is 3,584 samples.
+- W is 2, the count nearest 32,000 by all cells (31,725 at W = 2, 35,603 at
+  W = 3).
+- The bench gains the staircase, the emptied label pool and the label
+  model's deepest cases; ``make label-search`` runs the model's search.
+- Layout closure (run 015): TopMetal1 is closed to the router outside the
+  clk trunk's corridor, antennas that no diode mends get jumpers on the
+  layer above, and the repair on the routed design routes the tie nets at
+  router markers off Metal1.
+- Against release 2.0: clk insertion +0.23 ns and skew +0.04 ns (the latest
+  sink is behind the merge's current-segment clock gate), hold -2 ps (an
+  SRAM data input at the fast corner), drop +0.02 points on each rail,
+  worst current density 91.9% to 77.8%, setup +18 ps.
+
+Release 2.0
+~~~~~~~~~~~
+
+- Merge rate for every n (review S1 and rows V1 to V13): the merge joins
+  while the run is open, and every case of the merge window bench meets all
+  three forms of the rule.
+- Clock trunk width from the flow itself, with no repair after routing.
+- Current density fixed at the cause, with the TopMetal1 straps of each net
+  75.6 um apart.
+
+Release 1.1 and before
+~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.1 is a metal-only ECO of release 1.0 that brings the last
+  narrow clock trunk wire to twice minimum width (level ``sandfish_eco1``,
+  which has left main with its configuration).
+- Every reset check of the bench fails on a planted fault, every merge
+  register is proved against the RTL, the grid is judged at the fast corner
+  and in the workload's busiest microsecond with maps, and the hand-off
+  views, pinout and integration notes were added.
+
 ``signoff.csv`` holds the main figures of the level as the sign-off
 command wrote them with ``--record``, now from run 016 (release 3.0); run
 015 wrote the same figures in the working tree, and run 011 those of
