@@ -21,6 +21,7 @@ DROP_LIMIT_PCT = 2.0
 # Corners and their core supply
 CORNERS = [("slow", "slow_1p08V_125C", 1.08), ("typ", "typ_1p20V_25C", 1.20), ("fast", "fast_1p32V_m40C", 1.32)]
 POWER_CORNER = "typ"
+FAST_SPEF = "fast_1p32V_m40C.spef"
 POWER_MATCH = 0.005
 
 # Busiest window of the workload
@@ -72,15 +73,11 @@ def read_window_factor(path, def_file):
         fail(f"cannot read the window factor in {path}: {error}")
     if not math.isfinite(factor) or not WINDOW_RANGE[0] <= factor <= WINDOW_RANGE[1]:
         fail(f"window factor {factor} in {path} lies outside {WINDOW_RANGE[0]} to {WINDOW_RANGE[1]}")
-    sha = hashlib.sha256()
-    with open(def_file, "rb") as stream:
-        for block in iter(lambda: stream.read(1 << 20), b""):
-            sha.update(block)
-    if sha.hexdigest() != digest:
+    if def_digest(def_file) != digest:
         fail(f"the window factor in {path} was measured on another layout than {def_file}, run make peak-window")
     print(f"grid: window factor {factor:.3f} from {path}, {result.get('busiest_window', '?')} at the "
           f"{result.get('corner', '?')} corner")
-    return factor
+    return factor, result
 
 
 def lifetime_derate():
@@ -229,11 +226,91 @@ def corner_power(arguments, signoff):
     return power
 
 
+def def_digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def window_activity(window_path, result):
+    """Activity file and pin list of the busiest window, written by the same window run"""
+    folder = os.path.dirname(os.path.abspath(window_path))
+    pins = os.path.join(folder, "pins.txt")
+    if not os.path.exists(pins):
+        fail(f"missing pin list {pins}, run make peak-window")
+    try:
+        start, stop = round(float(result["busiest_from_us"]) * 1e6), round(float(result["busiest_to_us"]) * 1e6)
+    except (KeyError, TypeError, ValueError) as error:
+        fail(f"{window_path} gives no busiest window: {error}")
+    activity = os.path.join(folder, "activity")
+    names = sorted(os.listdir(activity)) if os.path.isdir(activity) else []
+    for name in names:
+        if not name.endswith(".txt"):
+            continue
+        with open(os.path.join(activity, name)) as stream:
+            fields = stream.readline().split()
+        if len(fields) >= 3 and fields[0] == "#" and fields[-2:] == [str(start), str(stop)]:
+            return pins, os.path.join(activity, name)
+    fail(f"no activity file of the busiest window ({start / 1e6:.3f} to {stop / 1e6:.3f} us) in {activity}, run make peak-window")
+
+
+def window_solve(arguments, window_path, result, signoff):
+    """Grid solved with every instance's own power in the busiest window, at the fast corner"""
+    spef = os.path.join(signoff, "parasitics", FAST_SPEF)
+    report = os.path.join(signoff, "report.json")
+    for path in (spef, report):
+        if not os.path.exists(path):
+            fail(f"missing {path}")
+    with open(report) as stream:
+        inputs = json.load(stream).get("inputs", {})
+    if def_digest(arguments.def_file) not in inputs.values():
+        fail(f"sign-off in {signoff} was not run on {arguments.def_file}, so its extraction is of another layout")
+    pins, activity = window_activity(window_path, result)
+    print(f"grid: activity {activity}, parasitics {spef}")
+
+    # Solve both rails in one layout run
+    for net in ("VDD", "VSS"):
+        for kind in ("current", "voltage"):
+            path = os.path.join(arguments.out, f"{net}.{kind}.csv")
+            if os.path.exists(path):
+                os.remove(path)
+    environment = dict(os.environ, GRID_DEF=arguments.def_file, GRID_SPEF=spef, GRID_SDC=arguments.sdc, GRID_PINS=pins,
+                       GRID_ACTIVITY=activity, GRID_OUT=arguments.out)
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "grid_window.tcl")
+    log_path = os.path.join(arguments.out, "window_solve.log")
+    print(f"grid: solving the grid in the busiest window, log {log_path}")
+    with open(log_path, "w") as log:
+        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", script], env=environment,
+                                stdout=log, stderr=subprocess.STDOUT).returncode
+    core_ma = None
+    finished = False
+    with open(log_path) as stream:
+        for line in stream:
+            if line.startswith(("grid:", "layout:")):
+                print(line.rstrip())
+            found = re.match(r"^grid: window core power ([0-9.]+) mW .*, ([0-9.]+) mA at", line)
+            if found:
+                core_ma = float(found.group(2))
+            finished |= line.strip() == "grid: window solve done"
+            if re.match(r"^(Error|\[ERROR)", line):
+                print(f"grid: {line.rstrip()}")
+    if status != 0 or not finished or core_ma is None:
+        fail(f"the window solve failed (exit {status}), see {log_path}")
+    return core_ma
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("ir", help="folder with NET.current.csv and NET.voltage.csv of the sign-off IR run")
+    parser.add_argument("ir", nargs="?", help="folder with NET.current.csv and NET.voltage.csv of the sign-off IR run, "
+                        "for the scaled method")
+    parser.add_argument("--method", choices=["window", "scaled"], default="window",
+                        help="solve the grid with each instance's power in the busiest window, or scale sign-off's average run")
+    parser.add_argument("--sdc", default="constraints/sandfish_func.sdc")
     parser.add_argument("--def", dest="def_file", default="build/flow/results/ihp-sg13g2/sandfish/base/6_final.def")
-    parser.add_argument("--signoff", help="sign-off folder with report.json, parasitics, power and activity (default: above the ir folder)")
+    parser.add_argument("--signoff", help="sign-off folder with report.json, parasitics, power and activity (default: above the "
+                        "ir folder, or build/signoff/sandfish)")
     parser.add_argument("--lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                       "platforms/ihp-sg13g2/lef/sg13g2_tech.lef"))
     parser.add_argument("--supply", type=float, default=1.2, help="VDD of the IR run in volts")
@@ -246,43 +323,60 @@ def main():
 
     if not os.path.exists(arguments.def_file):
         fail(f"missing DEF {arguments.def_file}")
-    window_factor = read_window_factor(arguments.window_factor, arguments.def_file)
-
-    # Workload power behind the currents
-    signoff = arguments.signoff or os.path.dirname(os.path.abspath(arguments.ir.rstrip("/")))
-    report_path = os.path.join(signoff, "report.json")
-    if not os.path.exists(report_path):
-        fail(f"missing sign-off report {report_path}")
-    with open(report_path) as stream:
-        figures = json.load(stream).get("figures", {})
-    if "power_mw" not in figures:
-        fail(f"{report_path} has no power_mw figure")
-    print(f"grid: sign-off's workload power {float(figures['power_mw']):.2f} mW at the {POWER_CORNER} corner")
-
-    # Supply current at each corner
-    # The IR run's currents come from the typical corner's power. The core current of each corner, from the same
-    # activity, scales them, and the largest one times the busiest window's factor is the peak. The scaling takes
-    # every cell's current to move by one factor. At the fast corner the memories' current rises by 1.44 against
-    # 1.12 for the whole core, but the memories draw 3% of it on average.
-    print("grid: computing power at every corner with sign-off's parasitics and activity")
-    power = corner_power(arguments, signoff)
+    window_factor, window = read_window_factor(arguments.window_factor, arguments.def_file)
     volts = {corner: supply for corner, _, supply in CORNERS}
-    if abs(power[POWER_CORNER][0] / float(figures["power_mw"]) - 1.0) > POWER_MATCH:
-        fail(f"the {POWER_CORNER} corner gives {power[POWER_CORNER][0]:.3f} mW, sign-off {float(figures['power_mw']):.3f} mW, "
-             f"so the corner runs do not match sign-off's")
-    core_ma = {corner: (total - pads) / volts[corner] for corner, (total, pads) in power.items()}
-    for corner, name, supply in CORNERS:
-        total, pads = power[corner]
-        print(f"grid: {name} {total:.2f} mW with pads, core {total - pads:.2f} mW, {core_ma[corner]:.2f} mA at {supply:.2f} V")
-    peak_corner = max(core_ma, key=core_ma.get)
-    drop_corner = max(core_ma, key=lambda corner: core_ma[corner] / volts[corner])
-    peak_ma = window_factor * core_ma[peak_corner]
-    current_scale = SCALE * peak_ma / core_ma[POWER_CORNER]
-    drop_scale = SCALE * window_factor * core_ma[drop_corner] / core_ma[POWER_CORNER]
-    print(f"grid: peak core current {peak_ma:.2f} mA, the {peak_corner} corner's times {window_factor:.2f} for the busiest "
-          f"window, so the IR run's currents are scaled by {current_scale:.3f} ({SCALE} times peak)")
-    print(f"grid: drop judged at the {drop_corner} corner, {volts[drop_corner]:.2f} V, where the drop is the largest share of "
-          f"the supply, the IR run's drop scaled by {drop_scale:.3f}")
+
+    if arguments.method == "window":
+        # Each instance's own current in the busiest window
+        signoff = arguments.signoff or "build/signoff/sandfish"
+        core_ma = window_solve(arguments, arguments.window_factor, window, signoff)
+        arguments.ir = arguments.out
+        supply = volts["fast"]
+        peak_corner = drop_corner = "fast"
+        peak_ma = core_ma
+        current_scale = drop_scale = 1.0
+        power = {}
+        print(f"grid: peak core current {peak_ma:.2f} mA in the busiest window at the fast corner, each instance's current "
+              f"solved at {SCALE} times its own")
+    else:
+        if not arguments.ir:
+            fail("the scaled method needs the folder of sign-off's IR run")
+        supply = arguments.supply
+
+        # Workload power behind the currents
+        signoff = arguments.signoff or os.path.dirname(os.path.abspath(arguments.ir.rstrip("/")))
+        report_path = os.path.join(signoff, "report.json")
+        if not os.path.exists(report_path):
+            fail(f"missing sign-off report {report_path}")
+        with open(report_path) as stream:
+            figures = json.load(stream).get("figures", {})
+        if "power_mw" not in figures:
+            fail(f"{report_path} has no power_mw figure")
+        print(f"grid: sign-off's workload power {float(figures['power_mw']):.2f} mW at the {POWER_CORNER} corner")
+
+        # Supply current at each corner
+        # The IR run's currents come from the typical corner's power. The core current of each corner, from the same
+        # activity, scales them, and the largest one times the busiest window's factor is the peak. The scaling takes
+        # every cell's current to move by one factor. At the fast corner the memories' current rises by 1.44 against
+        # 1.12 for the whole core, but the memories draw 3% of it on average.
+        print("grid: computing power at every corner with sign-off's parasitics and activity")
+        power = corner_power(arguments, signoff)
+        if abs(power[POWER_CORNER][0] / float(figures["power_mw"]) - 1.0) > POWER_MATCH:
+            fail(f"the {POWER_CORNER} corner gives {power[POWER_CORNER][0]:.3f} mW, sign-off {float(figures['power_mw']):.3f} mW, "
+                 f"so the corner runs do not match sign-off's")
+        core_ma = {corner: (total - pads) / volts[corner] for corner, (total, pads) in power.items()}
+        for corner, name, corner_supply in CORNERS:
+            total, pads = power[corner]
+            print(f"grid: {name} {total:.2f} mW with pads, core {total - pads:.2f} mW, {core_ma[corner]:.2f} mA at {corner_supply:.2f} V")
+        peak_corner = max(core_ma, key=core_ma.get)
+        drop_corner = max(core_ma, key=lambda corner: core_ma[corner] / volts[corner])
+        peak_ma = window_factor * core_ma[peak_corner]
+        current_scale = SCALE * peak_ma / core_ma[POWER_CORNER]
+        drop_scale = SCALE * window_factor * core_ma[drop_corner] / core_ma[POWER_CORNER]
+        print(f"grid: peak core current {peak_ma:.2f} mA, the {peak_corner} corner's times {window_factor:.2f} for the busiest "
+              f"window, so the IR run's currents are scaled by {current_scale:.3f} ({SCALE} times peak)")
+        print(f"grid: drop judged at the {drop_corner} corner, {volts[drop_corner]:.2f} V, where the drop is the largest share of "
+              f"the supply, the IR run's drop scaled by {drop_scale:.3f}")
 
     # Limits
     derate = lifetime_derate()
@@ -454,9 +548,9 @@ def main():
         for number, row in read_rows(path, ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]):
             x, y, voltage = (number_of(row[index], path, number) for index in (3, 4, 5))
             if net == "VDD":
-                if voltage > arguments.supply + 1e-6:
-                    fail(f"{row[0]}/{row[1]} is at {voltage} V, above the {arguments.supply} V supply")
-                drop = (arguments.supply - voltage) * drop_scale
+                if voltage > supply + 1e-6:
+                    fail(f"{row[0]}/{row[1]} is at {voltage} V, above the {supply} V supply")
+                drop = (supply - voltage) * drop_scale
             else:
                 if voltage < -1e-6:
                     fail(f"{row[0]}/{row[1]} is at {voltage} V, below ground")
@@ -478,7 +572,7 @@ def main():
 
     # Map data for the pictures
     maps["current_density"] = density_map
-    summary.update(peak_corner=peak_corner, peak_ma=peak_ma, window_factor=window_factor, scale=SCALE,
+    summary.update(method=arguments.method, peak_corner=peak_corner, peak_ma=peak_ma, window_factor=window_factor, scale=SCALE,
                    drop_corner=drop_corner, supply_v=volts[drop_corner], drop_limit_mv=10.0 * DROP_LIMIT_PCT * volts[drop_corner],
                    density_worst=numpy.nanmax(density_map) if numpy.isfinite(density_map).any() else 0.0,
                    x0_um=extent[0], y0_um=extent[1], pixel_um=pixel_um, power_mw={corner: power[corner] for corner in power})

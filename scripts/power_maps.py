@@ -189,6 +189,7 @@ def main():
     summary = json.loads(str(data["summary"]))
     corner = f"{summary['drop_corner']} {summary['supply_v']:.2f} V"
     load = f"{summary['scale']} x {summary['peak_ma']:.1f} mA"
+    method = "busiest window" if summary.get("method", "scaled") == "window" else "scaled average"
     print(f"maps: {arguments.run}, {load}")
 
     # Drop of each rail
@@ -198,13 +199,13 @@ def main():
         top = round_up(max(worst, 0.1))
         draw(os.path.join(arguments.out, f"{net}_drop.png"), spread(data[f"{net}_drop_mv"], 3), summary, top, "mV",
              numpy.linspace(0.0, top, 5), f"{net} drop, {arguments.run}, {corner}, {load}",
-             f"worst {worst:.2f} mV ({100.0 * worst / 1e3 / summary['supply_v']:.2f}% of supply), limit 2%")
+             f"worst {worst:.2f} mV ({100.0 * worst / 1e3 / summary['supply_v']:.2f}% of supply), limit 2%, {method}")
 
     # Current density
     worst = 100.0 * summary["density_worst"]
     draw(os.path.join(arguments.out, "current_density.png"), 100.0 * spread(data["current_density"], 1), summary, 100.0,
          "%", [0, 25, 50, 75, 100], f"Current density, {arguments.run}, {summary['peak_corner']}, {load}",
-         f"worst {worst:.1f}% of the allowed density, VDD and VSS")
+         f"worst {worst:.1f}% of allowed density (VDD, VSS), {method}")
 
 
 if __name__ == "__main__":
