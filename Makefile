@@ -47,9 +47,9 @@ include tools/checks.mk
 include tools/views.mk
 include tools/power.mk
 
-.PHONY: own-checks own-checks-bad check-clock-tree check-outline check-grid-density check-routing-layers check-topmetal2-spacing
+.PHONY: own-checks own-checks-bad check-clock-tree check-outline check-grid-density check-grid-scaled check-io-supply check-routing-layers check-topmetal2-spacing
 
-own-checks: check-clock-tree check-outline check-grid-density check-routing-layers check-topmetal2-spacing check-scan-shift check-x-after-reset
+own-checks: check-clock-tree check-outline check-grid-density check-grid-scaled check-io-supply check-routing-layers check-topmetal2-spacing check-scan-shift check-x-after-reset
 
 # Insertion and skew in func at the slow corner, clock slew wherever the constraints limit it
 check-clock-tree: $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),check-clock-tree-$(mode)-$(corner)))
@@ -60,8 +60,16 @@ check-clock-tree-%:
 check-outline:
 	$(call layout_check,outline,OUTLINE_DEF=$(FINAL_DEF),scripts/check_outline.tcl)
 
+# Grid solved with each instance's power in the busiest window, and sign-off's average map scaled for comparison
 check-grid-density:
-	@$(PYTHON_EXE) scripts/check_grid_density.py $(SIGNOFF_IR) --def $(FINAL_DEF) --window-factor $(PEAK_WINDOW_FILE) --out $(CHECKS_DIR)/grid
+	@$(PYTHON_EXE) scripts/check_grid_density.py --method window --def $(FINAL_DEF) --signoff $(SIGNOFF_DIR) --window-factor $(PEAK_WINDOW_FILE) --out $(CHECKS_DIR)/grid
+
+check-grid-scaled:
+	@$(PYTHON_EXE) scripts/check_grid_density.py $(SIGNOFF_IR) --method scaled --def $(FINAL_DEF) --window-factor $(PEAK_WINDOW_FILE) --out $(CHECKS_DIR)/grid_scaled
+
+# Pad ring IOVDD and IOVSS at 1.25 times the outputs' peak
+check-io-supply:
+	@$(PYTHON_EXE) scripts/check_io_supply.py --def $(FINAL_DEF) --out $(CHECKS_DIR)/io_supply
 
 check-routing-layers:
 	$(call layout_check,routing_layers,LAYERS_DEF=$(FINAL_DEF),scripts/check_routing_layers.tcl)
@@ -71,9 +79,11 @@ check-routing-layers:
 # Drop and current density maps at 1.25 times peak, from the grid check, with a copy for the documents
 MAPS_DIR ?= $(BUILD)/maps
 MAPS_RUN ?= run 016
-power-maps: check-grid-density
-	@$(PYTHON_EXE) scripts/power_maps.py $(CHECKS_DIR)/grid --run "$(MAPS_RUN)" --out $(MAPS_DIR)
-	cp $(MAPS_DIR)/VDD_drop.png $(MAPS_DIR)/VSS_drop.png $(MAPS_DIR)/current_density.png doc/images/
+# The maps are drawn also where the grid check fails, so that they show the miss, and the target then fails.
+power-maps:
+	@$(MAKE) --no-print-directory check-grid-density; status=$$?; \
+	$(PYTHON_EXE) scripts/power_maps.py $(CHECKS_DIR)/grid --run "$(MAPS_RUN)" --out $(MAPS_DIR) && \
+	cp $(MAPS_DIR)/VDD_drop.png $(MAPS_DIR)/VSS_drop.png $(MAPS_DIR)/current_density.png doc/images/ && exit $$status
 
 check-topmetal2-spacing:
 	@$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(FINAL_GDS) --markers $(CHECKS_DIR)/tm2_markers.gds
@@ -88,12 +98,16 @@ define expect_failure
 endef
 
 own-checks-bad: check-sim-bad
-	@$(PYTHON_EXE) tests/bad_inputs.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --out $(CHECKS_DIR)/bad
+	@$(PYTHON_EXE) tests/bad_inputs.py --def $(FINAL_DEF) --ir $(SIGNOFF_IR) --peak-window $(PEAK_WINDOW_DIR) --out $(CHECKS_DIR)/bad
 	$(call expect_failure,clock_slew,env CLOCK_DEF=$(FINAL_DEF) CLOCK_CONSTRAINTS=$(CHECKS_DIR)/bad/constraints $(LAYOUT_CHECK) scripts/check_clock_tree.tcl,FAIL clock slew in func at slow)
 	$(call expect_failure,outline,env OUTLINE_DEF=$(CHECKS_DIR)/bad/swapped_pads.def $(LAYOUT_CHECK) scripts/check_outline.tcl,FAIL adc_data order on the west edge)
 	$(call expect_failure,pinout,env OUTLINE_DEF=$(FINAL_DEF) OUTLINE_PINOUT=$(CHECKS_DIR)/bad/moved_bond_pad.rst $(LAYOUT_CHECK) scripts/check_outline.tcl,FAIL pinout bond-pad centres)
-	$(call expect_failure,grid_density,$(PYTHON_EXE) scripts/check_grid_density.py $(CHECKS_DIR)/bad/ir/ir --def $(FINAL_DEF) --window-factor $(PEAK_WINDOW_FILE) --out $(CHECKS_DIR)/bad/grid,FAIL VDD TopMetal2 current density)
+	$(call expect_failure,grid_density,$(PYTHON_EXE) scripts/check_grid_density.py $(CHECKS_DIR)/bad/ir/ir --method scaled --def $(FINAL_DEF) --window-factor $(PEAK_WINDOW_FILE) --out $(CHECKS_DIR)/bad/grid,FAIL VDD TopMetal2 current density)
 	$(call expect_failure,window_factor,$(PYTHON_EXE) scripts/check_grid_density.py $(SIGNOFF_IR) --def $(FINAL_DEF) --window-factor $(CHECKS_DIR)/bad/no_window_factor.json --out $(CHECKS_DIR)/bad/grid_window,missing window factor)
+	$(call expect_failure,grid_window,$(PYTHON_EXE) scripts/check_grid_density.py --method window --def $(FINAL_DEF) --signoff $(SIGNOFF_DIR) --window-factor $(CHECKS_DIR)/bad/heavy_window/window_factor.json --out $(CHECKS_DIR)/bad/grid_heavy,FAIL VDD static drop)
+	$(call expect_failure,window_activity,$(PYTHON_EXE) scripts/check_grid_density.py --method window --def $(FINAL_DEF) --signoff $(SIGNOFF_DIR) --window-factor $(CHECKS_DIR)/bad/no_window_activity/window_factor.json --out $(CHECKS_DIR)/bad/grid_no_activity,no activity file of the busiest window)
+	$(call expect_failure,io_ring_open,$(PYTHON_EXE) scripts/check_io_supply.py --def $(CHECKS_DIR)/bad/open_pad_ring.def --out $(CHECKS_DIR)/bad/io_open,rails are open on the south edge)
+	$(call expect_failure,io_board_load,$(PYTHON_EXE) scripts/check_io_supply.py --def $(FINAL_DEF) --load-pf 1000 --out $(CHECKS_DIR)/bad/io_load,FAIL IOVDD drop along the pad ring)
 	$(call expect_failure,routing_layers,env LAYERS_DEF=$(CHECKS_DIR)/bad/signal_on_top_metal.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL TopMetal2 for power only)
 	$(call expect_failure,trunk_width,env LAYERS_DEF=$(CHECKS_DIR)/bad/narrow_trunks.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL clock trunk width)
 	$(call expect_failure,topmetal2_spacing,$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(CHECKS_DIR)/bad/close_strap.def,closer than 5.0 um)

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import shutil
@@ -103,12 +104,58 @@ def heavy_straps(source, target):
     print(f"bad inputs: wrote {target}")
 
 
+def heavy_window(source, target):
+    """The busiest window toggles every pin ten times as often"""
+    result = os.path.join(source, "window_factor.json")
+    for name in ("window_factor.json", "pins.txt"):
+        if not os.path.exists(os.path.join(source, name)):
+            fail(f"missing {os.path.join(source, name)}")
+    with open(result) as stream:
+        window = json.load(stream)
+    start, stop = round(window["busiest_from_us"] * 1e6), round(window["busiest_to_us"] * 1e6)
+    found = None
+    folder = os.path.join(source, "activity")
+    for name in sorted(os.listdir(folder)) if os.path.isdir(folder) else []:
+        with open(os.path.join(folder, name)) as stream:
+            if stream.readline().split()[-2:] == [str(start), str(stop)]:
+                found = os.path.join(folder, name)
+                break
+    if found is None:
+        fail(f"no activity file of the busiest window in {folder}")
+    for kind, scale in (("heavy_window", 10.0), ("no_window_activity", None)):
+        folder = os.path.join(target, kind)
+        os.makedirs(os.path.join(folder, "activity"), exist_ok=True)
+        for name in ("window_factor.json", "pins.txt"):
+            shutil.copy(os.path.join(source, name), folder)
+        for old in os.listdir(os.path.join(folder, "activity")):
+            os.remove(os.path.join(folder, "activity", old))
+        if scale is None:
+            continue
+        with open(found) as stream, open(os.path.join(folder, "activity", os.path.basename(found)), "w") as output:
+            output.write(stream.readline())
+            for line in stream:
+                density, duty = line.split()
+                output.write(f"{scale * float(density):.6g} {duty}\n")
+        print(f"bad inputs: wrote {folder}")
+
+
+def open_pad_ring(definition):
+    """A filler cell of the south edge is missing, so the pad ring's rails are cut there"""
+    match = re.search(r"^\s*- IO_FILL_IO_SOUTH_\S+ sg13g2_Filler\d+ .*\n", definition, re.M)
+    count = re.search(r"^COMPONENTS (\d+) ;", definition, re.M)
+    if not match or not count:
+        fail("no filler on the south edge of the pad ring")
+    definition = definition.replace(match.group(0), "", 1)
+    return definition.replace(count.group(0), f"COMPONENTS {int(count.group(1)) - 1} ;", 1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--ir", required=True)
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--pinout", default="doc/pinout.rst")
+    parser.add_argument("--peak-window", default="build/peak_window")
     parser.add_argument("--out", default="build/checks/bad")
     arguments = parser.parse_args()
 
@@ -118,6 +165,8 @@ def main():
     write(os.path.join(arguments.out, "signal_on_top_metal.def"), signal_on_top_metal(definition))
     write(os.path.join(arguments.out, "narrow_trunks.def"), narrow_trunks(definition))
     write(os.path.join(arguments.out, "moved_bond_pad.rst"), moved_bond_pad(read(arguments.pinout)))
+    write(os.path.join(arguments.out, "open_pad_ring.def"), open_pad_ring(definition))
+    heavy_window(arguments.peak_window, arguments.out)
     heavy_straps(arguments.ir, os.path.join(arguments.out, "ir", "ir"))
     report = os.path.join(os.path.dirname(os.path.abspath(arguments.ir.rstrip("/"))), "report.json")
     shutil.copy(report, os.path.join(arguments.out, "ir", "report.json"))
