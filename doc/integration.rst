@@ -131,8 +131,63 @@ peak power the static drop must stay under 2% on each rail, and the current
 density in every grid wire and via under 60% of the LEF DC limit, after that
 limit is derated for fifteen years of continuous service in a warm cabinet.
 Peak is the core current of the testbench's dense-defect workload at full
-scan rate, at the fast corner and in its busiest microsecond. Decoupling cells are placed in the core where the static drop is
-highest. No value for board decoupling is given yet.
+scan rate, at the fast corner and in its busiest microsecond. The grid is
+solved with every cell and memory at 1.25 times its own power in that
+microsecond, so the memories' burst in the index pass is placed where the
+memories are. Decoupling cells are placed in the core where the static drop
+is highest.
+
+The pad ring carries IOVDD and IOVSS on rails of Metal3 to TopMetal2 that
+run through every pad, filler and corner cell. Its peak is every pad at its
+fastest toggle rate, with the board load of 10 pF on each output (see `Port
+timing`_) and IOVDD at 3.3 V. The rates follow from the clocks and port
+windows in this document:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pads
+     - Fastest change
+     - Toggle rate
+   * - out_clk
+     - every clk edge
+     - 58.75 MHz
+   * - out_data[15:0], out_valid, out_stop
+     - once per out_clk period
+     - 29.38 MHz
+   * - ring_dout
+     - once per ring_clk period
+     - 5 MHz
+   * - clk
+     - every edge
+     - 117.5 MHz
+   * - adc_data[23:0], adc_frame
+     - every adc_clk edge
+     - 50 MHz
+   * - adc_clk, ring_clk
+     - every edge
+     - 50 MHz, 10 MHz
+   * - ring_din, ring_update
+     - once per ring_clk period
+     - 5 MHz
+   * - enc_index, enc_step
+     - 40 ns high and low
+     - 12.5 MHz
+
+The toggle rate counts full cycles, so a pad at 29.38 MHz changes once in
+each 17.02 ns. An output draws its load's charge from IOVDD at each rising
+edge and returns it to IOVSS at each falling edge, so both rails carry the
+same current. The inputs draw almost nothing from IOVDD (the kit gives their
+pads about 1e-7 pJ a transition on it).
+
+At 1.25 times that peak, the 18 outputs other than ring_dout can all change
+on the same clk edge and then take 743 pC from IOVDD at once. To hold IOVDD within 2%
+(66 mV) through that edge you place at least 11.3 nF between IOVDD and IOVSS
+at the package. The east edge carries most of the current (22 of 26 mA), so
+put the largest share at its IOVDD and IOVSS pins (east 19 and east 5). The
+kit gives no on-chip decoupling in its IO cells and no package inductance,
+so the figure assumes none of either.
 
 The maps below show the static drop of each rail and the worst grid current
 density of the two rails, all at 1.25 times peak power. On the drop maps
@@ -450,11 +505,20 @@ Open items
   testbench runs the staircase both ways without a dropped sample. The
   wait for a label when the pool is empty is derived for the densest disk
   only (see *Sandfish-SSA specification*, section Backlog and queue depths).
-* The static drop analysis covers VDD and VSS with ideal supplies at the
-  pads. It leaves out the pads' own current, and IOVDD and IOVSS are not
-  analysed.
-* No value is given for board decoupling, for the duty cycle tolerance or
-  jitter of the input clocks, or for a minimum clock insertion.
+* The static drop analysis of VDD and VSS takes ideal supplies at the
+  bond pads and leaves out the pad cells' own core-side current.
+* The pad ring analysis takes its rails from the pad cells' LEF. The kit
+  gives no current rating for its IO supply pads, no wiring inside the pad
+  cells from the bond pad to the rails and no rails inside the corner
+  cells. The check therefore takes each IO supply pad's limit as its
+  70 um TopMetal2 pin at the pad edge at the allowed density (335.5 mA),
+  joins the rail layers of each cell in parallel, and runs each corner's
+  rails around the corner at the depth where they meet the next cell.
+* In the busiest microsecond, the Metal1 rails on the west edge between the
+  core ring and the first TopMetal1 straps carry more than the allowed
+  current density (see `Measured figures`_).
+* No value is given for the duty cycle tolerance or jitter of the input
+  clocks, or for a minimum clock insertion.
 * scan_en is held constant in each mode's constraints, so its change between
   shift and capture is not timed. No test patterns are delivered.
 
@@ -525,11 +589,45 @@ Each figure is given with the run that measured it. The run records are in
    * - Static drop at 1.25 times peak, fast corner
      - 2%
      - VDD 0.41% (5.38 mV), VSS 0.33% (4.37 mV)
-     - grid check
+     - grid check with sign-off's average map scaled (``make
+       check-grid-scaled``)
    * - Grid current density at 1.25 times peak
      - the allowed density, 60% of the derated LEF limit
      - 77.8% of the allowed density, on the VSS Metal1 rails
-     - grid check
+     - grid check with sign-off's average map scaled
+   * - Core current in the busiest microsecond, fast corner
+     - none
+     - 32.3 mA (42.67 mW), of which the memories draw 14.03 mW
+     - grid check in the busiest window (``make check-grid-density`` at
+       commit fc2368f on run 016's layout)
+   * - Static drop at 1.25 times peak, busiest window, fast corner
+     - 2%
+     - VDD 0.73% (9.64 mV), VSS 0.59% (7.81 mV)
+     - grid check in the busiest window, as above
+   * - Grid current density at 1.25 times peak, busiest window
+     - the allowed density
+     - 127.5% on the VDD Metal1 rails and 123.4% on the VSS Metal1 rails
+       at the west core ring (missed), 99.8% elsewhere, at most 22.3% on
+       TopMetal1, TopMetal2 and the vias
+     - grid check in the busiest window, as above
+   * - Signal pads' current from IOVDD at 1.25 times peak
+     - none
+     - 26.4 mA, of which out_clk 2.76 mA and each out_data bit 1.38 mA
+     - pad ring check (``make check-io-supply`` at commit fc2368f on run
+       016's layout)
+   * - Drop along the pad ring at 1.25 times peak
+     - 2% of 3.3 V
+     - IOVDD 0.059% (1.93 mV), IOVSS 0.052% (1.70 mV)
+     - pad ring check, as above
+   * - Pad ring rail current density at 1.25 times peak
+     - the allowed density
+     - IOVDD 5.0%, IOVSS 3.6%, on Metal3
+     - pad ring check, as above
+   * - Current of each IO supply pad at 1.25 times peak
+     - 335.5 mA (see `Open items`_)
+     - IOVDD east 21.9, north 1.2, west 3.3 mA; IOVSS east 22.7, south 0.6,
+       west 3.1 mA
+     - pad ring check, as above
    * - Decoupling cells
      - none
      - 2,366 ``sg13g2_decap_8`` and 263 ``sg13g2_decap_4``

@@ -1798,43 +1798,86 @@ its current is 11% higher. Run 007 gives:
      - 38.8 mW
      - 29.4 mA
 
-The grid check (``make check-grid-density``) reads the factor from that file
-and fails where the file is missing, cannot be read or belongs to another
-layout, so you must run ``make peak-window`` again whenever the layout
-changes. It computes the power at each corner from sign-off's parasitics and
-activity, takes the largest core current, multiplies it by the factor and
-scales sign-off's currents and drops, which are those of the typical corner,
-to 1.25 times that peak (2.38 times in run 007). It judges the drop against
-the supply of the corner where the drop is the largest share of it, the fast
-corner at 1.32 V. The scaling takes every cell's current to change by the
-same factor. At the fast corner the memories' current rises by 1.44 against
-1.12 for the core, but they draw 3% of the core current on average.
+The grid check (``make check-grid-density``) reads that file and fails where
+it is missing, cannot be read or belongs to another layout, so you must run
+``make peak-window`` again whenever the layout changes. It takes the busiest
+window's activity file, which the same target writes, sets that activity on
+the final layout at the fast corner with sign-off's fast extraction, stops
+the clocks at the clock gates as above, and gives every cell and memory 1.25
+times its own power in that window. The pad cells get none, because their
+current does not flow in the core grid. The solver then feeds each rail from
+the bond pads of its six supply pads, which are the supply pins of the
+layout, and the check judges the drop against 1.32 V and the current of
+every grid wire and via against the limits above. A missing input, a pin of
+the window that the layout lacks or a solve that ends early fails the check.
 
-At 1.25 times peak, run 007 has a static drop of 5.88 mV (0.45%) on VDD and
-4.48 mV (0.34%) on VSS, and its worst current density is 89.4% of the allowed
-density (60% of the derated limit), on the VDD Metal1 rails. The 100 mA used
-to size the grid above is about three times the peak.
+In the busiest window of run 016's layout (438.65 us to 439.65 us) the core
+draws 42.67 mW at the fast corner, 32.3 mA, of which the feature memories
+draw 3.42 mW each and the label memory 2.68 mW, against 0.34 mW for all
+memories on average. At 1.25 times that, the drop is 9.64 mV (0.73%) on VDD
+and 7.81 mV (0.59%) on VSS. The Metal1 rails on the west edge between the
+core ring (x 335 um) and the first TopMetal1 strap (x 418 um) carry up to
+0.382 mA/um (127.5% of the allowed density) on VDD and 0.370 mA/um (123.4%)
+on VSS, between y 1,120 um and 1,290 um, beside the west VDD and VSS pads.
+No cell there draws that current: the rails run from the via stacks of the
+ring to those of the strap, so they carry part of the current that the ring
+passes on to the strap, in parallel with the TopMetal2 straps. Elsewhere the
+worst is 99.8%, at x 464 um, y 2,102 um.
 
-The memories are the exception. In the busiest 100 ns found in run 005, the
-index pass reads the label and feature memories every cycle, and they draw
-23 mW at the fast corner against 0.5 mW on average, while the core draws
-35.8 mA. That
-current is concentrated at the memories, where scaling the average map would
-not put it, so the grid was solved once for that window with each cell's own
-power at 1.25 times. It gives a drop of 6.85 mV (0.52%) on VDD and 4.61 mV
-(0.35%) on VSS, and at most 67.1% of the current density limit (VDD Metal1),
-within both limits. The grid check does not repeat that case, because it
-needs a simulation of the window.
+The window is 1 us long, so it averages the burst over about 120 cycles. In
+the busiest 100 ns found in run 005, the index pass read the label and
+feature memories every cycle, and they drew 23 mW at the fast corner while
+the core drew 35.8 mA. That window, solved once by hand on run 005's layout
+with each cell's own power at 1.25 times, gave 6.85 mV (0.52%) on VDD,
+4.61 mV (0.35%) on VSS and at most 67.1% of the allowed density. The check
+solves no window shorter than 1 us, so a shorter burst is averaged.
 
-``make power-maps`` draws the maps below from the grid check's results. They
-show run 009 (release 1.1) at 1.25 times peak at the fast corner. Dark grey marks places without a cell pin (drop) or a grid wire
-(current density).
+The earlier method stays as ``make check-grid-scaled``. It computes the power
+at each corner from sign-off's parasitics and activity, takes the largest
+core current, multiplies it by the factor and scales sign-off's currents and
+drops, which are those of the typical corner, to 1.25 times that peak. It
+takes every cell's current to change by one factor, so it spreads the
+memories' burst over the whole core. At 1.25 times peak, run 007 had a drop
+of 5.88 mV (0.45%) on VDD and 4.48 mV (0.34%) on VSS and at most 89.4% of
+the allowed density (VDD Metal1 rails). On run 016's layout it gives 29.5 mA,
+5.38 mV (0.41%) on VDD, 4.37 mV (0.33%) on VSS and at most 77.8% of the
+allowed density (VSS Metal1 rails at x 464 um, y 2,102 um).
+
+``make power-maps`` draws the maps below from the window solve, also where
+the check fails, and names the run and the method in each title. Dark grey
+marks places without a cell pin (drop) or a grid wire (current density).
 
 .. image:: images/VDD_drop.png
 
 .. image:: images/VSS_drop.png
 
 .. image:: images/current_density.png
+
+Pad ring supplies
+~~~~~~~~~~~~~~~~~
+
+IOVDD and IOVSS run as rails through every cell of the pad ring, on Metal3,
+Metal4, Metal5, TopMetal1 (two bars of 25.5 um for IOVDD, bars of 25.5, 25.5
+and 8 um for IOVSS) and TopMetal2, and enter at the three IOVDD and three
+IOVSS pads. ``make check-io-supply`` reads the ring's cells from the final
+DEF, fails where the ring has a gap or a cell without both rails, and builds
+the rails from the pad cells' LEF with the kit's sheet resistances, all
+layers of a rail in parallel. Each signal pad draws, at its centre, 1.25
+times its current at the fastest toggle rate given in *Sandfish-SSA
+integration notes*, section Supplies and decoupling: its load's charge at
+3.3 V and its own energy on IOVDD from the typical-corner pad Liberty at the
+10 pF board load. Each IO supply pad holds its rail at 3.3 V or 0 V. The
+check judges the drop along each rail against 2% of 3.3 V, the current
+density in every layer of the rail against the limits of `Budgets`_, and
+the current of each IO supply pad against its 70 um TopMetal2 pin at the
+pad edge at the same density (335.5 mA), because the kit gives no rating
+for the pad. It also gives the charge of one beat of the outputs and the
+decoupling that holds IOVDD within 2% through it.
+
+On run 016's layout the signal pads draw 26.4 mA, nearly all in the
+outputs on the east edge. The drop is 1.93 mV (0.059%) on IOVDD and 1.70 mV
+(0.052%) on IOVSS, the rails carry at most 5.0% of the allowed density, and
+the east IOVDD and IOVSS pads carry 21.9 mA and 22.7 mA.
 
 
 Clock tree
