@@ -8,7 +8,10 @@ import re
 import sys
 from collections import defaultdict
 
-import numpy
+# Keep the solve on one thread, because the ring's matrix is small and further threads only spin.
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy  # noqa: E402
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_grid_density import DENSITY_SHARE, DROP_LIMIT_PCT, SCALE, lifetime_derate, read_limits  # noqa: E402
