@@ -23,7 +23,10 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0
   -connect_to_pads
 
 # Metal1 rails
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+# The rails stop at the core edge and take their current from the straps only. Joined to the core ring, the
+# rails beside the west supply pads carried ring current to the first straps, 127.5% of the allowed density
+# in the busiest window.
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Vertical TopMetal1 straps
 # Straps alternate every 37.8 um, and the core centre falls in the middle of a gap, so that the clock trunk
