@@ -98,6 +98,35 @@ own-checks-bad: check-sim-bad
 	$(call expect_failure,trunk_width,env LAYERS_DEF=$(CHECKS_DIR)/bad/narrow_trunks.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL clock trunk width)
 	$(call expect_failure,topmetal2_spacing,$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(CHECKS_DIR)/bad/close_strap.def,closer than 5.0 um)
 
+# Proofs on the RTL for mutants that no input of the operating range exposes
+PROOFS_DIR ?= $(BUILD)/proofs
+PROOF_RUNS = scan_gate:range
+
+.PHONY: proofs proofs-bad
+
+proofs:
+	@mkdir -p $(PROOFS_DIR)
+	@for run in $(PROOF_RUNS); do \
+	  name=$${run%%:*}; task=$${run##*:}; \
+	  echo "proof: $$name $$task"; \
+	  (cd proofs/$$name && sby -f -d $(abspath $(PROOFS_DIR))/$${name}_$$task $$name.sby $$task) > $(PROOFS_DIR)/$${name}_$$task.log 2>&1; \
+	  grep -E "summary: engine|DONE" $(PROOFS_DIR)/$${name}_$$task.log; \
+	  grep -q "DONE (PASS, rc=0)" $(PROOFS_DIR)/$${name}_$$task.log || { echo "proof: FAIL $$name $$task"; exit 1; }; \
+	done
+
+# Each proof without its operating range or its invariant, where it must not pass
+PROOF_BAD_RUNS = scan_gate:shift:FAIL scan_gate:bare:UNKNOWN
+
+proofs-bad:
+	@mkdir -p $(PROOFS_DIR)
+	@for run in $(PROOF_BAD_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; task=$${rest%%:*}; want=$${rest##*:}; \
+	  echo "proof: $$name $$task must end $$want"; \
+	  (cd proofs/$$name && sby -f -d $(abspath $(PROOFS_DIR))/$${name}_$$task $$name.sby $$task) > $(PROOFS_DIR)/$${name}_$$task.log 2>&1; \
+	  grep -E "summary: engine|failed assertion|DONE" $(PROOFS_DIR)/$${name}_$$task.log; \
+	  grep -q "DONE ($$want" $(PROOFS_DIR)/$${name}_$$task.log || { echo "proof: FAIL $$name $$task did not end $$want"; exit 1; }; \
+	done
+
 # check the bench on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
