@@ -1711,6 +1711,112 @@ module sandfish_tb;
     latency_checks = 1;
   endtask
 
+  // The same split run in four rounds, each behind an index entry that waits
+  // for the pass of the rotation before. A round makes three union sets, two
+  // by the runs over bins 0 to 2 and 4 to 6 and one by the run over bins 4 to
+  // 10 after them, so the four rounds put the set that the split run's own
+  // entry resolves behind at each of the four places of the union queue.
+  task automatic test_union_set_rounds();
+    settings_t quick = short_settings();
+    defect_t pits[$];
+    defect_t runs[$];
+    quick.gap = 0;
+    quick.index_holdoff = 16;
+    note("split run resolved behind its union set, at each place of the union queue");
+    pits = '{defect(2, 2, STYLE_PIT), defect(4, 4, STYLE_PIT), defect(6, 6, STYLE_PIT), defect(9, 9, STYLE_PIT)};
+    runs = '{defect(0, 2, STYLE_LIGHT), defect(4, 6, STYLE_LIGHT), defect(8, 10, STYLE_LIGHT)};
+    load_at_index(quick);
+
+    // Index entries that wait for a pass close their components later than the latency margin.
+    latency_checks = 0;
+    for (int round = 0; round < 4; round++) begin
+      push_rotation(2);
+      push_rotation(10, pits);
+      push_rotation(32, runs);
+      push_rotation(32, '{defect(4, 10, STYLE_LIGHT)});
+      push_rotation(64);
+      push_rotation(64);
+    end
+    wait_slots();
+    wait_output_idle();
+    match_records();
+    latency_checks = 1;
+    note($sformatf("union set rounds done, %0d records matched", matched));
+  endtask
+
+  // A component of two segments, over bins 0 to 3 and 11 to 12, gives its
+  // label to three entries of the next list (at bins 0, 2 and 11). A run over
+  // bins 0 to 7 behind an index entry that waits for a pass takes the first
+  // two entries in one window cycle and the pits at bins 5 and 7 in its
+  // second, so that cycle's union set holds the running label, while the
+  // entry at bin 11 resolves behind it. A run over bins 11 and 12 then joins
+  // that entry. A round makes one union set, so four rounds in a row reach
+  // every place of the union queue. The blank rotations of a round make up
+  // for its short ones, so that the index entries catch up with the passes.
+  task automatic test_running_label_rounds();
+    settings_t quick = short_settings();
+    quick.gap = 0;
+    quick.index_holdoff = 16;
+    note("entry resolved behind a union set that holds the running label, at each place of the union queue");
+    load_at_index(quick);
+    wait_output_idle();
+    match_records();
+
+    // Index entries that wait for a pass close their components later than the latency margin.
+    latency_checks = 0;
+    for (int round = 0; round < 4; round++) begin
+      push_rotation(2);
+      push_rotation(28, '{defect(0, 12, STYLE_LIGHT)});
+      push_rotation(14, '{defect(0, 3, STYLE_LIGHT), defect(11, 12, STYLE_LIGHT)});
+      push_rotation(14, '{defect(0, 0, STYLE_PIT), defect(2, 3, STYLE_PIT), defect(5, 5, STYLE_PIT),
+                          defect(7, 7, STYLE_PIT), defect(9, 9, STYLE_PIT), defect(11, 12, STYLE_PIT)});
+      push_rotation(32, '{defect(0, 7, STYLE_LIGHT), defect(11, 12, STYLE_LIGHT)});
+      push_rotation(64);
+      push_rotation(64);
+    end
+    wait_slots();
+    wait_output_idle();
+    match_records();
+    latency_checks = 1;
+    note($sformatf("running label rounds done, %0d records matched", matched));
+  endtask
+
+  // After a restart labels are taken in ascending order, so the pit at bin 14
+  // holds a lower label than the run over bins 10 to 12 that comes a rotation
+  // later. In the next rotation the pit at bin 10 takes the run's label into
+  // the list at its sixth place, and the segment over bins 12 to 14 then makes
+  // that label a child of the pit's. A run over bins 0 to 10 behind an index
+  // entry that waits for a pass reaches the sixth entry as soon as it is
+  // fetched, and must join the pit's root through it.
+  task automatic test_child_label_at_fetch();
+    settings_t quick = short_settings();
+    defect_t listed[$];
+    quick.gap = 0;
+    quick.index_holdoff = 16;
+    note("sixth list entry whose label became a child after its segment was written");
+    for (int k = 0; k < 5; k++)
+      listed.push_back(defect(2 * k, 2 * k, STYLE_PIT));
+    listed.push_back(defect(10, 10, STYLE_PIT));
+    listed.push_back(defect(12, 14, STYLE_LIGHT));
+    load_at_index(quick);
+    wait_output_idle();
+    match_records();
+    pulse_adc_rst(200.0, 0.0);
+    push_bins(0, 2);
+    push_idle(420);
+    push_rotation(64);
+    push_rotation(2);
+    push_rotation(16, '{defect(14, 14, STYLE_PIT)});
+    push_rotation(16, '{defect(10, 12, STYLE_LIGHT), defect(14, 14, STYLE_PIT)});
+    push_rotation(16, listed);
+    push_rotation(64, '{defect(0, 10, STYLE_LIGHT)});
+    push_rotation(64);
+    push_rotation(64);
+    wait_slots();
+    wait_output_idle();
+    match_records();
+  endtask
+
   // cases of the merge that joins while the run is open
   task automatic test_merge_open_run();
     note("merge of open runs: gap bursts, short rotations, a take-over with every entry undecided, arc order");
@@ -2009,6 +2115,42 @@ module sandfish_tb;
     push_rotation(64, '{defect(20, 21, STYLE_PIT), defect(44, 44, STYLE_PARTICLE)});
     push_rotation(64, '{defect(21, 22, STYLE_PIT)});
     read_status($sformatf("%s in an open run over 13 components", which), 64);
+  endtask
+
+  // A run over 64 pits, which the window joins while the run is open, so the
+  // merge releases the segment in its take-over cycle (form 2 of the rate
+  // rule). adc_rst_n soon after must find the run and its pits as one
+  // component.
+  //
+  // Assert adc_rst_n 375 ns after the mark, so that the restart reaches the
+  // merge 29 cycles after the take-over. A window that left the pits to the
+  // cycles after take-over would still be joining them then, at W = 2 a
+  // cycle for 32 cycles.
+  real takeover_reset_ns = 375.0;
+
+  task automatic test_reset_after_takeover(int mark);
+    settings_t s = short_settings();
+    defect_t pits[$];
+    int last = 20 + 2 * 63;
+    s.gap = 0;
+    note("adc_rst_n just after the take-over of a run that joined 64 pits while open");
+    for (int k = 0; k < 64; k++)
+      pits.push_back(defect(20 + 2 * k, 20 + 2 * k, STYLE_PIT));
+    load_at_index(s);
+    push_rotation(160, pits);
+    push_index();
+    push_bins(0, last + 2, '{defect(19, last, STYLE_LIGHT)});
+    push_mark(mark);
+    push_bins(last + 2, 158 - last);
+    wait_mark(mark);
+    #(takeover_reset_ns);
+    pulse_adc_rst(200.0, 0.0);
+    push_bins(0, 2);
+    push_idle(420);
+    push_rotation(64, '{defect(20, 21, STYLE_PIT)});
+    push_rotation(64);
+    wait_slots();
+    match_records();
   endtask
 
   task automatic test_overflow();
@@ -2426,6 +2568,7 @@ module sandfish_tb;
 
     test_open_run_reset(RESET_ADC, 221);
     test_open_run_reset(RESET_ADC, 222, 1);
+    test_reset_after_takeover(224);
     finish_test(64);
   endtask
 
@@ -2883,6 +3026,9 @@ module sandfish_tb;
         test_merge_rate();
         test_merge_open_run();
         test_resolve_behind_union();
+        test_union_set_rounds();
+        test_running_label_rounds();
+        test_child_label_at_fetch();
         finish_test(64);
       end
       "merge_open_run": begin
