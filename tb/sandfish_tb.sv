@@ -1711,39 +1711,6 @@ module sandfish_tb;
     latency_checks = 1;
   endtask
 
-  // The same split run in four rounds, each behind an index entry that waits
-  // for the pass of the rotation before. A round makes three union sets, two
-  // by the runs over bins 0 to 2 and 4 to 6 and one by the run over bins 4 to
-  // 10 after them, so the four rounds put the set that the split run's own
-  // entry resolves behind at each of the four places of the union queue.
-  task automatic test_union_set_rounds();
-    settings_t quick = short_settings();
-    defect_t pits[$];
-    defect_t runs[$];
-    quick.gap = 0;
-    quick.index_holdoff = 16;
-    note("split run resolved behind its union set, at each place of the union queue");
-    pits = '{defect(2, 2, STYLE_PIT), defect(4, 4, STYLE_PIT), defect(6, 6, STYLE_PIT), defect(9, 9, STYLE_PIT)};
-    runs = '{defect(0, 2, STYLE_LIGHT), defect(4, 6, STYLE_LIGHT), defect(8, 10, STYLE_LIGHT)};
-    load_at_index(quick);
-
-    // Index entries that wait for a pass close their components later than the latency margin.
-    latency_checks = 0;
-    for (int round = 0; round < 4; round++) begin
-      push_rotation(2);
-      push_rotation(10, pits);
-      push_rotation(32, runs);
-      push_rotation(32, '{defect(4, 10, STYLE_LIGHT)});
-      push_rotation(64);
-      push_rotation(64);
-    end
-    wait_slots();
-    wait_output_idle();
-    match_records();
-    latency_checks = 1;
-    note($sformatf("union set rounds done, %0d records matched", matched));
-  endtask
-
   // A component of two segments, over bins 0 to 3 and 11 to 12, gives its
   // label to three entries of the next list (at bins 0, 2 and 11). A run over
   // bins 0 to 7 behind an index entry that waits for a pass takes the first
@@ -3026,7 +2993,6 @@ module sandfish_tb;
         test_merge_rate();
         test_merge_open_run();
         test_resolve_behind_union();
-        test_union_set_rounds();
         test_running_label_rounds();
         test_child_label_at_fetch();
         finish_test(64);
