@@ -165,7 +165,7 @@ floorplan-check: place
 # the merge's window cycles against the specification's rate
 merge-window: sim-merge-window
 
-ci: function merge-window label-search label-search-bad place placed-timing placed-timing-bad equivalence early floorplan-check
+ci: function merge-window label-search label-search-bad proofs proofs-bad place placed-timing placed-timing-bad equivalence early floorplan-check
 
 test: ci
 
