@@ -40,6 +40,8 @@ package label_model_pkg;
     int new_labels;
     int dropped;
     int waits;
+    int clear_drops;
+    int clear_margin;
     int failures;
   } figures_t;
 
@@ -49,6 +51,20 @@ package label_model_pkg;
     bit lowest_label_rule = 0;
     real cycles_per_bin = 18.8;
     int quiet = 0;
+
+    // Pass and union timing in cycles after the index entry, taken from the RTL at W = 2. The pass
+    // takes label n in cycle n + pass_delay + the resolver's reads at the index. The first union
+    // write of a segment comes union_delay cycles after the end of its run, the others one a cycle.
+    // A clear is dropped when a union writes its label from one cycle before the pass takes it
+    // until the clear would be written.
+    int pass_delay = 3;
+    int union_delay = 2;
+    int clear_early = 1;
+    int clear_late = 5;
+    int index_reads;
+    real segment_cycle;
+    int segment_writes;
+    int cleared_rotation[LABELS];
 
     // label table with tags as stored and the rotation behind each tag
     bit free_label[LABELS];
@@ -105,6 +121,7 @@ package label_model_pkg;
         feature_tag[label] = 0;
         feature_rotation[label] = 0;
         tree_rotation[label] = -1;
+        cleared_rotation[label] = -1;
         free_list.push_back(label);
       end
       previous.delete();
@@ -113,6 +130,7 @@ package label_model_pkg;
       rotation = 0;
       pass_position = LABELS;
       figures = '{default: 0};
+      figures.clear_margin = -1;
       first_failure = "";
     endfunction
 
@@ -140,6 +158,17 @@ package label_model_pkg;
       while (!is_root[node])
         node = parent[node];
       return node;
+    endfunction
+
+    // parent links above a label, without counting them as a resolve
+    function int chain_steps(int label);
+      int node = label;
+      int steps = 0;
+      while (!is_root[node] && steps <= LABELS) begin
+        node = parent[node];
+        steps++;
+      end
+      return steps;
     endfunction
 
     // resolve a list label, one read a step
@@ -211,6 +240,7 @@ package label_model_pkg;
         if (rank[label] != 0 && rank_tag[label] != own && rank_tag[label] != ahead) begin
           rank[label] = 0;
           rank_tag[label] = 0;
+          cleared_rotation[label] = rotation;
         end
       end else begin
         if (union_tag[label] == two_behind) begin
@@ -265,6 +295,32 @@ package label_model_pkg;
       return label;
     endfunction
 
+    // A rank that the pass of this rotation clears, or would clear once it reaches the label
+    function bit clear_pending(int label);
+      bit [1:0] own = rotation[1:0];
+      bit [1:0] ahead = 2'(rotation + 1);
+      if (cleared_rotation[label] == rotation)
+        return 1;
+      return is_root[label] && rank[label] != 0 && rank_tag[label] != own && rank_tag[label] != ahead
+             && feature_rotation[label] >= rotation - 1;
+    endfunction
+
+    // a loser or rank write of the union queue, against the pass's clear of the same label
+    function void union_write(int label);
+      int written = int'(segment_cycle) + union_delay + segment_writes;
+      int taken = label + pass_delay + index_reads;
+      int margin = written - taken;
+      segment_writes++;
+      if (!clear_pending(label) || margin < -clear_early || margin > clear_late)
+        return;
+      figures.clear_drops++;
+      if (figures.clear_margin < 0 || (margin - 2) * (margin - 2) < (figures.clear_margin - 2) * (figures.clear_margin - 2))
+        figures.clear_margin = margin;
+      if (quiet > 0)
+        $display("search: rotation %0d, clear of label %0d dropped, union written %0d cycles after the pass took it",
+                 rotation, label, margin);
+    endfunction
+
     // one window cycle over roots that may repeat
     function int window_cycle(int candidates[$]);
       int roots[$];
@@ -304,6 +360,7 @@ package label_model_pkg;
         int loser = roots[i];
         if (loser == winner)
           continue;
+        union_write(loser);
         if (height_of(loser) + 1 > height)
           height = height_of(loser) + 1;
         losers += losers_of(loser) + 1;
@@ -322,6 +379,7 @@ package label_model_pkg;
       if (tie && !lowest_label_rule) begin
         if (top + 1 > RANK_MAX)
           fail($sformatf("rank of label %0d rises past %0d", winner, RANK_MAX));
+        union_write(winner);
         rank[winner] = top + 1;
         rank_tag[winner] = rotation[1:0];
         rank_rotation[winner] = rotation;
@@ -402,10 +460,14 @@ package label_model_pkg;
         resolved.push_back(0);
 
       // load the wrap registers
+      index_reads = 0;
       if (count > 0) begin
+        index_reads += 2 + chain_steps(previous[count - 1].label) + chain_steps(previous[0].label);
         void'(resolve(previous[count - 1].label));
         void'(resolve(previous[0].label));
       end
+      for (int i = 0; i < count && i < 4 * window; i++)
+        index_reads += 1 + chain_steps(previous[i].label);
 
       next = 0;
       foreach (layout.segments[s]) begin
@@ -418,6 +480,8 @@ package label_model_pkg;
         int label;
 
         pass_to(int'(first * cycles_per_bin));
+        segment_cycle = (last + layout.gap + 2) * cycles_per_bin;
+        segment_writes = 0;
 
         // pass entries that end before the segment
         while (next < count && previous[next].last < first) begin

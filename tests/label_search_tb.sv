@@ -14,6 +14,7 @@ module label_search_tb;
   int seed = 1;
   bit lowest_label_rule = 0;
   string case_out = "";
+  string clear_out = "";
   string case_in = "";
   int failed = 0;
 
@@ -255,6 +256,25 @@ module label_search_tb;
     return run;
   endfunction
 
+  // Rank clear against a union. Fillers at the default gap take the first labels, three pits
+  // follow at the pair's bin, the next rotation joins the first two and raises the rank of
+  // their root, and the rotation after it joins that root with the third pit. The filler count
+  // sets the root's label and so the cycle in which the pass takes it.
+  function automatic run_t rank_clear(int fillers, int pair);
+    run_t run;
+    span_t spans[$];
+    for (int k = 0; k < fillers; k++)
+      spans.push_back(span(pair + 9 + 3 * k, pair + 9 + 3 * k));
+    run.push_back(wrapped(1, spans, 0));
+    spans = '{span(pair, pair), span(pair + 3, pair + 3), span(pair + 6, pair + 6)};
+    run.push_back(wrapped(1, spans, 0));
+    spans = '{span(pair, pair + 3), span(pair + 6, pair + 6)};
+    run.push_back(wrapped(1, spans, 0));
+    spans = '{span(pair + 3, pair + 6)};
+    run.push_back(wrapped(1, spans, 0));
+    return run;
+  endfunction
+
   function automatic run_t random_layouts(int count, int longest, int widest);
     run_t run;
     for (int t = 0; t < count; t++)
@@ -309,10 +329,63 @@ module label_search_tb;
   endfunction
 
   function automatic void report(string name, int window, int count, figures_t figures);
-    $display("FIGURE label_search w%0d %s rotations=%0d steps=%0d height=%0d rank=%0d rotation_steps=%0d resolves=%0d window_cycles=%0d new_labels=%0d waits=%0d dropped=%0d failures=%0d",
+    $display("FIGURE label_search w%0d %s rotations=%0d steps=%0d height=%0d rank=%0d rotation_steps=%0d resolves=%0d window_cycles=%0d new_labels=%0d waits=%0d dropped=%0d clear_drops=%0d failures=%0d",
              window, name, count, figures.steps, figures.height, figures.rank, figures.rotation_steps,
              figures.resolves, figures.window_cycles, figures.new_labels, figures.waits, figures.dropped,
-             figures.failures);
+             figures.clear_drops, figures.failures);
+  endfunction
+
+  // Search the rank clear layouts for the union nearest the middle of the clear's cycles
+  run_t clear_run;
+  int clear_fillers;
+  int clear_pair;
+  int clear_margin;
+
+  function automatic void clear_search(int window);
+    int found = 0;
+    clear_margin = -100;
+    for (int pair = 0; pair <= 12; pair++) begin
+      for (int fillers = 0; pair + 9 + 3 * (fillers - 1) <= LAST_BIN - 6; fillers++) begin
+        run_t run = rank_clear(fillers, pair);
+        figures_t figures = replay(run, window);
+        if (figures.failures > 0) begin
+          $display("ERROR rank clear search at %0d fillers, pair at bin %0d: %0d failures", fillers, pair,
+                   figures.failures);
+          failed = 1;
+        end
+        if (figures.clear_drops == 0)
+          continue;
+        found++;
+        if (clear_margin == -100 || (figures.clear_margin - 2) * (figures.clear_margin - 2)
+                                    < (clear_margin - 2) * (clear_margin - 2)) begin
+          clear_margin = figures.clear_margin;
+          clear_fillers = fillers;
+          clear_pair = pair;
+          clear_run = run;
+        end
+      end
+    end
+    $display("search: rank clear at W = %0d, %0d layouts drop a clear", window, found);
+    if (found == 0) begin
+      $display("ERROR rank clear search at W = %0d finds no layout that drops a clear", window);
+      failed = 1;
+      return;
+    end
+    $display("FIGURE label_search w%0d clear fillers=%0d pair=%0d margin=%0d layouts=%0d", window, clear_fillers,
+             clear_pair, clear_margin, found);
+  endfunction
+
+  function automatic void write_clear_case(string path, int window);
+    int fd = $fopen(path, "w");
+    $fdisplay(fd, "# Rank clear dropped behind a union, found by the label search");
+    $fdisplay(fd, "# %0d fillers, pair at bin %0d, union %0d cycles after the pass takes the root at W = %0d", clear_fillers,
+              clear_pair, clear_margin, window);
+    $fdisplay(fd, "# rotation GAP FIRST-LAST ...");
+    $fdisplay(fd, "window %0d", window);
+    foreach (clear_run[t])
+      $fdisplay(fd, "rotation %0d%s", clear_run[t].gap, segments_text(clear_run[t]));
+    $fclose(fd);
+    $display("search: rank clear case at W = %0d written to %s", window, path);
   endfunction
 
   function automatic void run_scenario(string name, run_t run, int window);
@@ -479,6 +552,7 @@ module label_search_tb;
     void'($value$plusargs("iterations=%d", iterations));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case_out=%s", case_out));
+    void'($value$plusargs("clear_out=%s", clear_out));
     lowest_label_rule = $test$plusargs("lowest_label_rule");
     void'($urandom(seed));
     $display("search: %s rule, %0d rotations a scenario, seed %0d",
@@ -494,6 +568,10 @@ module label_search_tb;
       report(case_in, window, run.size(), figures);
       if (figures.failures > 0)
         failed = 1;
+      if ($test$plusargs("clear_case") && figures.clear_drops == 0) begin
+        $display("ERROR %s drops no rank clear", case_in);
+        failed = 1;
+      end
       windows.delete();
     end
 
@@ -519,6 +597,13 @@ module label_search_tb;
                  segments_text(worst[t]));
       if (case_out != "")
         write_case($sformatf("%s_w%0d.txt", case_out, window), window);
+    end
+
+    // the rank clear search uses the pass timing of W = 2
+    if (windows.size() > 0 && !lowest_label_rule) begin
+      clear_search(2);
+      if (clear_out != "" && clear_run.size() > 0)
+        write_clear_case($sformatf("%s_w2.txt", clear_out), 2);
     end
 
     if (failed)
