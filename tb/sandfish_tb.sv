@@ -1430,10 +1430,14 @@ module sandfish_tb;
       replay_label_case($sformatf("tests/cases/label_worst_w%0d.txt", w), w);
   endtask
 
-  task automatic replay_label_case(string path, int window);
+  task automatic replay_label_case(string path, int window, string name = "");
     settings_t s = RESET_SETTINGS;
     int base;
-    note($sformatf("label model's deepest resolve at W = %0d from %s, 512 bins of 8 samples", window, path));
+    if (name == "") begin
+      name = $sformatf("label_worst_w%0d", window);
+      note($sformatf("label model's deepest resolve at W = %0d from %s, 512 bins of 8 samples", window, path));
+    end else
+      note($sformatf("label model's case %s at W = %0d from %s, 512 bins of 8 samples", name, window, path));
     if (!read_label_case(path, window))
       return;
     note($sformatf("%0d rotations, %0d segments", case_gaps.size(), case_spans.size()));
@@ -1446,7 +1450,7 @@ module sandfish_tb;
     start_core(s, BINS, effective(s).learn_rotations);
     wait_slots();
     base = model.rotation;
-    begin_phase($sformatf("label_worst_w%0d", window));
+    begin_phase(name);
 
     // Each rotation is queued while the one before it runs. A new gap is
     // loaded once the index before it has been taken.
@@ -1470,17 +1474,29 @@ module sandfish_tb;
     note($sformatf("%0d case rotations replayed, %0d records matched so far", case_gaps.size(), matched));
 
     // close everything, then every counter must be clear
-    begin_phase("label_worst_end");
+    begin_phase((name == $sformatf("label_worst_w%0d", window)) ? "label_worst_end" : {name, "_end"});
     finish_test(BINS);
     latency_checks = 1;
     if (last_dropped_samples != 0)
       fail($sformatf("label case: %0d samples dropped", last_dropped_samples));
     if (last_dropped_segments != 0)
       fail($sformatf("label case: %0d segments dropped", last_dropped_segments));
-    $display("FIGURE label_worst_w%0d_rotations %0d", window, case_gaps.size());
-    $display("FIGURE label_worst_w%0d_segments %0d", window, case_spans.size());
-    $display("FIGURE label_worst_w%0d_dropped_samples %0d", window, last_dropped_samples);
-    $display("FIGURE label_worst_w%0d_dropped_segments %0d", window, last_dropped_segments);
+    $display("FIGURE %s_rotations %0d", name, case_gaps.size());
+    $display("FIGURE %s_segments %0d", name, case_spans.size());
+    $display("FIGURE %s_dropped_samples %0d", name, last_dropped_samples);
+    $display("FIGURE %s_dropped_segments %0d", name, last_dropped_segments);
+  endtask
+
+  // Rank clear behind a union: the label model's case in which the index pass
+  // takes a root whose rank the rotation before raised, and a union of the same
+  // rotation raises it again before the pass's clear is written. The clear must
+  // be dropped, which the merge window bench sees inside the design. At the
+  // ports every filler is a record of its own and the pair and its neighbour
+  // one record. +clear_case replays another file.
+  task automatic test_label_clear();
+    string path = "tests/cases/label_clear_w2.txt";
+    void'($value$plusargs("clear_case=%s", path));
+    replay_label_case(path, 2, "label_clear");
   endtask
 
   // the samples of one bin from its first position on
@@ -2897,11 +2913,13 @@ module sandfish_tb;
         test_label_chains();
         test_label_pool();
         test_label_worst();
+        test_label_clear();
       end
       "label_chains": test_label_chains();
       "staircase": test_staircase();
       "label_pool": test_label_pool();
       "label_worst": test_label_worst();
+      "label_clear": test_label_clear();
       "background": test_background();
       "output": test_output();
       "ring": test_ring();

@@ -57,6 +57,15 @@ module merge_window_tb;
   // waits for a label while the pass drains its last frees and the pool is empty
   int run_drain_waits;
 
+  // Rank clears dropped behind a union. The last word that port B wrote to each label is kept,
+  // and a label whose clear was dropped must still hold the union's word when the pass ends.
+  logic [15:0] last_word [512];
+  bit          last_from_union [512];
+  int          run_clear_drops;
+  int          phase_clear_drops;
+  int          dropped_labels[$];
+  bit          pass_was_busy;
+
   // figures of the stretch that the bench names
   int phases_seen;
   string phase;
@@ -100,6 +109,26 @@ module merge_window_tb;
     $display("FIGURE %s_resolve_longest_steps %0d", phase, phase_longest_steps);
     $display("FIGURE %s_resolve_steps %0d", phase, phase_steps);
     $display("FIGURE %s_resolve_rotation_steps_peak %0d", phase, phase_rotation_steps_peak);
+    $display("FIGURE %s_rank_clear_drops %0d", phase, phase_clear_drops);
+    if (phase == "label_clear" && phase_clear_drops == 0)
+      bench.fail("merge window: the label model's rank clear case dropped no rank clear");
+  endfunction
+
+  // The union's word stands at the end of the pass, a root keeping its raised rank or a child
+  function automatic void judge_dropped_clears();
+    foreach (dropped_labels[i]) begin
+      int label = dropped_labels[i];
+      logic [15:0] word = last_word[label];
+      if (!last_from_union[label])
+        bench.fail($sformatf("merge window: label %0d lost its union's word %h after its rank clear was dropped",
+                             label, word));
+      else if (word[15:14] == 2'd1 && word[3:0] == 4'd0)
+        bench.fail($sformatf("merge window: root %0d holds rank 0 after its rank clear was dropped", label));
+      else
+        $display("%t merge window: label %0d keeps the union's word %h through the pass (%s, rank %0d, tag %0d)",
+                 $realtime, label, word, (word[15:14] == 2'd1) ? "root" : "child", word[3:0], word[5:4]);
+    end
+    dropped_labels.delete();
   endfunction
 
   // Judge a requested segment. Forms 1 and 3 hold for every segment, and
@@ -184,6 +213,7 @@ module merge_window_tb;
       phase_longest_steps = 0;
       phase_steps = 0;
       phase_rotation_steps_peak = 0;
+      phase_clear_drops = 0;
     end
     if (occupancy > phase_queue_peak)
       phase_queue_peak = occupancy;
@@ -216,6 +246,30 @@ module merge_window_tb;
     if (bench.dut.u_core.u_merge.label_stall === 1'b1 && bench.dut.u_core.u_merge.pass_state === 2'd2
         && bench.dut.u_core.u_merge.free_total === 11'd0)
       run_drain_waits++;
+
+    // follow port B of the label table and the rank clears that the pass drops
+    if (bench.dut.u_core.u_merge.label_write_valid === 1'b1) begin
+      int label;
+      label = int'(bench.dut.u_core.u_merge.label_write_address);
+      last_word[label] = bench.dut.u_core.u_merge.label_write_data;
+      last_from_union[label] = bench.dut.u_core.u_merge.label_write_union === 1'b1;
+    end
+    if (bench.dut.u_core.u_merge.clear_dropped === 1'b1) begin
+      int label;
+      if (bench.dut.u_core.u_merge.d_valid === 1'b1 && bench.dut.u_core.u_merge.d_check === 1'b1)
+        label = int'(bench.dut.u_core.u_merge.d_address);
+      else
+        label = int'(bench.dut.u_core.u_merge.pass_free_label);
+      run_clear_drops++;
+      phase_clear_drops++;
+      dropped_labels.push_back(label);
+      $display("%t merge window: rank clear of label %0d dropped, %0d in this run", $realtime, label, run_clear_drops);
+    end
+    if (bench.dut.u_core.u_merge.flush === 1'b1)
+      dropped_labels.delete();
+    else if (pass_was_busy && bench.dut.u_core.u_merge.pass_state === 2'd0)
+      judge_dropped_clears();
+    pass_was_busy = bench.dut.u_core.u_merge.pass_state !== 2'd0;
 
     if (watch_left > 0) begin
       if (occupancy > case_peak)
@@ -331,6 +385,11 @@ module merge_window_tb;
     $display("FIGURE run_resolve_steps %0d", run_steps);
     $display("FIGURE run_resolve_rotation_steps_peak %0d", run_rotation_steps_peak);
     $display("FIGURE run_drain_label_waits %0d", run_drain_waits);
+    $display("%t merge window: %0d rank clears dropped behind a union", $realtime, run_clear_drops);
+    $display("FIGURE run_rank_clear_drops %0d", run_clear_drops);
+    if (dropped_labels.size() > 0)
+      bench.fail($sformatf("merge window: %0d dropped rank clears not judged before the end of the run",
+                           dropped_labels.size()));
   end
 
 endmodule
