@@ -57,6 +57,14 @@ module merge_window_tb;
   // waits for a label while the pass drains its last frees and the pool is empty
   int run_drain_waits;
 
+  // Label waits: the cycles in which a segment's last window cycle waits for a new label, and
+  // the longest of them in each stretch and run, against the specification's bound.
+  // +label_wait_bound sets another bound, to see the check fail.
+  int label_wait_bound = 230;
+  int label_wait;
+  int run_label_wait;
+  int phase_label_wait;
+
   // Rank clears dropped behind a union. The last word that port B wrote to each label is kept,
   // and a label whose clear was dropped must still hold the union's word when the pass ends.
   logic [15:0] last_word [512];
@@ -77,6 +85,7 @@ module merge_window_tb;
 
   initial begin
     window = bench.dut.u_core.u_merge.MERGE_WINDOW;
+    void'($value$plusargs("label_wait_bound=%d", label_wait_bound));
     entry_steps = new[4 * window];
   end
 
@@ -110,6 +119,7 @@ module merge_window_tb;
     $display("FIGURE %s_resolve_steps %0d", phase, phase_steps);
     $display("FIGURE %s_resolve_rotation_steps_peak %0d", phase, phase_rotation_steps_peak);
     $display("FIGURE %s_rank_clear_drops %0d", phase, phase_clear_drops);
+    $display("FIGURE %s_label_wait_longest %0d", phase, phase_label_wait);
     if (phase == "label_clear" && phase_clear_drops == 0)
       bench.fail("merge window: the label model's rank clear case dropped no rank clear");
   endfunction
@@ -214,6 +224,7 @@ module merge_window_tb;
       phase_steps = 0;
       phase_rotation_steps_peak = 0;
       phase_clear_drops = 0;
+      phase_label_wait = 0;
     end
     if (occupancy > phase_queue_peak)
       phase_queue_peak = occupancy;
@@ -246,6 +257,19 @@ module merge_window_tb;
     if (bench.dut.u_core.u_merge.label_stall === 1'b1 && bench.dut.u_core.u_merge.pass_state === 2'd2
         && bench.dut.u_core.u_merge.free_total === 11'd0)
       run_drain_waits++;
+
+    // time each segment's wait for a new label
+    if (bench.dut.u_core.u_merge.label_stall === 1'b1 && bench.dut.u_core.u_merge.flush === 1'b0
+        && bench.rst_n === 1'b1) begin
+      label_wait++;
+      if (label_wait > run_label_wait)
+        run_label_wait = label_wait;
+      if (label_wait > phase_label_wait)
+        phase_label_wait = label_wait;
+      if (label_wait == label_wait_bound + 1)
+        bench.fail($sformatf("merge window: a segment waits more than %0d cycles for a new label", label_wait_bound));
+    end else
+      label_wait = 0;
 
     // follow port B of the label table and the rank clears that the pass drops
     if (bench.dut.u_core.u_merge.label_write_valid === 1'b1) begin
@@ -387,6 +411,9 @@ module merge_window_tb;
     $display("FIGURE run_drain_label_waits %0d", run_drain_waits);
     $display("%t merge window: %0d rank clears dropped behind a union", $realtime, run_clear_drops);
     $display("FIGURE run_rank_clear_drops %0d", run_clear_drops);
+    $display("%t merge window: longest wait for a new label %0d cycles (bound %0d)", $realtime, run_label_wait,
+             label_wait_bound);
+    $display("FIGURE run_label_wait_longest %0d", run_label_wait);
     if (dropped_labels.size() > 0)
       bench.fail($sformatf("merge window: %0d dropped rank clears not judged before the end of the run",
                            dropped_labels.size()));
