@@ -92,6 +92,7 @@ LABEL_SEARCH_DIR ?= build/label-search
 LABEL_SEARCH_ARGS ?=
 LABEL_SEARCH_SOURCES = model/label_model_pkg.sv tests/label_search_tb.sv
 LABEL_SEARCH_CASES = $(wildcard tests/cases/label_worst_w*.txt)
+LABEL_CLEAR_CASES = $(wildcard tests/cases/label_clear_w*.txt)
 
 .PHONY: label-search label-search-bad
 
@@ -101,7 +102,8 @@ label-search:
 	@echo "sim: label search $(LABEL_SEARCH_ARGS)"
 	@failed=0; \
 	poppy sim $(LABEL_SEARCH_SOURCES) --top label_search_tb --threads 1 $(LABEL_SEARCH_ARGS) \
-	  +case_out=$(LABEL_SEARCH_DIR)/label_worst > $(LABEL_SEARCH_DIR)/search.log 2>&1; \
+	  +case_out=$(LABEL_SEARCH_DIR)/label_worst +clear_out=$(LABEL_SEARCH_DIR)/label_clear \
+	  > $(LABEL_SEARCH_DIR)/search.log 2>&1; \
 	status=$$?; \
 	grep -E "ERROR|FIGURE|SEARCH" $(LABEL_SEARCH_DIR)/search.log | grep -v "worst rotation" | head -60; \
 	if [ $$status -ne 0 ] || [ "$$(grep -c '^SEARCH PASS$$' $(LABEL_SEARCH_DIR)/search.log)" -ne 1 ]; then \
@@ -116,6 +118,17 @@ label-search:
 	  grep -E "ERROR|FIGURE|SEARCH" $(LABEL_SEARCH_DIR)/$$name.log | head -12; \
 	  if [ $$status -ne 0 ] || [ "$$(grep -c '^SEARCH PASS$$' $(LABEL_SEARCH_DIR)/$$name.log)" -ne 1 ]; then \
 	    echo "sim: FAIL label case $$case, see $(LABEL_SEARCH_DIR)/$$name.log"; failed=1; \
+	  fi; \
+	done; \
+	for case in $(LABEL_CLEAR_CASES); do \
+	  name=$$(basename $$case .txt); \
+	  echo "sim: rank clear case $$case"; \
+	  poppy sim $(LABEL_SEARCH_SOURCES) --top label_search_tb --threads 1 +case=$$case +clear_case \
+	    > $(LABEL_SEARCH_DIR)/$$name.log 2>&1; \
+	  status=$$?; \
+	  grep -E "ERROR|FIGURE|SEARCH|clear of" $(LABEL_SEARCH_DIR)/$$name.log | head -12; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -c '^SEARCH PASS$$' $(LABEL_SEARCH_DIR)/$$name.log)" -ne 1 ]; then \
+	    echo "sim: FAIL rank clear case $$case, see $(LABEL_SEARCH_DIR)/$$name.log"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
