@@ -964,7 +964,12 @@ them and take port B one per cycle after the higher priorities of
 returns. The label may meanwhile have lost a union or had its rank raised,
 so a clear is dropped when port B has written the label as a loser or with a
 rank since the pass's read of it was issued. A clear never changes a rank as
-counted, because the tag that it removes is not the current rotation's.
+counted, because the tag that it removes is not the current rotation's. The
+label model's rank clear case reaches this drop at the default settings (see
+`Merge busy time`_). The cover ``rank_clear_dropped`` prints each drop with
+its count in the run wherever the simulator runs cover statements. The
+sign-off's bench build leaves them out, so the merge window bench counts the
+drops of every run itself.
 
 A pass starts in the cycle after its index entry is taken, or after the pass
 before it finishes if that is later, so at most one pass waits. Each pass compares
@@ -1157,8 +1162,8 @@ queue and one list read a cycle beyond it:
      - three cycles per step, at most 48, with up to three chains followed
        side by side, so one entry every 17 cycles at worst
    * - A new label while the pool is empty
-     - until the pass frees its first label, about 330 cycles after the
-       index entry in the densest case (see below)
+     - until the pass frees its first label, at most 306 cycles after the
+       index entry and 231 cycles of waiting (see below)
 
 The longest hold of one entry behind the queues and chains is thus
 51 + 10 + 48 = 109 cycles, at the start of a rotation whose tail and head
@@ -1166,20 +1171,63 @@ labels resolve through 16 steps.
 
 The pool is empty at an index only after rotations that took about 512 new
 labels between them, such as two rotations of 256 one-bin components at
-alternate bins. The rotation that follows needs a new label for each of its
-segments that touches nothing. Its pass frees the components of the older
-of the two rotations, which closed, and at least 255 labels are freed, so
-the first of them is at most the 257th label that the pass reads. With the
-index entry's 51 cycles, the wrap reads and the resolver's reads ahead of
-it, that label is written about 330 cycles after the index entry at most,
-and a refill read brings it to a ready register three cycles later. The
-next labels follow one a cycle. Segments that each need a label come at
-least two bins, 37.6 cycles, apart, so at most eight wait, the one in the
-merge and seven in the segment queue. This relies on the refill rule under
-`Labels`_: with the refill held until the pass has no freed label waiting,
-the wait lasts until the last of the run of freed labels, and the queue
-fills. Inputs that empty the pool with fewer labels to free are not derived
-here.
+alternate bins. The wait that follows is derived here for every way in which
+the pool can empty, with 8 samples per bin, where segments come fastest.
+
+*Labels left to free.* The pass of rotation r frees the labels of the
+components whose last segment lies in rotation r - 2 and the losers of r - 2's
+unions. It keeps the roots of r - 1's components and r - 1's losers (K
+labels), and the labels that r has taken so far (A). Each component or loser
+of one rotation needs a segment bin of its own and a bin beside it, so each
+rotation accounts for at most 256 of them. When a segment of r waits with the
+pool empty, all 512 labels are in use, so K + A + (labels left to free) = 512
+and at least 256 - A labels are left. They are at the top of the label order
+at worst, and the first of them is then label K + A, at most 256 + A. Fewer
+labels to free do not lengthen the wait, because the pool then holds the
+difference, and A grows by as much before a segment waits. The same count
+bounds r - 1's losers by A, because each of them is a component of r - 2 and
+takes one of r - 2's 256 places from the labels to free. The previous list
+of r therefore resolves with at most A steps of r - 1 at the index.
+
+*Segments that wait.* A gap above 0 in r - 1 or r - 2 leaves that rotation at
+most 170 places, so the pool empties only after A = 86 and the wait is short
+(see below). With gap 0 in both, the pits of
+r - 1 and r - 2 cannot fill all 512 bins, because a segment at bin 511 of
+r - 1 touches one at bin 0 of r - 2 across the index, so A is at least 1. The
+first segment that waits is thus the second of r to need a label, at bin 2
+at the earliest, and its run ends after bin 3, at least 4 bins (75 cycles)
+after the index entry. Every further new label takes two more bins (37.6
+cycles) but moves the first label to free by one and adds at most a dozen
+reads to the pass, so the first segment that waits waits longest.
+
+*Pass timing.* At index_holdoff of 3,107 samples or more the pass starts in
+the cycle after the index entry. It reads label n in cycle 1 + n plus one
+cycle for each read of port A by the resolver or the refill and three for
+each label read again. Up to label 256 + A these are at most 10(1 + A) reads
+for the wrap words and the first 4W entries at the index, two for each entry
+that the window passes later (one every two bins), A refill reads, and one
+root refused for its check. Checking the closed root, writing it onto the
+list and the refill read take 8 cycles more. With A = 1 the label arrives at
+most 1 + 257 + 20 + 16 + 1 + 3 + 8 = 306 cycles after the index entry, and
+the segment waits at most 306 - 75 = 231 cycles. At a shorter
+index_holdoff a pass can wait for the pass before it, but only behind a
+rotation shorter than a pass, which keeps few labels. The pool can then be
+empty only while the pass before frees labels, which started a whole short
+rotation earlier, so the wait is not longer.
+
+The worst case is thus the label pool case of the bench: 256 pits at even
+bins that hold labels 256 to 511, 255 pits at odd bins, and then pits at
+even bins that need new labels. The merge window bench measures each wait
+for a new label in every run and fails a wait beyond 231 cycles. In the label
+pool case the pit at bin 2 waits 213 cycles, from 76 to 289 cycles after its
+index entry, and the pits behind it take one label every 5 cycles, because
+each freed label waits for the refill read before it. Segments that each need
+a label come at least two bins, 37.6 cycles, apart, so at most seven wait,
+the one in the merge and six in the segment queue, which holds 8. This relies
+on the refill rule under `Labels`_: with the refill held until the pass has
+no freed label waiting, the wait lasts until the last of the run of freed
+labels, and the queue fills.
+
 The merge then catches up with the run. Previous entries are at least two
 bins apart and each costs the resolver at most 17 reads of port A, at most
 8.5 reads a bin, while a bin takes 18.8 cycles at the scan rate. Segments
@@ -1221,7 +1269,7 @@ nothing else changes.
      - 8
      - the longest hold of one entry, 109 cycles, against segments at least
        16 cycles apart, so at most seven segments wait behind it, and the
-       wait for a new label with the pool empty, with seven in the queue
+       wait for a new label with the pool empty, with six in the queue
 
 Merge busy time
 ~~~~~~~~~~~~~~~
@@ -1374,9 +1422,30 @@ with new labels falling along the angle and three times rising.
      - 3
      - 1
      - 0
+   * - The label model's rank clear case: 163 fillers, then pits at bins 0,
+       3 and 6, the first two joined and the root joined with the third
+     - 0
+     - 1
+     - 0
 
 No bench run followed more than 3 steps in a resolve, against the bound of
 16. The label model's search (``make label-search``) found at most 4.
+
+The rank clear case reaches the clear that a union drops. The model takes
+the pass to read label n in cycle n + 3 after the index entry, plus the
+resolver's reads at the index, and a segment's first union write 2 cycles
+after its run ends, figures taken from the RTL at W = 2. Its search sweeps
+the filler count and the bin of the pits and keeps the layout whose union
+falls nearest the middle of the cycles in which a clear is dropped, from one
+cycle before the pass reads the root to five after. The fillers take labels
+0 to 162, so the pits take 163, 164 and 165. The next rotation joins 163 and
+164 and raises the rank of 163, and in the rotation after it the pass takes
+163 in cycle 170 after the index entry and the union with 165 writes its new
+rank in cycle 172. The clear is dropped, and the merge window bench sees the
+root keep rank 1 with the new rotation's tag through the pass. On the RTL
+every filler count from 158 to 166 drops the clear. With 157 or fewer the
+clear is written before the union, and with 167 or more the union comes
+before the read.
 
 
 Classifier

@@ -60,7 +60,7 @@ module merge_window_tb;
   // Label waits: the cycles in which a segment's last window cycle waits for a new label, and
   // the longest of them in each stretch and run, against the specification's bound.
   // +label_wait_bound sets another bound, to see the check fail.
-  int label_wait_bound = 230;
+  int label_wait_bound = 231;
   int label_wait;
   int run_label_wait;
   int phase_label_wait;
