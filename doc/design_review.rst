@@ -489,11 +489,12 @@ is fixed by revision 3.
      - serious
      - Fixed: a used ready register is refilled as soon as the list holds a
        label, and the pass's next free waits for that read. The label wait
-       is in the backlog table, and the segment queue's depth is checked
-       against it in the densest case.
+       is in the backlog table, derived for every way the pool can empty
+       (at most 231 cycles), and the segment queue's depth is checked
+       against it.
      - +test=label_pool (on release 2.0's RTL the segment queue fills and
        15 samples are dropped); the merge window probe's segment queue
-       check in every run
+       check and its label wait check (231 cycles) in every run
    * - L2
      - The model check was stated against the height over two rotations,
        which every union followed by an index breaks.

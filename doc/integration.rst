@@ -447,9 +447,11 @@ Open items
   document and section).
 * Revision 3 bounds every label tree, so a staircase of segments with
   falling labels no longer makes the merge fall behind the scan; the
-  testbench runs the staircase both ways without a dropped sample. The
-  wait for a label when the pool is empty is derived for the densest disk
-  only (see *Sandfish-SSA specification*, section Backlog and queue depths).
+  testbench runs the staircase both ways without a dropped sample. A
+  segment waits at most 231 cycles for a label when the pool is empty,
+  whichever way the disk empties it, and the segment queue holds the
+  segments behind it (see *Sandfish-SSA specification*, section Backlog and
+  queue depths).
 * The static drop analysis covers VDD and VSS with ideal supplies at the
   pads. It leaves out the pads' own current, and IOVDD and IOVSS are not
   analysed.
