@@ -130,7 +130,7 @@ package label_model_pkg;
       rotation = 0;
       pass_position = LABELS;
       figures = '{default: 0};
-      figures.clear_margin = -1;
+      figures.clear_margin = -100;
       first_failure = "";
     endfunction
 
@@ -314,7 +314,7 @@ package label_model_pkg;
       if (!clear_pending(label) || margin < -clear_early || margin > clear_late)
         return;
       figures.clear_drops++;
-      if (figures.clear_margin < 0 || (margin - 2) * (margin - 2) < (figures.clear_margin - 2) * (figures.clear_margin - 2))
+      if (figures.clear_margin == -100 || (margin - 2) * (margin - 2) < (figures.clear_margin - 2) * (figures.clear_margin - 2))
         figures.clear_margin = margin;
       if (quiet > 0)
         $display("search: rotation %0d, clear of label %0d dropped, union written %0d cycles after the pass took it",
