@@ -502,9 +502,11 @@ Open items
   document and section).
 * Revision 3 bounds every label tree, so a staircase of segments with
   falling labels no longer makes the merge fall behind the scan; the
-  testbench runs the staircase both ways without a dropped sample. The
-  wait for a label when the pool is empty is derived for the densest disk
-  only (see *Sandfish-SSA specification*, section Backlog and queue depths).
+  testbench runs the staircase both ways without a dropped sample. A
+  segment waits at most 231 cycles for a label when the pool is empty,
+  whichever way the disk empties it, and the segment queue holds the
+  segments behind it (see *Sandfish-SSA specification*, section Backlog and
+  queue depths).
 * The static drop analysis of VDD and VSS takes ideal supplies at the
   bond pads and leaves out the pad cells' own core-side current.
 * The pad ring analysis takes its rails from the pad cells' LEF. The kit
