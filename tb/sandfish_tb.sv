@@ -581,6 +581,26 @@ module sandfish_tb;
     ring_update = 0;
   endtask
 
+  // Shift the register out on ring_dout and each bit straight back in on
+  // ring_din, so that the register ends as it began.
+  task automatic ring_read_back(output bit [RING_BITS-1:0] word);
+    ring_align();
+    for (int i = 0; i < RING_BITS; i++) begin
+      word[i] = ring_dout;
+      ring_din = ring_dout;
+      ring_update = 0;
+      @(posedge ring_clk);
+      #20;
+    end
+  endtask
+
+  function automatic bit shifted_frame(bit [RING_BITS-1:0] word, bit [RING_BITS-1:0] frame, int most);
+    for (int k = 1; k <= most; k++)
+      if (word == frame >> k)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void frame_bits(bit [RING_BITS-1:0] word, ref bit bits[$]);
     for (int i = 0; i < RING_BITS; i++)
       bits.push_back(word[i]);
@@ -623,6 +643,16 @@ module sandfish_tb;
       settings = value;
       model.request_settings(value, $realtime);
     end
+  endtask
+
+  // An accepted update loads the snapshot, so a register that still holds the
+  // frame just shifted in shows that the update was ignored.
+  task automatic ring_load_taken(settings_t value, string where);
+    bit [RING_BITS-1:0] word;
+    ring_load(value);
+    ring_read_back(word);
+    if (word == {{(RING_BITS - SETTINGS_BITS){1'b0}}, value})
+      fail($sformatf("%s: ring_dout read back the frame shifted in, so the update was ignored", where));
   endtask
 
   // wait until the model took the pending request, then let the acknowledge return
@@ -2247,11 +2277,16 @@ module sandfish_tb;
       push_slot(early);
       push_slot(early);
       push_idle(2, 0, 1);
+      push_slot(early);
     end
     model_after_rst(rst_release);
     feed_model = 1;
     #500;
     cut_allowed = 0;
+
+    // The core takes this read at once, before any index, so only the
+    // samples above can have moved the track.
+    read_status("track after a step edge inside rst_n and a sample on the fifth edge after it");
     start_core(s, 64, 1, 64);
     push_rotation(64, '{defect(25, 26, STYLE_PIT)});
     push_rotation(64);
@@ -2265,7 +2300,9 @@ module sandfish_tb;
       settings_t high = s;
       bit [RING_BITS-1:0] near_word;
       bit [RING_BITS-1:0] far_word;
+      bit [RING_BITS-1:0] frame;
       high.floor = 400;
+      frame = {{(RING_BITS - SETTINGS_BITS){1'b0}}, high};
       push_rotation(64);
       wait_slots();
       wait_output_idle();
@@ -2284,6 +2321,16 @@ module sandfish_tb;
       @(posedge ring_clk);
       #20;
       ring_update = 0;
+
+      // Read the register back from the fourth edge on. It keeps the frame,
+      // moved down by the edges around rst_n on which it may still shift, and an
+      // update taken on the first edge would have replaced it with the snapshot.
+      repeat (3)
+        @(posedge ring_clk);
+      ring_read_back(near_word);
+      if (!shifted_frame(near_word, frame, 6))
+        fail($sformatf("update on the first ring_clk edge after rst_n: ring_dout read back %h, expected the frame %h shifted by 1 to 6 bits",
+                       near_word, frame));
       model_after_rst(rst_release);
       feed_model = 1;
       #500;
@@ -2379,6 +2426,11 @@ module sandfish_tb;
       push_slot(early);
       push_idle(2);
     end
+
+    // No rotation runs until the next index, so the core takes this read at
+    // once, and a step counted now can only have come with the ignored sample.
+    wait_slots();
+    read_status("track after a step edge and a sample on the second adc_clk edge after adc_rst_n");
     push_rotation(64, '{defect(20, 21, STYLE_PIT)});
     push_rotation(64);
     wait_slots();
@@ -2503,6 +2555,10 @@ module sandfish_tb;
     @(posedge ring_clk);
     #20;
     ring_update = 0;
+
+    // Had the update on the first edge been taken, it would still wait for an
+    // index, and the next one would be ignored.
+    ring_load_taken(settings, "update after one on the first ring_clk edge after ring_rst_n");
     push_rotation(64, '{defect(12, 13, STYLE_PIT)});
     read_status("update on the first edge after ring_rst_n", 64);
 
@@ -2510,6 +2566,7 @@ module sandfish_tb;
     begin
       settings_t sent = s;
       settings_t kept;
+      bit [RING_BITS-1:0] frame;
       sent.samples_per_bin = 8'd11;
       kept = sent;
       kept.samples_per_bin = 8'd8;
@@ -2523,6 +2580,11 @@ module sandfish_tb;
       #10;
       ring_rst_n = 1;
       ring_frame(sent, near_word, far_word);
+      frame = {{(RING_BITS - SETTINGS_BITS){1'b0}}, sent};
+      ring_read_back(near_word);
+      if (near_word != (frame & ~256'h3) && near_word != (frame & ~256'h7))
+        fail($sformatf("frame from the first ring_clk edge after ring_rst_n: ring_dout read back %h, expected %h without its first two or three bits",
+                       near_word, frame));
       ring_pulse_update();
       settings = kept;
       update_ignored_live = 0;
@@ -2550,7 +2612,15 @@ module sandfish_tb;
       repeat (3)
         @(posedge ring_clk);
       #20;
-      ring_load(sent);
+      ring_frame(sent, near_word, far_word);
+      ring_read_back(near_word);
+      if (near_word != {{(RING_BITS - SETTINGS_BITS){1'b0}}, sent})
+        fail($sformatf("frame from the fourth ring_clk edge after ring_rst_n: ring_dout read back %h, expected the whole frame %h",
+                       near_word, {{(RING_BITS - SETTINGS_BITS){1'b0}}, sent}));
+      ring_pulse_update();
+      update_ignored_live = 0;
+      settings = sent;
+      model.request_settings(sent, $realtime);
       samples_per_bin = 11;
       push_rotation(64, '{defect(40, 41, STYLE_PIT)});
       push_rotation(64, '{defect(41, 42, STYLE_DARK)});
@@ -2582,7 +2652,7 @@ module sandfish_tb;
       ring_update = 0;
       #600;
       ring_rst_n = 1;
-      ring_load(next);
+      ring_load_taken(next, "update after a ring_rst_n with an update inside it");
       samples_per_bin = 8;
       push_rotation(64, '{defect(10, 11, STYLE_PIT), defect(30, 32, STYLE_PIT)});
       push_rotation(64, '{defect(31, 32, STYLE_PIT)});
