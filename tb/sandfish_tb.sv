@@ -646,13 +646,21 @@ module sandfish_tb;
   endtask
 
   // An accepted update loads the snapshot, so a register that still holds the
-  // frame just shifted in shows that the update was ignored.
+  // frame just shifted in shows that the update was ignored. The snapshot's
+  // update_ignored shows whether an update since the last accepted one was
+  // ignored with the flag.
   task automatic ring_load_taken(settings_t value, string where);
     bit [RING_BITS-1:0] word;
+    status_t loaded;
+    bit flag_expected = update_ignored_live;
     ring_load(value);
     ring_read_back(word);
     if (word == {{(RING_BITS - SETTINGS_BITS){1'b0}}, value})
       fail($sformatf("%s: ring_dout read back the frame shifted in, so the update was ignored", where));
+    loaded = word[STATUS_BITS-1:0];
+    if (loaded.update_ignored !== flag_expected)
+      fail($sformatf("%s: update_ignored %0d in the status loaded, expected %0d", where, loaded.update_ignored,
+                     flag_expected));
   endtask
 
   // wait until the model took the pending request, then let the acknowledge return
