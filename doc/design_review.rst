@@ -29,6 +29,10 @@ concrete cases through it by hand and recomputed its figures. The
 specification was changed for each row before the RTL was written. Row V4
 is fixed by revision 3.
 
+Row B1 comes from a bench case of release 3.1, written from the interface
+after revision 3's RTL freeze. The case failed on the frozen RTL and was
+committed before the fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -520,6 +524,16 @@ is fixed by revision 3.
      - minor
      - Fixed in the wording.
      - The label model's wrap search
+   * - B1
+     - An update inside ring_rst_n, or on the first ring_clk edge after it,
+       is ignored, but it sets update_ignored, so the status loaded at the
+       next accepted update shows an ignored update that the interface
+       says is dropped without the flag.
+     - minor
+     - Fixed in the ring: only an update behind a pending request, once the
+       acknowledge synchronizer has refilled, sets the flag.
+     - +test=resets_ring, the status loaded at the first accepted update
+       after ring_rst_n (both cases fail on revision 3's frozen RTL)
 
 The first review also recomputed the pads per edge, the DDR and output
 windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of

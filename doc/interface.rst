@@ -573,8 +573,9 @@ Where requests meet
        no rotation is in progress after the restart.
    * - A ring update and ring_rst_n
      - A pending update survives and is taken as usual. An update during
-       the reset is ignored without a flag. The snapshot in the shift
-       register is lost.
+       the reset, or on the first two ring_clk edges after it while the
+       acknowledge synchronizer refills, is ignored without a flag. The
+       snapshot in the shift register is lost.
    * - A second update before the acknowledge
      - Ignored. The shift register, the shadow and the request keep their
        values, and update_ignored is set. It appears in the status loaded

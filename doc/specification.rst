@@ -1527,7 +1527,9 @@ The request toggle is cleared by rst_n, through two flops in ring_clk, and
 is not touched by ring_rst_n. The acknowledge toggle is cleared by rst_n.
 After rst_n both toggles are zero, so no update is pending, and after
 ring_rst_n the request keeps its value and the pending state follows the
-acknowledge again once its synchronizer has settled.
+acknowledge again once its synchronizer has settled. An update in the ring
+reset or on the two edges in which that synchronizer refills is ignored
+without setting update_ignored (review row B1).
 
 The status loaded into the shift register at an update is the snapshot taken
 when the previous update was taken, so it trails the counters by one update.
