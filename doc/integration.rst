@@ -516,9 +516,6 @@ Open items
   70 um TopMetal2 pin at the pad edge at the allowed density (335.5 mA),
   joins the rail layers of each cell in parallel, and runs each corner's
   rails around the corner at the depth where they meet the next cell.
-* In the busiest microsecond, the Metal1 rails on the west edge between the
-  core ring and the first TopMetal1 straps carry more than the allowed
-  current density (see `Measured figures`_).
 * No value is given for the duty cycle tolerance or jitter of the input
   clocks, or for a minimum clock insertion.
 * scan_en is held constant in each mode's constraints, so its change between

@@ -1882,18 +1882,24 @@ layout, and the check judges the drop against 1.32 V and the current of
 every grid wire and via against the limits above. A missing input, a pin of
 the window that the layout lacks or a solve that ends early fails the check.
 
-In the busiest window of run 016's layout (438.65 us to 439.65 us) the core
+In the busiest window of the workload (438.65 us to 439.65 us) the core
 draws 42.67 mW at the fast corner, 32.3 mA, of which the feature memories
 draw 3.42 mW each and the label memory 2.68 mW, against 0.34 mW for all
-memories on average. At 1.25 times that, the drop is 9.64 mV (0.73%) on VDD
-and 7.81 mV (0.59%) on VSS. The Metal1 rails on the west edge between the
-core ring (x 335 um) and the first TopMetal1 strap (x 418 um) carry up to
-0.382 mA/um (127.5% of the allowed density) on VDD and 0.370 mA/um (123.4%)
-on VSS, between y 1,120 um and 1,290 um, beside the west VDD and VSS pads.
-No cell there draws that current: the rails run from the via stacks of the
-ring to those of the strap, so they carry part of the current that the ring
-passes on to the strap, in parallel with the TopMetal2 straps. Elsewhere the
-worst is 99.8%, at x 464 um, y 2,102 um.
+memories on average.
+
+On release 3.0's layout (run 016) the solve failed. The Metal1 rails on the
+west edge between the core ring (x 335 um) and the first TopMetal1 straps
+(x 418 um and 493 um) carried up to 0.382 mA/um (127.5% of the allowed
+density) on VDD and 0.370 mA/um (123.4%) on VSS, between y 1,120 um and
+1,290 um, beside the west VDD and VSS pads. No cell there draws that
+current. The rails ran from the via stacks of the ring to those of the
+straps, so they carried part of the current that the ring passes on to the
+straps, in parallel with the TopMetal2 straps. The Metal1 rails therefore
+stop at the core edge and take their current from the straps only. With
+that grid (run 017) the worst density is 71.6% on VDD and 80.6% on VSS,
+both on Metal1 rails, and the drop is 10.56 mV (0.80%) on VDD and 8.08 mV
+(0.61%) on VSS. The figures of the released layout are given in
+*Sandfish-SSA integration notes*, section Measured figures.
 
 The window is 1 us long, so it averages the burst over about 120 cycles. In
 the busiest 100 ns found in run 005, the index pass read the label and
@@ -2038,6 +2044,11 @@ a2a7d98. Its synthesis gives 31,725 cells at W = 2, of which 30,781 are
 neither buffers nor ties, inside the same fixed outline. Its first full pass
 is run 013; release 3.0 (run 016) fills 53.15% of the core by the own
 outline check and 59.1% by sign-off's count, with the RTL unchanged.
+
+Release 3.1 changes one line of revision 3, in the ring, for a bench case
+that failed on the frozen RTL (review row B1). Its RTL is commit c9dcec0,
+whose synthesis gives 31,769 cells, of which 30,714 are neither buffers nor
+ties, inside the same fixed outline.
 
 Any later RTL change needs a reason from a sign-off report, a review finding
 or a failing test, and is listed with that reason in the run records.
