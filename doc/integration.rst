@@ -194,7 +194,7 @@ density of the two rails, all at 1.25 times peak power. On the drop maps
 the scale is in mV, and on the density map in percent of the allowed
 density. Dark grey marks places without a cell pin or a grid wire.
 
-.. |maps-run| replace:: 016 (release 3.0)
+.. |maps-run| replace:: 018 (release 3.1), from the window solve
 
 The maps come from run |maps-run|.
 
@@ -431,10 +431,11 @@ pattern through all eight chains holds adc_clk and ring_clk low.
 Hand-off views
 --------------
 
-The hand-off is release 3.0, revision 3 of the chip, in which every label
-tree of the merge is bounded by union by rank, so that no label resolves in
-more than 16 steps, and the merge joins previous-rotation components while
-the run is still open, as in revision 2. ``make
+The hand-off is release 3.1, revision 3 of the chip with the ring fix of
+review row B1, in which every label tree of the merge is bounded by union
+by rank, so that no label resolves in more than 16 steps, and the merge
+joins previous-rotation components while the run is still open, as in
+revision 2. ``make
 views`` builds its views from the final layout into ``build/views``, and
 ``make signoff`` builds them too. The LEF and the three Liberty files are
 committed under ``views/``, and sign-off compares those copies with the
@@ -534,7 +535,7 @@ Each figure is given with the run that measured it. The run records are in
 
    * - Figure
      - Limit
-     - Run 016 (release 3.0)
+     - Run 018 (release 3.1)
      - Measured by
    * - Sign-off verdict
      - pass
@@ -542,94 +543,86 @@ Each figure is given with the run that measured it. The run records are in
      - sign-off
    * - Worst setup slack, all modes and corners
      - 0 ns or more
-     - +0.261 ns in func at the slow corner, adc_data[15] to its capture
+     - +0.254 ns in func at the slow corner, adc_data[22] to its capture
        flop
      - sign-off
    * - Worst hold slack, all modes and corners
      - 0 ns or more
-     - +0.046 ns in func at the fast corner, from the tracker's state
-       register into an SRAM data input
+     - +0.069 ns in shift and capture at the fast corner, from the ring's
+       shadow into the core's settings (+0.071 ns in func)
      - sign-off
    * - Output setup slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +3.51 ns at the slow corner
+     - +3.88 ns at the slow corner
      - sign-off
    * - Output hold slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +1.09 ns at the fast corner
+     - +1.03 ns at the fast corner
      - sign-off
    * - clk insertion and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.79 ns, 0.33 ns
+     - 2.64 ns, 0.33 ns
      - clock tree check on sign-off's extraction
    * - adc_clk insertion (rising, falling edge) and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.26 ns, 2.36 ns, skew 0.28 ns
+     - 2.25 ns, 2.30 ns, skew 0.24 ns
      - clock tree check on sign-off's extraction
    * - Mean clock arrival at the port registers, slow, typical, fast
      - none
-     - clk 2.53, 1.62, 1.10 ns, adc_clk 2.08, 1.30, 0.86 ns, ring_clk 2.10,
-       1.35, 0.92 ns
+     - clk 2.39, 1.52, 1.02 ns, adc_clk 2.05, 1.29, 0.85 ns, ring_clk 2.32,
+       1.48, 1.00 ns
      - sign-off
    * - Power with pads, workload
      - none
-     - 21.4 mW (slow), 26.2 mW (typical), 31.9 mW (fast)
-     - grid check; sign-off gives 26.21 mW at typical (pads 7.50, clock
-       network 6.50, flops 10.65, logic 1.22, SRAMs 0.34 mW)
-   * - Core supply current, workload average and peak
+     - 21.6 mW (slow), 26.5 mW (typical), 32.3 mW (fast)
+     - grid check; sign-off gives 26.55 mW at typical (pads 7.50, clock
+       network 6.86, flops 10.65, logic 1.19, SRAMs 0.34 mW)
+   * - Core supply current, workload average, fast corner
      - none
-     - 17.4 mA average at the fast corner, 29.5 mA in the busiest
-       microsecond
-     - grid check, busiest-window factor 1.70
+     - 17.7 mA
+     - grid check
    * - Static drop at peak power, typical corner
      - 1.6%
-     - VDD 0.19% (2.28 mV), VSS 0.15% (1.85 mV)
+     - VDD 0.20% (2.36 mV), VSS 0.16% (1.93 mV)
      - sign-off
-   * - Static drop at 1.25 times peak, fast corner
-     - 2%
-     - VDD 0.41% (5.38 mV), VSS 0.33% (4.37 mV)
-     - grid check with sign-off's average map scaled (``make
-       check-grid-scaled``)
-   * - Grid current density at 1.25 times peak
-     - the allowed density, 60% of the derated LEF limit
-     - 77.8% of the allowed density, on the VSS Metal1 rails
-     - grid check with sign-off's average map scaled
    * - Core current in the busiest microsecond, fast corner
      - none
-     - 32.3 mA (42.67 mW), of which the memories draw 14.03 mW
-     - grid check in the busiest window (``make check-grid-density`` at
-       commit fc2368f on run 016's layout)
+     - 32.6 mA (43.03 mW), of which the memories draw 14.03 mW
+     - grid check in the busiest window (``make check-grid-density``)
    * - Static drop at 1.25 times peak, busiest window, fast corner
      - 2%
-     - VDD 0.73% (9.64 mV), VSS 0.59% (7.81 mV)
-     - grid check in the busiest window, as above
+     - VDD 0.82% (10.81 mV), VSS 0.61% (8.00 mV)
+     - grid check in the busiest window
    * - Grid current density at 1.25 times peak, busiest window
-     - the allowed density
-     - 127.5% on the VDD Metal1 rails and 123.4% on the VSS Metal1 rails
-       at the west core ring (missed), 99.8% elsewhere, at most 22.3% on
-       TopMetal1, TopMetal2 and the vias
-     - grid check in the busiest window, as above
+     - the allowed density, 60% of the derated LEF limit
+     - 77.8% of the allowed density on the VDD Metal1 rails, 70.8% on VSS
+     - grid check in the busiest window
+   * - Static drop and worst density at 1.25 times peak, scaled average
+       map, fast corner
+     - 2%, the allowed density
+     - VDD 0.42% (5.57 mV), VSS 0.35% (4.56 mV), 66.6% (VDD Metal1)
+     - grid check with sign-off's average map scaled by the busiest-window
+       factor 1.69 (``make check-grid-scaled``)
    * - Signal pads' current from IOVDD at 1.25 times peak
      - none
      - 26.4 mA, of which out_clk 2.76 mA and each out_data bit 1.38 mA
-     - pad ring check (``make check-io-supply`` at commit fc2368f on run
-       016's layout)
+     - pad ring check (``make check-io-supply``)
    * - Drop along the pad ring at 1.25 times peak
      - 2% of 3.3 V
      - IOVDD 0.059% (1.93 mV), IOVSS 0.052% (1.70 mV)
-     - pad ring check, as above
+     - pad ring check
    * - Pad ring rail current density at 1.25 times peak
      - the allowed density
      - IOVDD 5.0%, IOVSS 3.6%, on Metal3
-     - pad ring check, as above
+     - pad ring check
    * - Current of each IO supply pad at 1.25 times peak
      - 335.5 mA (see `Open items`_)
      - IOVDD east 21.9, north 1.2, west 3.3 mA; IOVSS east 22.7, south 0.6,
        west 3.1 mA
-     - pad ring check, as above
+     - pad ring check
    * - Decoupling cells
      - none
-     - 2,366 ``sg13g2_decap_8`` and 263 ``sg13g2_decap_4``
+     - 2,364 ``sg13g2_decap_8`` and 261 ``sg13g2_decap_4``
      - final layout
    * - Scan chains
      - eight, balanced

@@ -184,6 +184,26 @@ the figure was not measured.
      - 0 (router), pass (deck), 0 antenna nets
      - 30,781
      - `016 <016-release-3.0.rst>`_
+   * - 017
+     - ad9ff9b (RTL a2a7d98)
+     - sealed GDS, views and sign-off, grid rails stopped at the core edge
+     - +0.262 (sign-off)
+     - 0
+     - +0.060 (fast)
+     - 0
+     - 0 (router), pass (deck), 0 antenna nets
+     - 30,781
+     - `017 <017-grid-window.rst>`_
+   * - 018
+     - 760b8a4 (release 3.1)
+     - make signoff from a clean checkout
+     - +0.254 (sign-off)
+     - 0
+     - +0.069 (fast)
+     - 0
+     - 0 (router), pass (deck), 0 antenna nets
+     - 30,714
+     - `018 <018-release-3.1.rst>`_
 
 Releases
 --------
@@ -222,6 +242,32 @@ own, give that folder an empty ``build/`` and run ``make signoff`` there.
      - revision 3 (a2a7d98)
      - `016 <016-release-3.0.rst>`_
      - OPEN, routing top layer ('tool:')
+   * - 3.1
+     - 760b8a4
+     - revision 3 with the ring fix of review row B1 (c9dcec0)
+     - `018 <018-release-3.1.rst>`_
+     - OPEN, routing top layer ('tool:')
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 closes items that release 3.0 left open, on revision 3's RTL
+with one fix and on release 3.0's layout scripts with one grid change.
+
+- The grid check solves the grid with each cell's and memory's own power in
+  the busiest microsecond. On release 3.0's layout the Metal1 rails beside
+  the west supply pads carried 127.5% of the allowed density, because they
+  joined the core ring to the first straps. The rails now stop at the core
+  edge (run 017).
+- IOVDD and IOVSS are analysed along the pad ring (``make check-io-supply``).
+- The ring drops an update inside ring_rst_n without setting
+  update_ignored (review row B1); the failing bench case landed first.
+- The rank clear's cancel path runs in the labels run, and the empty-pool
+  label wait is derived for every way the pool empties (231 cycles) and
+  checked in every merge window run.
+- Bench cases catch three survivors of run 016, ``make proofs`` proves the
+  clock gate's test pin survivor equal to the RTL while scan_en is 0, and
+  each planted reset fault fails first on a direct check.
 
 Release 3.0
 ~~~~~~~~~~~
@@ -273,8 +319,8 @@ Release 1.1 and before
   views, pinout and integration notes were added.
 
 ``signoff.csv`` holds the main figures of the level as the sign-off
-command wrote them with ``--record``, now from run 016 (release 3.0); run
-015 wrote the same figures in the working tree, and run 011 those of
-release 2.0. Runs 007 to 009 wrote release 1.x's figures, and run 009
-those of release 1.1's ECO level ``sandfish_eco1``, which has left main
-with its configuration. The record check compares later runs with it.
+command wrote them with ``--record``, now from run 018 (release 3.1). Run
+016 wrote those of release 3.0 and run 011 those of release 2.0. Runs 007
+to 009 wrote release 1.x's figures, and run 009 those of release 1.1's ECO
+level ``sandfish_eco1``, which has left main with its configuration. The
+record check compares later runs with it.

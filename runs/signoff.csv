@@ -1,5 +1,9 @@
 name,figure,value
 sandfish,bench_dropped_samples,0
+sandfish,bench_label_clear_dropped_samples,0
+sandfish,bench_label_clear_dropped_segments,0
+sandfish,bench_label_clear_rotations,4
+sandfish,bench_label_clear_segments,169
 sandfish,bench_label_worst_w2_dropped_samples,0
 sandfish,bench_label_worst_w2_dropped_segments,0
 sandfish,bench_label_worst_w2_rotations,9
@@ -13,17 +17,17 @@ sandfish,bench_staircase_falling_dropped_samples,0
 sandfish,bench_staircase_falling_dropped_segments,0
 sandfish,bench_staircase_rising_dropped_samples,0
 sandfish,bench_staircase_rising_dropped_segments,0
-sandfish,cell_area_um2,833644
+sandfish,cell_area_um2,827450
 sandfish,core_area_um2,3.84862e+06
 sandfish,die_area_um2,7.246e+06
-sandfish,excepted_endpoints,694
+sandfish,excepted_endpoints,698
 sandfish,exceptions,18
-sandfish,hold_slack_ns,0.045666
+sandfish,hold_slack_ns,0.068688
 sandfish,max_delays_ns,8.51
 sandfish,multicycles,3
 sandfish,period_ns,8.51
-sandfish,power_mw,26.21
-sandfish,setup_slack_ns,0.260872
-sandfish,synth_cells,31697
-sandfish,timed_endpoints,51597
-sandfish,wire_length_um,2.8266e+06
+sandfish,power_mw,26.5468
+sandfish,setup_slack_ns,0.253594
+sandfish,synth_cells,31741
+sandfish,timed_endpoints,51599
+sandfish,wire_length_um,2.70428e+06
