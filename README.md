@@ -47,7 +47,8 @@ Changed since release 3.0 (commit 3cdc025):
   counter or on ring_dout.
 
 Release 3.0 stays buildable from commit 3cdc025: check it out into a folder
-of its own, give it an empty `build/` and run `make signoff` there. The
+of its own, give it an empty `build/` and run `make signoff` there, as its
+release run 016 did (it was not rebuilt again in release 3.1's work). The
 releases, their commits and what each changed are listed in
 `runs/README.rst`.
 
