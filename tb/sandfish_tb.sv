@@ -715,6 +715,7 @@ module sandfish_tb;
   int last_dropped_samples;
   int last_dropped_segments;
   bit any_dropped_samples;
+  bit dropped_read_only;
 
   // compare a snapshot with the model at the take it was copied from
   function automatic void check_status(status_t seen, status_t want, realtime taken, int track_before, string where);
@@ -728,7 +729,7 @@ module sandfish_tb;
     if (any_dropped_samples) begin
       if (seen.dropped_samples == 0)
         fail($sformatf("%s: dropped_samples is 0 after an overload", where));
-    end else if (seen.dropped_samples != expected_dropped_samples)
+    end else if (!dropped_read_only && seen.dropped_samples != expected_dropped_samples)
       fail($sformatf("%s: dropped_samples %0d, expected %0d", where, seen.dropped_samples, expected_dropped_samples));
     if (seen.ignored_indexes != want.ignored_indexes)
       fail($sformatf("%s: ignored_indexes %0d, expected %0d", where, seen.ignored_indexes, want.ignored_indexes));
@@ -3078,6 +3079,267 @@ module sandfish_tb;
     finish_test(64);
   endtask
 
+  // Samples dropped in rotation 1, where each bin's background is taken from its first sample.
+  // The rotation is learned again, so no bin starts from the sample of another position. The
+  // rotation after it is blank, because it is the second learning rotation 1 of the chip.
+  task automatic test_learning_drop();
+    settings_t s = short_settings();
+    int takes_before;
+    note("samples dropped in rotation 1, which is then learned again");
+    begin_phase("learning_drop");
+    s.gap = 0;
+    noise_amplitude = 0;
+    background_slope = 1;
+    power_up();
+    takes_before = model.takes;
+    ring_load(s);
+    wait_taken(takes_before);
+    samples_per_bin = 8;
+    feed_model = 1;
+    push_index();
+    push_bins(0, 16);
+    push_mark(81);
+    push_bins(16, 48);
+    push_rotation(64);
+    push_rotation(64, '{defect(10, 12, STYLE_PIT), defect(30, 40, STYLE_LIGHT)});
+    push_rotation(64, '{defect(30, 41, STYLE_LIGHT)});
+    wait_mark(81);
+    clk_half = 30.0;
+    #3000;
+    clk_half = clk_period / 2.0;
+    wait_slots();
+    any_dropped_samples = 1;
+    read_status("after samples dropped in rotation 1", 64);
+    wait_output_idle();
+    expect_all_matched();
+    any_dropped_samples = 0;
+    expected_dropped_samples = last_dropped_samples;
+    finish_test(64);
+    begin_phase("learning_drop_end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Short rotations in a row
+
+  localparam int SHORT_PITS_EVEN = 0;
+  localparam int SHORT_PITS_ODD = 1;
+  localparam int SHORT_BLANK = 2;
+
+  typedef struct {
+    int kind;
+    int samples;
+    int count;
+  } short_step_t;
+
+  int short_holdoff;
+  short_step_t short_steps[$];
+
+  // the segment queue fills on purpose while short rotations overload the merge
+  bit queue_may_fill;
+
+  // Read a short rotation case: index_holdoff, rotations of pits that make long passes, and
+  // runs of blank rotations of a number of samples. Any other line fails the run.
+  function automatic bit read_short_case(string path);
+    int fd;
+    int number = 0;
+    int failures = 0;
+    string line;
+    string words[$];
+    short_holdoff = -1;
+    short_steps.delete();
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("short rotation case %s cannot be read", path));
+      return 0;
+    end
+    while ($fgets(line, fd) > 0) begin
+      bit parsed = 0;
+      short_step_t step;
+      number++;
+      split_words(line, words);
+      if (words.size() == 0)
+        continue;
+      if (words[0].getc(0) == "#") begin
+        note($sformatf("%s: %s", path, line_text(line)));
+        continue;
+      end
+      if (words[0] == "index_holdoff" && words.size() == 2 && short_holdoff < 0) begin
+        int value;
+        parsed = case_number(words[1], value);
+        if (parsed)
+          short_holdoff = value;
+      end else if (words[0] == "pits" && words.size() == 2 && short_holdoff >= 0) begin
+        parsed = words[1] == "even" || words[1] == "odd";
+        step.kind = (words[1] == "even") ? SHORT_PITS_EVEN : SHORT_PITS_ODD;
+        step.samples = BINS * 8;
+        step.count = 1;
+        if (parsed)
+          short_steps.push_back(step);
+      end else if (words[0] == "blank" && words.size() == 3 && short_holdoff >= 0) begin
+        int samples;
+        int count;
+        parsed = case_number(words[1], samples);
+        if (parsed)
+          parsed = case_number(words[2], count);
+        if (parsed)
+          parsed = samples > 0 && count > 0;
+        step.kind = SHORT_BLANK;
+        step.samples = samples;
+        step.count = count;
+        if (parsed)
+          short_steps.push_back(step);
+      end
+      if (!parsed) begin
+        fail($sformatf("short rotation case %s, line %0d does not parse: %s", path, number, line_text(line)));
+        failures++;
+      end
+    end
+    $fclose(fd);
+    if (failures > 0)
+      return 0;
+    if (short_holdoff < 0 || short_steps.size() == 0) begin
+      fail($sformatf("short rotation case %s has no index_holdoff or no rotation", path));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // one blank rotation of a number of samples
+  function automatic void push_short(int samples);
+    push_index();
+    push_bins(0, samples / samples_per_bin);
+    push_positions(samples / samples_per_bin, samples % samples_per_bin);
+  endfunction
+
+  function automatic void push_short_steps(int repeat_last = 0);
+    defect_t even[$];
+    defect_t odd[$];
+    alternate_pits(even, odd);
+    foreach (short_steps[i])
+      case (short_steps[i].kind)
+        SHORT_PITS_EVEN: push_rotation(BINS, even);
+        SHORT_PITS_ODD: push_rotation(BINS, odd);
+        default:
+          for (int k = 0; k < short_steps[i].count; k++)
+            push_short(short_steps[i].samples);
+      endcase
+  endfunction
+
+  // A core with a noise-free background that differs from bin to bin, so that every sample of
+  // a bin equals its learned mean and a sample taken for its neighbour stands out.
+  task automatic start_short_core(int holdoff);
+    settings_t quick = short_settings();
+    quick.gap = 0;
+    quick.index_holdoff = 16'(holdoff);
+    noise_amplitude = 0;
+    background_slope = 1;
+    power_up();
+    start_core(quick, 64, 1, 64);
+    push_rotation(64);
+  endtask
+
+  // Defects before and after the short rotations: those before have closed when the short
+  // rotations begin, those after must come out whole. Returns the errors that the records and
+  // the status gave.
+  task automatic short_round(string where, output int dropped, output int record_errors);
+    int errors_before;
+    push_rotation(64, '{defect(4, 5, STYLE_PIT), defect(20, 26, STYLE_LIGHT), defect(40, 40, STYLE_PIT)});
+    push_rotation(64);
+    push_rotation(64);
+    push_short_steps();
+    for (int k = 0; k < 3; k++)
+      push_rotation(64);
+    push_rotation(64, '{defect(8, 9, STYLE_PIT), defect(30, 33, STYLE_LIGHT)});
+    push_rotation(64, '{defect(30, 34, STYLE_LIGHT)});
+    wait_slots();
+    errors_before = errors;
+    latency_checks = 0;
+    dropped_read_only = 1;
+    read_status(where, 64);
+    dropped = last_dropped_samples;
+    dropped_read_only = 0;
+    expected_dropped_samples = dropped;
+    wait_output_idle();
+    expect_all_matched();
+    latency_checks = 1;
+    record_errors = errors - errors_before;
+  endtask
+
+  // Replay a case of short rotations from tests/cases. Samples are dropped while the merge
+  // catches up, and every record must still be the model's.
+  task automatic replay_short_case(string path);
+    int dropped;
+    int record_errors;
+    if (!read_short_case(path))
+      return;
+    note($sformatf("short rotation case %s at index_holdoff %0d", path, short_holdoff));
+    begin_phase("short_rotation_case");
+    start_short_core(short_holdoff);
+    queue_may_fill = 1;
+    short_round(path, dropped, record_errors);
+    queue_may_fill = 0;
+    if (dropped == 0)
+      fail($sformatf("short rotation case %s dropped no sample", path));
+    $display("FIGURE short_case_dropped_samples %0d", dropped);
+    begin_phase("short_rotation_case_end");
+  endtask
+
+  task automatic test_short_cases();
+    string path;
+    if ($value$plusargs("short_case=%s", path)) begin
+      replay_short_case(path);
+      return;
+    end
+    replay_short_case("tests/cases/short_rotations.txt");
+    replay_short_case("tests/cases/short_rotations_h0.txt");
+  endtask
+
+  // Search: runs of 1 to +max_rotations blank rotations of +samples samples at +holdoff, with
+  // +long_pass putting 256 even and 255 odd pits before each run, each run from a fresh core.
+  // Prints the first run length that dropped a sample and the first that gave a wrong record.
+  task automatic test_short_search();
+    int holdoff = 16;
+    int samples = 16;
+    int most = 24;
+    int first_drop = 0;
+    int first_wrong = 0;
+    bit long_pass = $test$plusargs("long_pass");
+    short_step_t step;
+    void'($value$plusargs("holdoff=%d", holdoff));
+    void'($value$plusargs("samples=%d", samples));
+    void'($value$plusargs("max_rotations=%d", most));
+    for (int count = 1; count <= most; count++) begin
+      int dropped;
+      int record_errors;
+      short_holdoff = holdoff;
+      short_steps.delete();
+      if (long_pass) begin
+        step.kind = SHORT_PITS_EVEN;
+        short_steps.push_back(step);
+        step.kind = SHORT_PITS_ODD;
+        short_steps.push_back(step);
+      end
+      step.kind = SHORT_BLANK;
+      step.samples = samples;
+      step.count = count;
+      short_steps.push_back(step);
+      start_short_core(holdoff);
+      queue_may_fill = 1;
+      short_round($sformatf("%0d rotations of %0d samples", count, samples), dropped, record_errors);
+      queue_may_fill = 0;
+      $display("SEARCH holdoff %0d samples %0d long_pass %0d rotations %0d: dropped %0d, record errors %0d",
+               holdoff, samples, long_pass, count, dropped, record_errors);
+      if (dropped > 0 && first_drop == 0)
+        first_drop = count;
+      if (record_errors > 0 && first_wrong == 0)
+        first_wrong = count;
+      if (first_wrong > 0)
+        break;
+    end
+    $display("SEARCH RESULT holdoff %0d samples %0d long_pass %0d: first drop after %0d rotations, first wrong record after %0d (0: none up to %0d)",
+             holdoff, samples, long_pass, first_drop, first_wrong, most);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3110,12 +3372,19 @@ module sandfish_tb;
       "label_pool": test_label_pool();
       "label_worst": test_label_worst();
       "label_clear": test_label_clear();
+      "short_cases": begin
+        test_short_cases();
+        finish_test(64);
+      end
+      "short_search": test_short_search();
       "background": test_background();
       "output": test_output();
       "ring": test_ring();
       "overflow": begin
         test_overflow();
         test_staircase();
+        test_short_cases();
+        test_learning_drop();
       end
       "resets_core": test_resets_core();
       "resets_adc": test_resets_adc();

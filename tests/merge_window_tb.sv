@@ -208,7 +208,10 @@ module merge_window_tb;
       run_peak = occupancy;
     if (occupancy >= QUEUE_DEPTH) begin
       full_cycles++;
-      if (!full_reported)
+      if (!full_reported && bench.queue_may_fill)
+        $display("%t merge window: segment queue full (%0d of %0d) in %s, which the bench overloads on purpose",
+                 $realtime, occupancy, QUEUE_DEPTH, bench.phase_name);
+      else if (!full_reported)
         bench.fail($sformatf("merge window: segment queue full (%0d of %0d)%s", occupancy, QUEUE_DEPTH,
                              armed ? {" in case ", name} : ""));
       full_reported = 1;
@@ -385,6 +388,232 @@ module merge_window_tb;
     end
   end
 
+  // ------------------------------------------------------------------
+  // Lists and labels, followed beside the merge
+  // The lists that the merge writes and the label table that port B writes are kept here. Each
+  // entry that the merge fetches must be the next one of the rotation before its own. A label
+  // must not be freed, or a root closed, while an entry of the current or previous list still
+  // reaches it. A window cycle must join only roots, and a pass must close exactly the roots
+  // whose last segment lies two rotations behind its own.
+  typedef struct packed {
+    logic       open_end;
+    logic [8:0] first;
+    logic [8:0] last;
+    logic [8:0] label;
+  } shadow_entry_t;
+
+  shadow_entry_t shadow_current[$];
+  shadow_entry_t shadow_previous[$];
+  logic [15:0]   shadow_word [512];
+  bit            shadow_pending [512];
+  bit            shadow_closed [512];
+  int            shadow_joined [512];
+  int            shadow_parent [512];
+  int            shadow_rotation;
+  int            shadow_fetched;
+  int            shadow_pass_rotation;
+  bit            shadow_pass_on;
+  int            shadow_checks;
+  int            shadow_errors;
+
+  initial
+    foreach (shadow_parent[label])
+      shadow_parent[label] = label;
+
+  function automatic void shadow_fail(string text);
+    shadow_errors++;
+    if (shadow_errors <= REPORTS)
+      bench.fail($sformatf("merge lists: %s", text));
+  endfunction
+
+  function automatic bit shadow_reaches(int label, int target);
+    int step_label = label;
+    for (int step = 0; step <= 2 * STEP_LIMIT; step++) begin
+      if (step_label == target)
+        return 1;
+      if (shadow_word[step_label][15:14] != 2'd2)
+        return 0;
+      step_label = int'(shadow_word[step_label][8:0]);
+    end
+    return 0;
+  endfunction
+
+  function automatic void shadow_live(int label, string what);
+    foreach (shadow_previous[i])
+      if (shadow_reaches(int'(shadow_previous[i].label), label))
+        shadow_fail($sformatf("%s label %0d, which entry %0d (bins %0d to %0d, label %0d) of the previous list reaches",
+                              what, label, i, shadow_previous[i].first, shadow_previous[i].last,
+                              shadow_previous[i].label));
+    foreach (shadow_current[i])
+      if (!shadow_pending[shadow_current[i].label] && shadow_reaches(int'(shadow_current[i].label), label))
+        shadow_fail($sformatf("%s label %0d, which entry %0d (bins %0d to %0d, label %0d) of the current list reaches",
+                              what, label, i, shadow_current[i].first, shadow_current[i].last,
+                              shadow_current[i].label));
+  endfunction
+
+  localparam int STEP_LIMIT = 16;
+
+  always @(posedge bench.clk) begin
+    if (bench.dut.u_core.u_merge.flush === 1'b1) begin
+      shadow_current.delete();
+      shadow_previous.delete();
+      shadow_rotation = 0;
+      shadow_fetched = 0;
+      shadow_pass_on = 0;
+      foreach (shadow_pending[label]) begin
+        shadow_pending[label] = 0;
+        shadow_closed[label] = 0;
+      end
+    end else begin
+      // fetched entries, the tail word first and then the list in order
+      if (bench.dut.u_core.u_merge.queue_push === 1'b1) begin
+        shadow_entry_t seen;
+        shadow_entry_t want;
+        seen = bench.dut.u_core.u_merge.fetched_entry;
+        shadow_checks++;
+        if (shadow_fetched > shadow_previous.size())
+          shadow_fail($sformatf("fetch %0d of a previous list of %0d entries", shadow_fetched, shadow_previous.size()));
+        else begin
+          want = (shadow_fetched == 0) ? shadow_previous[shadow_previous.size() - 1]
+                                       : shadow_previous[shadow_fetched - 1];
+          if (seen != want)
+            shadow_fail($sformatf("fetch %0d gave bins %0d to %0d with label %0d, the rotation before has bins %0d to %0d with label %0d there",
+                                  shadow_fetched, seen.first, seen.last, seen.label, want.first, want.last, want.label));
+        end
+        shadow_fetched++;
+      end
+
+      // closures and the pass's own rotation
+      if (bench.dut.u_core.u_merge.pass_start === 1'b1) begin
+        shadow_pass_rotation = shadow_rotation;
+        shadow_pass_on = 1;
+      end
+      if (bench.dut.u_core.u_merge.close_event === 1'b1) begin
+        int root;
+        root = int'(bench.dut.u_core.u_merge.d_address);
+        shadow_live(root, "closed root");
+        if (shadow_joined[root] != shadow_pass_rotation - 2)
+          shadow_fail($sformatf("root %0d closed by the pass of rotation %0d, last joined in rotation %0d", root,
+                                shadow_pass_rotation, shadow_joined[root]));
+        shadow_closed[root] = 1;
+      end
+      if (shadow_pass_on && bench.dut.u_core.u_merge.pass_state === 2'd2
+          && bench.dut.u_core.u_merge.pass_drained === 1'b1) begin
+        shadow_pass_on = 0;
+        foreach (shadow_word[label])
+          if (shadow_word[label][15:14] == 2'd1 && !shadow_pending[label] && !shadow_closed[label]
+              && shadow_joined[label] <= shadow_pass_rotation - 2)
+            shadow_fail($sformatf("root %0d left open by the pass of rotation %0d, last joined in rotation %0d",
+                                  label, shadow_pass_rotation, shadow_joined[label]));
+      end
+      if (bench.dut.u_core.u_merge.segment_op === 1'b1 && bench.dut.u_core.u_merge.d_finish === 1'b1)
+        shadow_joined[int'(bench.dut.u_core.u_merge.d_target)] = shadow_rotation;
+
+      // new labels
+      if (bench.dut.u_core.u_merge.alloc_now === 1'b1) begin
+        int label;
+        label = int'(bench.dut.u_core.u_merge.free_buffer[0]);
+        shadow_live(label, "new");
+        shadow_pending[label] = 1;
+        shadow_joined[label] = shadow_rotation;
+        shadow_parent[label] = label;
+      end
+
+      // window cycles join roots only
+      if (bench.dut.u_core.u_merge.window_fire === 1'b1) begin
+        for (int place = 0; place <= window + 2; place++)
+          if (bench.dut.u_core.u_merge.touch_valid[place] === 1'b1) begin
+            int label;
+            label = int'(bench.dut.u_core.u_merge.touch_label[place]);
+            if (shadow_parent[label] != label)
+              shadow_fail($sformatf("window cycle joins label %0d, which lost to %0d", label, shadow_parent[label]));
+          end
+        for (int place = 0; place <= window + 2; place++)
+          if (bench.dut.u_core.u_merge.loser_hit[place] === 1'b1)
+            shadow_parent[int'(bench.dut.u_core.u_merge.touch_label[place])] = int'(bench.dut.u_core.u_merge.new_root);
+      end
+
+      if (bench.dut.u_core.u_merge.list_write === 1'b1)
+        shadow_current.push_back(bench.dut.u_core.u_merge.e_list_entry);
+      if (bench.dut.u_core.u_merge.index_fire === 1'b1) begin
+        shadow_previous = shadow_current;
+        shadow_current.delete();
+        shadow_rotation++;
+        shadow_fetched = 0;
+      end
+    end
+
+    // port B of the label table
+    if (bench.dut.u_core.u_merge.label_write_valid === 1'b1) begin
+      int label;
+      logic [15:0] word;
+      label = int'(bench.dut.u_core.u_merge.label_write_address);
+      word = bench.dut.u_core.u_merge.label_write_data;
+      shadow_word[label] = word;
+      if (word[15:14] == 2'd1)
+        shadow_pending[label] = 0;
+      else
+        shadow_closed[label] = 0;
+      if (word[15:14] == 2'd0 && bench.dut.u_core.u_merge.init_active !== 1'b1)
+        shadow_live(label, "freed");
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Samples after a drop
+  // A dropped sample shifts every later sample of its rotation to the position before. Written
+  // samples are numbered on the ADC side and taken samples on the core side. From the first
+  // sample written after a drop, no sample may enter a bin until the tracker accepts an index on
+  // a sample that follows no drop.
+  longint written_samples;
+  longint taken_samples;
+  longint after_drop[$];
+  bit     drop_before;
+  bit     position_lost;
+  int     position_errors;
+  int     drops_seen;
+
+  always @(posedge bench.dut.u_core.u_capture.adc_clk) begin
+    if (bench.dut.u_core.u_capture.rst_n !== 1'b1 || bench.dut.u_core.u_capture.core_active !== 1'b1) begin
+      written_samples = 0;
+      drop_before = 0;
+      after_drop.delete();
+    end else if (bench.dut.u_core.u_capture.write_valid === 1'b1) begin
+      if (bench.dut.u_core.u_capture.write_full === 1'b1) begin
+        drop_before = 1;
+        drops_seen++;
+      end else begin
+        written_samples++;
+        if (drop_before)
+          after_drop.push_back(written_samples);
+        drop_before = 0;
+      end
+    end
+  end
+
+  always @(posedge bench.clk) begin
+    if (bench.dut.u_core.core_reset_n !== 1'b1 || bench.dut.u_core.restart === 1'b1) begin
+      taken_samples = 0;
+      position_lost = 0;
+    end else if (bench.dut.u_core.u_tracker.take === 1'b1) begin
+      bit marked;
+      taken_samples++;
+      marked = after_drop.size() > 0 && after_drop[0] == taken_samples;
+      if (marked) begin
+        void'(after_drop.pop_front());
+        position_lost = 1;
+      end
+      if (bench.dut.u_core.u_tracker.index_accepted === 1'b1 && !marked)
+        position_lost = 0;
+      else if (position_lost && bench.dut.u_core.u_tracker.enter === 1'b1) begin
+        position_errors++;
+        if (position_errors <= REPORTS)
+          bench.fail($sformatf("merge window: sample %0d after a drop enters bin %0d of its rotation", taken_samples,
+                               bench.dut.u_core.u_tracker.enter_bin));
+      end
+    end
+  end
+
   // Report the run's figures before the bench gives its verdict.
   always @(bench.run_ending) begin
     if (watch_left > 0)
@@ -414,6 +643,12 @@ module merge_window_tb;
     $display("%t merge window: longest wait for a new label %0d cycles (bound %0d)", $realtime, run_label_wait,
              label_wait_bound);
     $display("FIGURE run_label_wait_longest %0d", run_label_wait);
+    $display("%t merge window: %0d fetched entries and every list and label write followed, %0d faults", $realtime,
+             shadow_checks, shadow_errors);
+    $display("FIGURE run_list_faults %0d", shadow_errors);
+    $display("%t merge window: %0d samples dropped, %0d samples after a drop entered a bin", $realtime, drops_seen,
+             position_errors);
+    $display("FIGURE run_position_faults %0d", position_errors);
     if (dropped_labels.size() > 0)
       bench.fail($sformatf("merge window: %0d dropped rank clears not judged before the end of the run",
                            dropped_labels.size()));
