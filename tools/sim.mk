@@ -146,3 +146,41 @@ label-search-bad:
 	else \
 	  echo "sim: FAIL label search passes under the lowest-label rule, see $(LABEL_SEARCH_DIR)/search-bad.log"; exit 1; \
 	fi
+
+# Short rotation search: runs of blank rotations in a row at each index_holdoff and rotation length,
+# through the merge window bench, each run length from a fresh core
+SHORT_SEARCH_DIR ?= build/short-search
+SHORT_SEARCH_POINTS ?= 0:1 0:8 0:16 0:64 16:16 64:64 128:128 220:220 256:256 300:300
+SHORT_SEARCH_ROTATIONS ?= 24
+SHORT_SEARCH_JOBS ?= 5
+SHORT_SEARCH_RTL_DIR ?= .
+SHORT_SEARCH_EXPECT ?=
+SHORT_SEARCH_RTL = $(addprefix $(SHORT_SEARCH_RTL_DIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+SHORT_SEARCH_BENCH = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") tests/merge_window_tb.sv
+
+# release 3.1, whose tracker took the samples after a drop for the ones before them
+SHORT_SEARCH_BAD_COMMIT ?= 760b8a4
+SHORT_SEARCH_BAD_POINTS ?= 0:1 16:16
+
+.PHONY: short-search short-search-bad
+
+short-search:
+	@mkdir -p $(SHORT_SEARCH_DIR)
+	@echo "sim: short rotation search at $(SHORT_SEARCH_POINTS), up to $(SHORT_SEARCH_ROTATIONS) rotations in a row"
+	@for point in $(SHORT_SEARCH_POINTS); do \
+	  holdoff=$${point%:*}; samples=$${point#*:}; \
+	  poppy sim $(BENCH_KIT) $(SHORT_SEARCH_RTL) $(SHORT_SEARCH_BENCH) --top merge_window_tb --seed $(BENCH_SEED) \
+	    --threads 1 +test=short_search +holdoff=$$holdoff +samples=$$samples +max_rotations=$(SHORT_SEARCH_ROTATIONS) \
+	    +watchdog_us=60000 +period_ns=$(BENCH_PERIOD) > $(SHORT_SEARCH_DIR)/h$${holdoff}_s$${samples}.log 2>&1 & \
+	  while [ $$(jobs -r | wc -l) -ge $(SHORT_SEARCH_JOBS) ]; do sleep 1; done; \
+	done; wait
+	@python3 tests/short_search.py $(SHORT_SEARCH_DIR) $(SHORT_SEARCH_EXPECT) $(SHORT_SEARCH_POINTS)
+
+# the same search on release 3.1's RTL, which must give wrong records
+short-search-bad:
+	@rm -rf build/short-search-bad && mkdir -p build/short-search-bad/source
+	@git archive $(SHORT_SEARCH_BAD_COMMIT) rtl | tar -x -C build/short-search-bad/source
+	@echo "sim: short rotation search on the RTL of commit $(SHORT_SEARCH_BAD_COMMIT), expected to find wrong records"
+	@$(MAKE) --no-print-directory short-search SHORT_SEARCH_DIR=build/short-search-bad/logs \
+	  SHORT_SEARCH_RTL_DIR=build/short-search-bad/source SHORT_SEARCH_POINTS="$(SHORT_SEARCH_BAD_POINTS)" \
+	  SHORT_SEARCH_EXPECT=--expect-wrong
