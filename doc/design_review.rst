@@ -33,6 +33,16 @@ Row B1 comes from a bench case of release 3.1, written from the interface
 after revision 3's RTL freeze. The case failed on the frozen RTL and was
 committed before the fix.
 
+Row B2 comes from the short rotation cases and search of release 3.2, which
+failed on release 3.1's RTL and were committed before the fix. Rows D1 to D9
+come from three reviews of the changed sections of the specification, each
+by a reviewer who had no part in the change and got only the requirements
+and the section. The first draft refused indexes while the merge was behind
+and was dropped after its review (D1). The second stopped inspecting the
+rest of a rotation after a drop, and the third, which restarts the units
+behind the sample FIFO, is the one built. The specification was changed for
+each row before the RTL was written.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -534,6 +544,94 @@ committed before the fix.
        acknowledge synchronizer has refilled, sets the flag.
      - +test=resets_ring, the status loaded at the first accepted update
        after ring_rst_n (both cases fail on revision 3's frozen RTL)
+   * - B2
+     - Short rotations in a row fill the segment queue, the tracker stalls
+       and the sample FIFO drops samples. The tracker takes each later
+       sample of the rotation for the one before it, flags samples that are
+       not defects and moves the wrong bins' background, so records of
+       defects that are not on the disk are written, and a drop in
+       rotation 1 leaves bins with another position's background.
+     - serious
+     - Fixed: a drop ends the inspection of its rotation and restarts the
+       units behind the sample FIFO, which discard the open components and
+       count them. The tracker waits for an index on a sample after the
+       drop, and a rotation 1 cut short is run again.
+     - +test=overflow, the short rotation cases and the dropped sample in
+       rotation 1; make short-search; the merge window bench's position
+       check in every run (all fail on release 3.1's RTL, and
+       make short-search-bad runs the search there)
+   * - D1
+     - Refusing an index while the merge is behind puts the next
+       revolution's samples into bin 511, so records carry wrong angles and
+       bin 511's background takes samples of other angles. Whether an index
+       is refused depends on pass lengths that you cannot see.
+     - serious
+     - Draft dropped. The chip keeps every index and stops inspecting after
+       a drop instead.
+     - None (not built)
+   * - D2
+     - A rotation cut short after a drop still closed the components that
+       it would have continued, so a scratch across the cut came out as two
+       shorter records with other classes.
+     - serious
+     - Fixed: the drop restarts the merge, which discards the open
+       components and counts them in discarded_components.
+     - +test=overflow, short rotation cases
+   * - D3
+     - A drop just before the index that ends rotation 1 left rotation 1
+       counted as complete, and the repeated rotation 1 was not defined
+       for its fill or for a repeat that is cut again.
+     - serious
+     - Fixed: every restart by a drop in rotation 1, a marked index sample
+       included, repeats rotation 1, which takes every bin it reaches from
+       its own samples and fills again at its end.
+     - +test=overflow, the dropped sample in rotation 1
+   * - D4
+     - Learning can be extended again and again without the host seeing
+       it.
+     - serious
+     - Fixed in the wording: the status field learning shows it, and the
+       interface gives the outcome.
+     - None (wording)
+   * - D5
+     - An index taken during the merge's initialization pass after the
+       restart starts a rotation whose first segments the pass drops, so
+       its components come out truncated.
+     - serious
+     - Fixed: after a drop the tracker takes no index before the pass ends.
+     - +test=overflow, short rotation cases; make short-search
+   * - D6
+     - A restart driven by the rising dropped_samples count stops after the
+       counter saturates, and the count's clear by adc_rst_n can look like
+       a rise.
+     - serious
+     - Fixed: the drop mark itself crosses into clk through a two-flop
+       synchronizer, and only its rising edge restarts.
+     - +test=overflow, the resets while samples are dropped
+   * - D7
+     - The restart lands where the synchronizer puts it, so which closures
+       complete and what discarded_components counts cannot be predicted.
+     - serious
+     - Fixed in the wording: the range is stated and the outcome in it is
+       free.
+     - None (wording)
+   * - D8
+     - Step tags of discarded samples and two step edges inside one burst
+       of drops were not covered.
+     - serious
+     - Fixed in the wording: every taken sample's step counts, and two edges
+       in one burst give one tag, as between two valid samples. The
+       restart ends a burst within a few samples.
+     - +test=overflow, the track in each status check
+   * - D9
+     - The short rotation figure of 12 rotations looked too small for the
+       FIFO to fill, and counters, learning and ring updates after the
+       restart were not all stated.
+     - minor
+     - Fixed in the wording: the figure is the run that leaves a backlog
+       the next rotations overflow, and each counter and the ring update
+       are stated.
+     - make short-search
 
 The first review also recomputed the pads per edge, the DDR and output
 windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of

@@ -174,6 +174,57 @@ in the port table can be missed. A detected edge is attached to the next
 valid sample.
 
 
+Short rotations and dropped samples
+-----------------------------------
+
+The chip takes samples at up to 50 MS/s without backpressure. Its merge
+follows every rotation that lasts at least as long as an index pass, and
+with index_holdoff at its default of 3,584 samples no rotation is shorter.
+When you set index_holdoff lower and rotations shorter than a pass come in a
+row, the merge falls behind. Once its segment queue is full the sample FIFO
+drops samples, and the chip then stops inspecting the rest of that rotation
+and restarts the units behind the FIFO. You never receive a record made of
+samples at wrong positions or a part of a component that was open at the
+drop. The records that you receive are those of the components that closed
+before the drop and of those that begin after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Pattern of indexes
+     - Outcome at the ports and in the status
+   * - Every rotation at least 3,107 samples long
+     - Nothing waits and no sample is dropped. Every record is written as
+       the defect record section gives it.
+   * - One rotation shorter than an index pass (515 to 7,203 cycles,
+       about 220 to 3,065 samples) after longer ones
+     - Nothing is dropped and no index entry waits. The pass of its ending
+       index starts when the pass before it ends.
+   * - Two or more rotations in a row that together last less than a pass
+     - The merge falls further behind with each such pair and records come
+       later. Nothing is dropped while the segment queue has room. The
+       short rotation search dropped its first samples after 12 blank
+       rotations of 1 to 8 samples in a row, 13 of 16 samples and 17 of 64
+       samples, and none in 24 of 128 samples or more.
+   * - Enough short rotations in a row to fill the segment queue, at any
+       index_holdoff down to 0
+     - Samples are dropped and counted in dropped_samples. The rotation is
+       not inspected from the drop on, every open component is discarded
+       and counted in discarded_components, and the chip waits for the next
+       index on a sample after the drop. ignored_indexes does not count the
+       indexes passed over in that wait. In rotation 1 after rst_n,
+       learning lasts one more rotation.
+   * - An index inside the holdoff
+     - Ignored and counted in ignored_indexes, as before.
+
+The status fields show every loss: dropped_samples counts the samples,
+discarded_components the components, and dropped_segments the segments that
+reach the merge while it initializes after the restart. Which components
+close just before the drop and which are discarded depends on the clock
+crossing and is free.
+
+
 Defect output
 -------------
 
@@ -348,7 +399,8 @@ counters are 16 bits wide and stop at 65535.
      - rst_n
    * - discarded_components
      - [79:64]
-     - open components discarded at a restart
+     - open components discarded at a restart, by adc_rst_n or by a
+       dropped sample
      - rst_n
    * - records_written
      - [95:80]
@@ -602,7 +654,8 @@ Where requests meet
      - The sample is dropped and counted in dropped_samples, and its
        encoder tags wait for the next valid sample. The write side sees a
        read up to three adc_clk cycles late, so it can drop a sample when
-       the FIFO has just been read.
+       the FIFO has just been read. The drop ends the inspection of its
+       rotation (see Short rotations and dropped samples).
    * - Two edges of one encoder input before a valid sample
      - They give one tag.
    * - An index and a step on one sample

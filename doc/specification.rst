@@ -439,9 +439,13 @@ rising edges are detected. Each detected edge becomes a tag bit (``index``,
 ``step``) on the next valid sample. A tag waits for a valid sample and is not
 lost, also when its sample is dropped.
 
-The sample FIFO holds 16 entries of ``sample_t`` (50 bits). A valid sample
+The sample FIFO holds 16 entries of ``sample_t`` (51 bits). A valid sample
 that finds it full is dropped and counted in dropped_samples, a 16-bit
-saturating counter in adc_clk that reaches clk as a Gray-coded count.
+saturating counter in adc_clk that reaches clk as a Gray-coded count. The
+next sample written after a drop carries the bit ``after_drop``. Like the
+tags, the bit waits for a written sample while further samples are dropped,
+and it is set by the drop itself, so it does not depend on the counter (see
+`Samples after a drop`_).
 
 
 Tracker
@@ -465,6 +469,73 @@ tracker is in learning from rst_n to the end of rotation learn_rotations.
 
 The index sample is the first sample of bin 0. The bin advances every
 samples_per_bin samples and stops at 511.
+
+Samples after a drop
+~~~~~~~~~~~~~~~~~~~~
+
+The tracker finds a sample's position by counting the samples that it takes,
+so each sample after a dropped one would be taken for the one before it. Its
+bin would be compared with the background of another position and flag
+samples that are not defects, and its update would move that bin's
+background. A drop therefore ends the inspection of its rotation and
+restarts the units behind the sample FIFO: the tracker, the segment unit,
+the segment queue and the merge (see `Initialization pass and restarts`_).
+The capture and the sample FIFO keep running, and no status counter is
+cleared.
+
+* The capture holds the mark for ``after_drop`` from the first drop of a
+  burst until the next sample is written. The mark passes a two-flop
+  synchronizer into clk, and its rising edge restarts the units in the
+  cycle after. This restart does not depend on dropped_samples, so it also
+  acts after the counter has saturated.
+* A sample with after_drop that the tracker takes outside the wait for an
+  index restarts the units again, and is discarded. This happens when
+  samples from before the drop were still in the FIFO after the first
+  restart, and they started a rotation.
+* After either restart the tracker waits for an index and discards the
+  samples before it. An index on a sample with after_drop is not accepted,
+  because the index sample or samples after it may be missing, and an index
+  is not accepted before the merge has finished its initialization pass, so
+  that no segment of the new rotation is dropped by that pass. Indexes
+  passed over in the wait are not counted in ignored_indexes.
+* A restart during rotation 1 after rst_n makes the next rotation rotation 1
+  again. Rotation 1 takes each bin's state from its first sample, so a bin
+  after the drop would otherwise start from the state that the fill at the
+  end of rotation 1 copies from the last bin reached. The repeated rotation 1
+  takes every bin that it reaches from its own samples, and its fill runs
+  again at its end. Learning lasts longer by the rest of the rotation, the
+  wait and one rotation, each time, and the status field learning shows it.
+  A drop in a later learning rotation needs no repeat, because that rotation
+  only averages into the state that rotation 1 set, and the restart stops it
+  before a shifted sample. Such a rotation still counts toward
+  learn_rotations, so the bins after the drop average one rotation less.
+  A restart by adc_rst_n does not repeat rotation 1.
+
+The restart frees the segment queue, so the tracker no longer waits for room
+there, the sample FIFO drains, and a burst of drops lasts a few samples
+while the core clock runs at its rate. Tags of encoder edges during a burst
+wait as usual, and two edges of one input inside one burst give one tag, as
+they do between two valid samples (*Sandfish-SSA interface*, section Where
+requests meet). The track counter counts the step tags of every sample
+that the tracker takes, discarded ones included.
+
+The restart acts as an adc_rst_n restart does on the units behind the FIFO.
+It discards every open component and counts it in discarded_components. A
+component that had closed, but whose closure the cancelled pass had not yet
+reached, is discarded and counted too. Records that had left the pass
+complete and are written. The open run and the segments in the segment queue
+are dropped without being counted, and segments that reach the merge during
+its initialization pass are counted in dropped_segments. A ring update that
+waits for an index is taken at once, because no rotation is in progress
+after the restart.
+
+The point at which the first restart lands depends on the synchronizer, so
+which samples just before the drop are still inspected, which closures the
+cancelled pass had reached, and how many components discarded_components
+counts are free within that range. No record is written from samples at
+wrong positions, and no record holds only the part of a component before the
+drop. You see a drop in dropped_samples and the components that it cost in
+discarded_components.
 
 Background state
 ~~~~~~~~~~~~~~~~
@@ -1072,17 +1143,35 @@ The default of 3,584 samples gives at least 8,324 cycles. A rotation of 512
 bins has at least 4,096 samples in the operating range (8 or more samples
 per bin), so the default accepts the index of every rotation that covers at
 least 448 bins at 8 samples per bin. Below 3,107 samples the rule still
-holds after any single rotation shorter than a pass. Rotations shorter than
-a pass in a row make index entries wait longer each time. Below about 515
-cycles, a pass with the merge idle, they fill the segment queue after some
-rotations, the tracker stalls and samples are dropped. You must not set
-index_holdoff below 220 samples (515 cycles at the scan rate) for more than
-a few rotations in a row.
+holds after any single rotation shorter than a pass.
+
+An index entry waits for the pass of the index two before it, so waits add
+up only while two rotations in a row together last less than a pass. Each
+such pair lengthens the wait, and the index entries and segments behind the
+waiting entry stay in the segment queue. When the queue is full the tracker
+stalls, the sample FIFO fills, and samples are dropped. The drop ends
+inspection of its rotation and restarts the merge (see `Samples after a
+drop`_), which clears the backlog. The records written stay right, and the
+cost is the rest of that rotation and the components open at the drop, which
+dropped_samples and discarded_components count.
+
+The short rotation search (``make short-search``) runs 1 to 24 blank
+rotations of one length in a row, each run from a fresh core with 8 samples
+per bin, followed by rotations of 64 bins with defects, and compares every
+record and counter with the model. A run of 12 rotations of 1 or 8 samples
+was the shortest to leave a backlog that made the sample FIFO drop samples
+in the rotations after it, 13 of 16 samples and 17 of 64 samples. Runs of
+rotations of 128, 220, 256 and 300 samples dropped none up to 24 rotations,
+because two of them outlast a pass of the idle merge. Rotations that carry
+segments make longer passes and drop sooner. Keep index_holdoff at 3,107
+samples or more, where no index entry waits.
 
 Initialization pass and restarts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After rst_n and after a restart the merge runs an initialization pass. It
+After rst_n and after a restart the merge runs an initialization pass. A
+restart comes from adc_rst_n or from a dropped sample (see `Samples after a
+drop`_). It
 discards the open components and counts them in discarded_components,
 empties both segment lists, and links all 512 labels as free, with 512 writes
 on port B of L. During the pass the merge takes each queue entry and drops
