@@ -184,3 +184,25 @@ short-search-bad:
 	@$(MAKE) --no-print-directory short-search SHORT_SEARCH_DIR=build/short-search-bad/logs \
 	  SHORT_SEARCH_RTL_DIR=build/short-search-bad/source SHORT_SEARCH_POINTS="$(SHORT_SEARCH_BAD_POINTS)" \
 	  SHORT_SEARCH_EXPECT=--expect-wrong
+
+# The merge window bench's list check on a merge that frees a child label one rotation early, which
+# must fail on the list check
+WINDOW_BAD_DIR ?= build/merge-window-bad
+WINDOW_BAD_PATCH ?= tests/faults/merge_child_freed_early.patch
+
+.PHONY: sim-merge-window-bad
+
+sim-merge-window-bad:
+	@rm -rf $(WINDOW_BAD_DIR) && mkdir -p $(WINDOW_BAD_DIR)/source
+	@cp -r rtl $(WINDOW_BAD_DIR)/source/
+	@patch -s -d $(WINDOW_BAD_DIR)/source -p1 < $(WINDOW_BAD_PATCH)
+	@echo "sim: merge window bench on $(WINDOW_BAD_PATCH), expected to fail on the list check"
+	@poppy sim $(BENCH_KIT) $(addprefix $(WINDOW_BAD_DIR)/source/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")) \
+	  $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))") tests/merge_window_tb.sv \
+	  --top merge_window_tb --seed $(BENCH_SEED) --threads $(BENCH_THREADS) +test=merge +period_ns=$(BENCH_PERIOD) \
+	  > $(WINDOW_BAD_DIR)/merge.log 2>&1; \
+	if grep -q "ERROR merge lists: freed label" $(WINDOW_BAD_DIR)/merge.log && grep -q "^BENCH FAIL" $(WINDOW_BAD_DIR)/merge.log; then \
+	  echo "sim: the list check fails on the planted fault, as it must"; \
+	else \
+	  echo "sim: FAIL the list check passes a merge that frees a child early, see $(WINDOW_BAD_DIR)/merge.log"; exit 1; \
+	fi
