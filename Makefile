@@ -179,10 +179,13 @@ floorplan-check: place
 # the merge's window cycles against the specification's rate
 merge-window: sim-merge-window
 
+# its list check on a planted merge fault, where it must fail
+merge-window-bad: sim-merge-window-bad
+
 # short rotations in a row: no wrong record at any index_holdoff (short-search), and wrong records on
 # release 3.1's RTL (short-search-bad), both in tools/sim.mk
 
-ci: function merge-window short-search short-search-bad label-search label-search-bad proofs proofs-bad place placed-timing placed-timing-bad equivalence early floorplan-check
+ci: function merge-window merge-window-bad short-search short-search-bad label-search label-search-bad proofs proofs-bad place placed-timing placed-timing-bad equivalence early floorplan-check
 
 test: ci
 
