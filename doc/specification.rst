@@ -2139,5 +2139,12 @@ that failed on the frozen RTL (review row B1). Its RTL is commit c9dcec0,
 whose synthesis gives 31,769 cells, of which 30,714 are neither buffers nor
 ties, inside the same fixed outline.
 
+Release 3.2 changes the capture, the tracker and the core for the short
+rotation cases, which failed on release 3.1's RTL (review row B2): a
+dropped sample marks the next written one, restarts the units behind the
+sample FIFO and ends the inspection of its rotation (see `Samples after a
+drop`_). Its RTL is commit 28ad7c3, whose synthesis gives 31,690 cells, of
+which 30,810 are neither buffers nor ties, inside the same fixed outline.
+
 Any later RTL change needs a reason from a sign-off report, a review finding
 or a failing test, and is listed with that reason in the run records.
