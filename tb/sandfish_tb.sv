@@ -256,9 +256,20 @@ module sandfish_tb;
     endcase
   endfunction
 
+  // Sort the defects by bin once, in list order, and pass each bin only its
+  // own. A rotation of 256 pits otherwise takes longer to queue than to run.
   function automatic void push_bins(int first_bin, int bin_count, defect_t defects[$] = no_defects);
-    for (int b = first_bin; b < first_bin + bin_count; b++)
-      push_positions(b, samples_per_bin, defects);
+    defect_t over_bin[int][$];
+    foreach (defects[d])
+      for (int b = defects[d].first; b <= defects[d].last; b++)
+        if (b >= first_bin && b < first_bin + bin_count)
+          over_bin[b].push_back(defects[d]);
+    for (int b = first_bin; b < first_bin + bin_count; b++) begin
+      defect_t here[$];
+      if (over_bin.exists(b))
+        here = over_bin[b];
+      push_positions(b, samples_per_bin, here);
+    end
   endfunction
 
   function automatic void push_rotation(int bin_count, defect_t defects[$] = no_defects, bit step = 1);
