@@ -89,6 +89,12 @@ from = ["u_core.u_dropped_samples_sync.source_gray", "u_core.u_ring.request", "u
 reason = "Gray-coded FIFO pointers and drop count, and the ring request and acknowledge toggles"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_capture.drop_pending"]
+to = ["u_core.u_drop_sync.first"]
+reason = "the capture's mark of a dropped sample, a level held from the drop to the next written sample, two-flop synchronizer into clk whose rising edge restarts the units behind the sample FIFO"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "adc_rst_n", "ring_rst_n"]
 modes = ["func"]
