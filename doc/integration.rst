@@ -194,7 +194,7 @@ density of the two rails, all at 1.25 times peak power. On the drop maps
 the scale is in mV, and on the density map in percent of the allowed
 density. Dark grey marks places without a cell pin or a grid wire.
 
-.. |maps-run| replace:: 018 (release 3.1), from the window solve
+.. |maps-run| replace:: 020 (release 3.2), from the window solve
 
 The maps come from run |maps-run|.
 
@@ -431,11 +431,13 @@ pattern through all eight chains holds adc_clk and ring_clk low.
 Hand-off views
 --------------
 
-The hand-off is release 3.1, revision 3 of the chip with the ring fix of
-review row B1, in which every label tree of the merge is bounded by union
-by rank, so that no label resolves in more than 16 steps, and the merge
-joins previous-rotation components while the run is still open, as in
-revision 2. ``make
+The hand-off is release 3.2, revision 3 of the chip with the ring fix of
+review row B1 and the handling of dropped samples of review row B2. In it
+every label tree of the merge is bounded by union by rank, so that no label
+resolves in more than 16 steps, the merge joins previous-rotation
+components while the run is still open, as in revision 2, and a dropped
+sample ends the inspection of its rotation instead of shifting its
+samples. ``make
 views`` builds its views from the final layout into ``build/views``, and
 ``make signoff`` builds them too. The LEF and the three Liberty files are
 committed under ``views/``, and sign-off compares those copies with the
@@ -508,6 +510,13 @@ Open items
   whichever way the disk empties it, and the segment queue holds the
   segments behind it (see *Sandfish-SSA specification*, section Backlog and
   queue depths).
+* Keep index_holdoff at its default of 3,584 samples, or at least 3,107.
+  Below that, rotations shorter than an index pass in a row can make the
+  sample FIFO drop samples. Release 3.2 then stops inspecting the rest of
+  that rotation and discards the open components, which dropped_samples
+  and discarded_components count, so you lose defects but receive no
+  wrong record (see *Sandfish-SSA interface*, section Short rotations and
+  dropped samples).
 * The static drop analysis of VDD and VSS takes ideal supplies at the
   bond pads and leaves out the pad cells' own core-side current.
 * The pad ring analysis takes its rails from the pad cells' LEF. The kit
@@ -535,7 +544,7 @@ Each figure is given with the run that measured it. The run records are in
 
    * - Figure
      - Limit
-     - Run 018 (release 3.1)
+     - Run 020 (release 3.2), or the run named
      - Measured by
    * - Sign-off verdict
      - pass
@@ -543,64 +552,65 @@ Each figure is given with the run that measured it. The run records are in
      - sign-off
    * - Worst setup slack, all modes and corners
      - 0 ns or more
-     - +0.254 ns in func at the slow corner, adc_data[22] to its capture
+     - +0.201 ns in func at the slow corner, adc_data[19] to its capture
        flop
      - sign-off
    * - Worst hold slack, all modes and corners
      - 0 ns or more
-     - +0.069 ns in shift and capture at the fast corner, from the ring's
-       shadow into the core's settings (+0.071 ns in func)
+     - +0.067 ns in shift and capture at the fast corner, the sample FIFO's
+       read pointer into its synchronizer (+0.068 ns in func)
      - sign-off
    * - Output setup slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +3.88 ns at the slow corner
+     - +3.57 ns at the slow corner
      - sign-off
    * - Output hold slack, out_data and out_valid against out_clk
      - 0 ns or more
-     - +1.03 ns at the fast corner
+     - +1.10 ns at the fast corner
      - sign-off
    * - clk insertion and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.64 ns, 0.33 ns
+     - 2.40 ns, 0.40 ns
      - clock tree check on sign-off's extraction
    * - adc_clk insertion (rising, falling edge) and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.25 ns, 2.30 ns, skew 0.24 ns
+     - 2.15 ns, 2.26 ns, skew 0.28 ns
      - clock tree check on sign-off's extraction
    * - Mean clock arrival at the port registers, slow, typical, fast
      - none
-     - clk 2.39, 1.52, 1.02 ns, adc_clk 2.05, 1.29, 0.85 ns, ring_clk 2.32,
-       1.48, 1.00 ns
+     - clk 2.13, 1.35, 0.90 ns, adc_clk 1.91, 1.22, 0.81 ns, ring_clk 2.12,
+       1.35, 0.91 ns
      - sign-off
    * - Power with pads, workload
      - none
-     - 21.6 mW (slow), 26.5 mW (typical), 32.3 mW (fast)
-     - grid check; sign-off gives 26.55 mW at typical (pads 7.50, clock
-       network 6.86, flops 10.65, logic 1.19, SRAMs 0.34 mW)
+     - 26.37 mW at typical (pads 7.50, clock network 6.52, flops 10.69,
+       logic 1.32, SRAMs 0.34 mW); by corner 21.6 mW (slow), 32.3 mW (fast)
+       in run 018
+     - sign-off; grid check for the corners
    * - Core supply current, workload average, fast corner
      - none
      - 17.7 mA
      - grid check
    * - Static drop at peak power, typical corner
      - 1.6%
-     - VDD 0.20% (2.36 mV), VSS 0.16% (1.93 mV)
+     - VDD 0.19% (2.29 mV), VSS 0.17% (1.98 mV)
      - sign-off
    * - Core current in the busiest microsecond, fast corner
      - none
-     - 32.6 mA (43.03 mW), of which the memories draw 14.03 mW
+     - 32.8 mA (43.30 mW), of which the memories draw 14.03 mW
      - grid check in the busiest window (``make check-grid-density``)
    * - Static drop at 1.25 times peak, busiest window, fast corner
      - 2%
-     - VDD 0.82% (10.81 mV), VSS 0.61% (8.00 mV)
+     - VDD 0.85% (11.20 mV), VSS 0.61% (8.10 mV)
      - grid check in the busiest window
    * - Grid current density at 1.25 times peak, busiest window
      - the allowed density, 60% of the derated LEF limit
-     - 77.8% of the allowed density on the VDD Metal1 rails, 70.8% on VSS
+     - 82.8% of the allowed density on the VDD Metal1 rails, 80.7% on VSS
      - grid check in the busiest window
    * - Static drop and worst density at 1.25 times peak, scaled average
        map, fast corner
      - 2%, the allowed density
-     - VDD 0.42% (5.57 mV), VSS 0.35% (4.56 mV), 66.6% (VDD Metal1)
+     - VDD 0.41% (5.39 mV), VSS 0.35% (4.67 mV), 71.8% (VSS Metal1)
      - grid check with sign-off's average map scaled by the busiest-window
        factor 1.69 (``make check-grid-scaled``)
    * - Signal pads' current from IOVDD at 1.25 times peak

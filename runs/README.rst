@@ -204,6 +204,26 @@ the figure was not measured.
      - 0 (router), pass (deck), 0 antenna nets
      - 30,714
      - `018 <018-release-3.1.rst>`_
+   * - 019
+     - fdf07b6 (RTL 28ad7c3)
+     - make signoff from a clean checkout; crossings failed on the drop mark's unlisted crossing
+     - +0.201 (sign-off)
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0 (router), pass (deck), 0 antenna nets
+     - 30,810
+     - `019 <019-release-3.2-first-pass.rst>`_
+   * - 020
+     - 22e3614 (release 3.2)
+     - make signoff from a clean checkout
+     - +0.201 (sign-off)
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0 (router), pass (deck), 0 antenna nets
+     - 30,810
+     - `020 <020-release-3.2.rst>`_
 
 Releases
 --------
@@ -247,6 +267,32 @@ own, give that folder an empty ``build/`` and run ``make signoff`` there.
      - revision 3 with the ring fix of review row B1 (c9dcec0)
      - `018 <018-release-3.1.rst>`_
      - OPEN, routing top layer ('tool:')
+   * - 3.2
+     - 22e3614
+     - revision 3 with the ring fix and the dropped-sample restart of
+       review row B2 (28ad7c3)
+     - `020 <020-release-3.2.rst>`_
+     - OPEN, routing top layer ('tool:')
+
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 answers a fault that release 3.1 listed: runs of short rotations
+made the sample FIFO drop samples, after which the tracker took each sample
+for the one before it and wrote records of defects that are not on the disk.
+
+- A dropped sample marks the next written one, ends the inspection of its
+  rotation and restarts the units behind the sample FIFO, which discard the
+  open components and count them; a rotation 1 cut short is learned again
+  (review rows B2 and D1 to D9, from three reviews of the changed sections).
+- The short rotation cases and a drop in rotation 1 run in the overflow run;
+  ``make short-search`` finds no wrong record at index_holdoff 0 to 300 and
+  finds them on release 3.1's RTL.
+- The merge window bench follows the lists, labels and sample positions
+  beside the merge, with a planted merge fault that only its list check
+  sees.
+- The bench queues each rotation's samples once per bin, so the twelve runs
+  took 32.5 s in run 019 (44.6 s in run 018).
 
 Release 3.1
 ~~~~~~~~~~~
@@ -319,8 +365,8 @@ Release 1.1 and before
   views, pinout and integration notes were added.
 
 ``signoff.csv`` holds the main figures of the level as the sign-off
-command wrote them with ``--record``, now from run 018 (release 3.1). Run
-016 wrote those of release 3.0 and run 011 those of release 2.0. Runs 007
+command wrote them with ``--record``, now from run 020 (release 3.2). Run
+018 wrote those of release 3.1, run 016 those of release 3.0 and run 011 those of release 2.0. Runs 007
 to 009 wrote release 1.x's figures, and run 009 those of release 1.1's ECO
 level ``sandfish_eco1``, which has left main with its configuration. The
 record check compares later runs with it.

@@ -13,21 +13,22 @@ sandfish,bench_label_worst_w3_dropped_segments,0
 sandfish,bench_label_worst_w3_rotations,11
 sandfish,bench_label_worst_w3_segments,709
 sandfish,bench_scan_rate_msps,50
+sandfish,bench_short_case_dropped_samples,6
 sandfish,bench_staircase_falling_dropped_samples,0
 sandfish,bench_staircase_falling_dropped_segments,0
 sandfish,bench_staircase_rising_dropped_samples,0
 sandfish,bench_staircase_rising_dropped_segments,0
-sandfish,cell_area_um2,827450
+sandfish,cell_area_um2,828667
 sandfish,core_area_um2,3.84862e+06
 sandfish,die_area_um2,7.246e+06
 sandfish,excepted_endpoints,698
 sandfish,exceptions,18
-sandfish,hold_slack_ns,0.068688
+sandfish,hold_slack_ns,0.066892
 sandfish,max_delays_ns,8.51
 sandfish,multicycles,3
 sandfish,period_ns,8.51
-sandfish,power_mw,26.5468
-sandfish,setup_slack_ns,0.253594
-sandfish,synth_cells,31741
-sandfish,timed_endpoints,51599
-sandfish,wire_length_um,2.70428e+06
+sandfish,power_mw,26.3674
+sandfish,setup_slack_ns,0.200777
+sandfish,synth_cells,31662
+sandfish,timed_endpoints,51771
+sandfish,wire_length_um,2.76328e+06
