@@ -19,7 +19,7 @@ one `make signoff` in a clean checkout of 22e3614 with an empty build folder
 filled GDS, the hand-off views, the whole sign-off of level `sandfish` in
 func, shift and capture at every corner, the busiest-window activity and
 every own check with its bad input. Commits after 22e3614 change documents,
-run records, maps, pictures and the record file only.
+run records, maps, pictures, the record file and the maps' caption default only.
 
 Changed since release 3.1 (commit 760b8a4):
 
