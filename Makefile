@@ -112,6 +112,41 @@ own-checks-bad: check-sim-bad
 	$(call expect_failure,trunk_width,env LAYERS_DEF=$(CHECKS_DIR)/bad/narrow_trunks.def $(LAYOUT_CHECK) scripts/check_routing_layers.tcl,FAIL clock trunk width)
 	$(call expect_failure,topmetal2_spacing,$(PYTHON_EXE) scripts/check_topmetal2_spacing.py $(CHECKS_DIR)/bad/close_strap.def,closer than 5.0 um)
 
+# Flops that a reset keeps and that load from flops which the same reset clears asynchronously
+RESET_KEEP_DIR ?= $(BUILD)/reset-keep
+RESET_KEEP_CHECK = python3 scripts/check_reset_keep.py --allow scripts/reset_keep_allow.txt
+RESET_KEEP_BAD_COMMIT ?= 22e3614
+RESET_KEEP_BAD_DIR ?= $(BUILD)/reset-keep-bad
+
+.PHONY: reset-keep reset-keep-bad
+
+# The allowed findings stay in the log and off the screen
+reset-keep: $(SYNTH_NETLIST)
+	@mkdir -p $(RESET_KEEP_DIR)
+	@set -o pipefail; $(RESET_KEEP_CHECK) $(SYNTH_NETLIST) --liberty-list $(SYNTH_DIR)/liberty_files.txt \
+	  | tee $(RESET_KEEP_DIR)/check.log | grep -Ev "^reset-keep: [a-z_]+ allowed"
+
+# Release 3.2's ring, where the ring reset clears shift, settled and the acknowledge synchronizer
+# asynchronously while request, update_ignored and shadow load from them
+reset-keep-bad:
+	@rm -rf $(RESET_KEEP_BAD_DIR)/source && mkdir -p $(RESET_KEEP_BAD_DIR)/source
+	@git archive $(RESET_KEEP_BAD_COMMIT) design.json rtl constraints | tar -x -C $(RESET_KEEP_BAD_DIR)/source
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(RESET_KEEP_BAD_DIR)/synth \
+	  SYNTH_SDC=$(RESET_KEEP_BAD_DIR)/source/constraints/sandfish_func.sdc \
+	  SYNTH_FILES="$$(python3 -c "import json, sys; print(' '.join(sys.argv[1] + '/' + name for name in json.load(open(sys.argv[1] + '/design.json'))['files']))" $(RESET_KEEP_BAD_DIR)/source)"
+	@echo "bad: the reset keep check must fail on the ring of commit $(RESET_KEEP_BAD_COMMIT)"
+	@$(RESET_KEEP_CHECK) $(RESET_KEEP_BAD_DIR)/synth/sandfish.v --liberty-list $(RESET_KEEP_BAD_DIR)/synth/liberty_files.txt \
+	  > $(RESET_KEEP_BAD_DIR)/check.log; status=$$?; \
+	grep -E "summary .* failing|^RESET KEEP" $(RESET_KEEP_BAD_DIR)/check.log; \
+	for register in request update_ignored shadow; do \
+	  found=$$(grep -cE "^reset-keep: ring_rst_n FAIL: kept flop u_core\.u_ring\.$$register(\[[0-9]+\])? " $(RESET_KEEP_BAD_DIR)/check.log); \
+	  echo "bad: $$found findings on u_core.u_ring.$$register"; \
+	  if [ $$found -eq 0 ]; then echo "bad: FAIL no finding on u_core.u_ring.$$register"; exit 1; fi; \
+	done; \
+	if [ $$status -eq 0 ] || [ "$$(tail -1 $(RESET_KEEP_BAD_DIR)/check.log)" != "RESET KEEP FAIL" ]; then \
+	  echo "bad: FAIL the reset keep check passed release 3.2's ring (exit $$status)"; exit 1; fi; \
+	echo "bad: reset keep check caught"
+
 # Proofs on the RTL for mutants that no input of the operating range exposes
 PROOFS_DIR ?= $(BUILD)/proofs
 PROOF_RUNS = scan_gate:range

@@ -105,6 +105,7 @@ OpenROAD, Verilator, SymbiYosys and KLayout.
 | `make merge-window` | The merge window bench, with its list and sample position checks |
 | `make merge-window-bad` | The merge window bench on a merge that frees a child label a rotation early, where the list check must fail |
 | `make short-search`, `make short-search-bad` | The short rotation search, and the same search on release 3.1's RTL, where it must find wrong records |
+| `make reset-keep`, `make reset-keep-bad` | The reset keep check on the synthesized netlist, which lists every flop or memory kept by a reset whose D input or clock gate enable depends on a flop that the same reset clears asynchronously, with the allowed findings and their reasons in `scripts/reset_keep_allow.txt`, and the same check on release 3.2's RTL, where it must fail on the ring's request, update_ignored and shadow |
 | `make label-search` | The label model's search for the deepest label trees and the rank clear case, and the replay of its cases |
 | `make proofs`, `make proofs-bad` | The mutant proofs, and each on the input where it must fail or stay undecided |
 | `make own-checks` | The project's checks of the targets that sign-off does not measure |
