@@ -170,8 +170,10 @@ Encoder inputs
 enc_index and enc_step are asynchronous levels. A rising edge of enc_index
 marks the index of a rotation, and a rising edge of enc_step marks one track
 step. Both pass two flops in adc_clk, so a level held for less than the time
-in the port table can be missed. A detected edge is attached to the next
-valid sample.
+in the port table can be missed. An edge at the pin tags the first valid
+sample whose first half is launched after the first rising edge of adc_clk
+that follows it, or after the second when the edge falls within the
+synchronizer's setup window of the first.
 
 
 Short rotations and dropped samples
@@ -235,7 +237,9 @@ rising edge of out_clk.
 A record is sent as four beats, bits 63:48 first, then 47:32, 31:16 and
 15:0. out_valid is high for the four beats of a record and low for at least
 one beat between records, so no start pin is needed. out_data has no meaning
-while out_valid is low.
+while out_valid is low. While the defect FIFO holds records and out_stop is
+low, each record starts one idle beat after the one before, so records leave
+every five out_clk periods (85.1 ns).
 
 out_stop is your backpressure. After out_stop rises at the pin, a record can
 still start on an out_clk rising edge up to two out_clk periods (34.04 ns)
@@ -562,6 +566,9 @@ takes, either outcome is allowed.
      - edge 8
      - ring_clk
 
+An update ignored between those edges sets update_ignored only while another
+update is pending.
+
 A sample taken after a reset is discarded until the tracker accepts an index,
 and the first index is accepted without holdoff. out_valid is low from the
 fall of rst_n and stays low until a record has been written after the reset.
@@ -616,6 +623,10 @@ Where requests meet
      - The segment waits while an index pass runs or waits, and takes the
        first label that the pass frees. It is dropped and counted in
        dropped_segments only when no pass runs or waits.
+   * - A ring update and an index
+     - An update that the ring accepts less than 400 ns after the index
+       sample is launched at the pins may be taken at that index or at the
+       next.
    * - A ring update and rst_n
      - A pending update is cancelled and the settings return to their
        defaults. Updates are ignored while the core is in reset, and

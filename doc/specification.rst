@@ -372,7 +372,8 @@ cancelled, and you must reload the ring after rst_n.
 (``restart``, high for two cycles or more) makes the tracker, the segment
 unit, the segment queue and the merge drop the current rotation. The tracker
 waits for the next index, and the merge discards its open components and runs
-its initialization pass. Learning does not start again.
+its initialization pass. The tracker writes back the bin in progress with
+every sample that it took before the restart. Learning does not start again.
 
 **ring_rst_n alone** clears the shift register, so a status snapshot not yet
 shifted out is lost. An update that is pending survives and is taken by the
@@ -452,7 +453,9 @@ Tracker
 -------
 
 The tracker discards samples until it accepts an index after rst_n or after a
-restart. It accepts that first index at once. Later indexes are accepted only
+restart. After rst_n or a restart by adc_rst_n it accepts that first index at
+once, also while the merge runs its initialization pass. After a drop it
+waits as `Samples after a drop`_ gives. Later indexes are accepted only
 when at least index_holdoff samples have entered the tracker since the last
 accepted index, counting the index sample as sample 0, so an index tag on
 sample n of the rotation is accepted when n >= index_holdoff. Other indexes
@@ -492,12 +495,13 @@ cleared.
   index restarts the units again, and is discarded. This happens when
   samples from before the drop were still in the FIFO after the first
   restart, and they started a rotation.
-* After either restart the tracker waits for an index and discards the
-  samples before it. An index on a sample with after_drop is not accepted,
-  because the index sample or samples after it may be missing, and an index
-  is not accepted before the merge has finished its initialization pass, so
-  that no segment of the new rotation is dropped by that pass. Indexes
-  passed over in the wait are not counted in ignored_indexes.
+* After either restart by a drop the tracker waits for an index and
+  discards the samples before it. An index on a sample with after_drop is
+  not accepted, because the index sample or samples after it may be missing,
+  and an index is not accepted before the merge has finished its
+  initialization pass, so that no segment of the new rotation is dropped by
+  that pass. Indexes passed over in the wait are not counted in
+  ignored_indexes.
 * A restart during rotation 1 after rst_n makes the next rotation rotation 1
   again. Rotation 1 takes each bin's state from its first sample, so a bin
   after the drop would otherwise start from the state that the fill at the
@@ -587,7 +591,9 @@ Segments
 A bin is flagged when any of its samples is flagged. A run starts at a
 flagged bin and bridges up to ``gap`` unflagged bins. It ends after gap + 1
 unflagged bins, or at an accepted index, in which case the segment carries
-``open_end = 1``. A restart discards an open run.
+``open_end = 1``. When the last of the gap + 1 unflagged bins is the last
+bin before the index, the run ends by the gap, with open_end = 0. A restart
+discards an open run.
 
 A segment holds its first and last flagged bins and, for each channel, the
 peak (largest raw value) and the sum (24-bit saturating) over the flagged
