@@ -368,9 +368,9 @@ package sandfish_model_pkg;
         merge_index(12'(track));
       end
 
-      // bin entry
+      // bin entry, where bin 511 takes the rest of a long rotation
       e = effective(active);
-      first_of_bin = (position % e.samples_per_bin) == 0;
+      first_of_bin = (position % e.samples_per_bin) == 0 && position / e.samples_per_bin < BINS;
       bin = position / e.samples_per_bin;
       if (bin > BINS - 1)
         bin = BINS - 1;
