@@ -165,6 +165,8 @@ package sandfish_model_pkg;
     int position;
     int bin;
     int last_bin_reached;
+    bit unlearned [BINS];
+    bit late;
     int high [CHANNELS];
     int low [CHANNELS];
     int track;
@@ -228,6 +230,9 @@ package sandfish_model_pkg;
       position = 0;
       bin = 0;
       last_bin_reached = 0;
+      late = 0;
+      foreach (unlearned[b])
+        unlearned[b] = 0;
       track = 0;
       ignored_indexes = 0;
       in_run = 0;
@@ -249,6 +254,11 @@ package sandfish_model_pkg;
     // adc_rst_n: drop the rotation and every open component
     function void restart();
       int open_roots[$];
+
+      // repeat rotation 1, so that every bin still takes its state from its own first sample
+      if (!waiting && rotation == 1)
+        rotation = 0;
+
       waiting = 1;
       in_run = 0;
       foreach (previous[i])
@@ -347,12 +357,10 @@ package sandfish_model_pkg;
           finish_bin();
           if (in_run)
             emit_run(1);
+          // mark the bins that rotation 1 did not reach
           if (initializing && rotation == 1) begin
             for (int b = last_bin_reached + 1; b < BINS; b++)
-              for (int c = 0; c < CHANNELS; c++) begin
-                mean[b][c] = mean[last_bin_reached][c];
-                deviation[b][c] = deviation[last_bin_reached][c];
-              end
+              unlearned[b] = 1;
             initializing = 0;
           end
         end
@@ -379,6 +387,8 @@ package sandfish_model_pkg;
       if (first_of_bin) begin
         bin_flagged = 0;
         last_bin_reached = bin;
+        late = unlearned[bin];
+        unlearned[bin] = 0;
         for (int c = 0; c < CHANNELS; c++) begin
           int margin = ((int'(e.k_quarter) * deviation[bin][c]) >> 6) + int'(e.floor);
           int center = mean[bin][c] >> 4;
@@ -393,10 +403,10 @@ package sandfish_model_pkg;
       for (int c = 0; c < CHANNELS; c++)
         if (int'(channel[c]) > high[c] || int'(channel[c]) < low[c])
           flagged = 1;
-      flagged = flagged && !learning;
+      flagged = flagged && !learning && !late;
 
       // background update
-      if (initializing && rotation == 1 && first_of_bin) begin
+      if (((initializing && rotation == 1) || late) && first_of_bin) begin
         for (int c = 0; c < CHANNELS; c++) begin
           mean[bin][c] = int'(channel[c]) << 4;
           deviation[bin][c] = 0;
@@ -406,7 +416,7 @@ package sandfish_model_pkg;
           int clipped = channel[c];
           int difference;
           int magnitude;
-          if (!learning) begin
+          if (!learning && !late) begin
             if (clipped > high[c])
               clipped = high[c];
             if (clipped < low[c])
