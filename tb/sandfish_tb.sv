@@ -161,6 +161,11 @@ module sandfish_tb;
   int background_slope = 1;
   int background_offset;
   int samples_per_bin = 8;
+
+  // background that rises or falls steadily from bin to bin
+  bit ramp_background;
+  int ramp_base [CHANNELS] = '{400, 600, 2000, 2400};
+  int ramp_step [CHANNELS] = '{2, 0, -1, 0};
   longint samples_sent;
 
   // measured scan rate window
@@ -170,6 +175,8 @@ module sandfish_tb;
   realtime rate_last;
 
   function automatic int background(int bin, int channel);
+    if (ramp_background)
+      return ramp_base[channel] + ramp_step[channel] * bin;
     return 700 + 300 * channel + background_offset + background_slope * ((bin * 37 + channel * 11) % 90);
   endfunction
 
@@ -370,6 +377,7 @@ module sandfish_tb;
   // Host output side
 
   received_record_t received[$];
+  record_t heard_records[$];
   int partial_records;
   bit cut_allowed;
   bit output_checks;
@@ -438,6 +446,7 @@ module sandfish_tb;
           if ($isunknown(r.record))
             fail("received record has unknown bits");
           received.push_back(r);
+          heard_records.push_back(r.record);
         end else if (beats.size() > 0) begin
           partial_records++;
           if (!cut_allowed)
@@ -727,6 +736,7 @@ module sandfish_tb;
   int last_dropped_segments;
   bit any_dropped_samples;
   bit dropped_read_only;
+  status_t last_status;
 
   // compare a snapshot with the model at the take it was copied from
   function automatic void check_status(status_t seen, status_t want, realtime taken, int track_before, string where);
@@ -735,6 +745,7 @@ module sandfish_tb;
     note($sformatf("status at %s: samples dropped %0d, indexes ignored %0d, segments dropped %0d, records dropped %0d, components discarded %0d, records written %0d, track %0d, update ignored %0d, learning %0d",
                    where, seen.dropped_samples, seen.ignored_indexes, seen.dropped_segments, seen.dropped_records,
                    seen.discarded_components, seen.records_written, seen.track, seen.update_ignored, seen.learning));
+    last_status = seen;
     last_dropped_samples = seen.dropped_samples;
     last_dropped_segments = seen.dropped_segments;
     if (any_dropped_samples) begin
@@ -1918,6 +1929,162 @@ module sandfish_tb;
     push_rotation(64, '{defect(20, 22, STYLE_PIT), defect(50, 50, STYLE_DARK)});
     push_rotation(64, '{defect(21, 22, STYLE_PIT)});
     finish_test(64);
+  endtask
+
+  // Rotation 1 cut by adc_rst_n or shorter than the rotations after it
+
+  localparam int LONG_ROTATION = 4099;
+
+  function automatic settings_t ramp_settings(int learn_rotations, int avg_shift, int index_holdoff);
+    settings_t s = RESET_SETTINGS;
+    s.samples_per_bin = 8;
+    s.learn_rotations = learn_rotations;
+    s.avg_shift = avg_shift;
+    s.k_quarter = 12;
+    s.floor = 24;
+    s.gap = 1;
+    s.index_holdoff = index_holdoff;
+    s.scratch_length = 1023;
+    s.scratch_rotations = 63;
+    return s;
+  endfunction
+
+  // one rotation of a given number of samples, bin 511 taking the rest
+  function automatic void push_samples(int count, defect_t defects[$] = no_defects);
+    push_index();
+    for (int b = 0; b < BINS && count > 0; b++) begin
+      int here = (b == BINS - 1 || count < samples_per_bin) ? count : samples_per_bin;
+      push_positions(b, here, defects);
+      count -= here;
+    end
+  endfunction
+
+  // the record of a pit alone in its rotation, from the samples that the pit changes
+  function automatic record_t pit_record(int first, int last, int track);
+    record_t r = '0;
+    longint scatter = 0;
+    longint reflectivity = 0;
+    for (int b = first; b <= last; b++)
+      for (int p = 0; p < samples_per_bin; p++)
+        if (defect_position(STYLE_PIT, p)) begin
+          int value [CHANNELS];
+          for (int c = 0; c < CHANNELS; c++)
+            value[c] = background(b, c);
+          apply_defect(STYLE_PIT, b, value);
+          scatter += clip12(value[0]) + clip12(value[1]);
+          reflectivity += clip12(value[2]) + clip12(value[3]);
+        end
+    r.kind = CLASS_PIT;
+    r.start = first;
+    r.length = last - first + 1;
+    r.first_track = track;
+    r.rotations = 1;
+    r.area = last - first + 1;
+    r.scatter = shorten(24'(scatter));
+    r.reflectivity = shorten(24'(reflectivity));
+    return r;
+  endfunction
+
+  // Cut rotation 1 with adc_rst_n at each bin of cuts, then run rotation 1 of
+  // first_samples and rotations of 4,099 samples up to the given number, with
+  // the pit at bins 20 to 22 in rotation pit_rotation (0: no defect at all).
+  // Rotations count from the first index after rst_n.
+  task automatic run_unreached(string name, settings_t s, int cuts[$], int first_samples, int rotations,
+                               int pit_rotation);
+    int takes_before;
+    int first = cuts.size() + 1;
+    bit pit_seen = 0;
+    record_t pit;
+    note($sformatf("%s: learn_rotations %0d, avg_shift %0d, index_holdoff %0d, %0d cuts by adc_rst_n, then rotation 1 of %0d samples",
+                   name, s.learn_rotations, s.avg_shift, s.index_holdoff, cuts.size(), first_samples));
+    noise_amplitude = 0;
+    ramp_background = 1;
+    power_up();
+    heard_records.delete();
+    last_mark = 0;
+    takes_before = model.takes;
+    ring_load(s);
+    wait_taken(takes_before);
+    samples_per_bin = s.samples_per_bin;
+    feed_model = 1;
+    pit = pit_record(20, 22, pit_rotation);
+
+    // cut rotation 1, samples still flowing through the reset
+    foreach (cuts[k]) begin
+      push_index();
+      push_bins(0, cuts[k]);
+      push_mark(500 + k);
+      push_bins(cuts[k], 16);
+      push_idle(420);
+      wait_mark(500 + k);
+      note($sformatf("adc_rst_n at bin %0d of rotation %0d", cuts[k], k + 1));
+      pulse_adc_rst(200.0, 0.0, 1);
+      wait_slots();
+    end
+
+    for (int r = first; r <= rotations; r++) begin
+      defect_t defects[$];
+      if (r == pit_rotation)
+        defects.push_back(defect(20, 22, STYLE_PIT));
+      push_samples((r == first) ? first_samples : LONG_ROTATION, defects);
+      wait_slots();
+      match_records();
+      note($sformatf("rotation %0d of %0d done, %0d records heard", r, rotations, heard_records.size()));
+    end
+
+    // close the last rotation, then let the pass write its records
+    push_index();
+    push_bins(0, 64);
+    wait_slots();
+    wait_output_idle();
+
+    // only the pit may give a record, and only once
+    foreach (heard_records[i])
+      if (pit_rotation > 0 && !pit_seen && heard_records[i] == pit)
+        pit_seen = 1;
+      else
+        fail($sformatf("%s: record %016h (%s), where %s", name, heard_records[i], record_text(heard_records[i]),
+                       (pit_rotation > 0) ? "the pit's record alone is expected" : "no record is expected"));
+    if (pit_rotation > 0 && !pit_seen)
+      fail($sformatf("%s: no record of the pit, expected %016h (%s)", name, pit, record_text(pit)));
+
+    // A restart discards and counts every component still open, so none may be left.
+    pulse_adc_rst(200.0, 0.0);
+    read_status(name);
+    if (last_status.discarded_components != 0)
+      fail($sformatf("%s: %0d components open at the end, on bins without a defect", name,
+                     last_status.discarded_components));
+    wait_output_idle();
+    expect_all_matched();
+    if (model.uncertain_entries > 0)
+      fail($sformatf("%s: %0d segment or index entries reached the merge near the end of its initialization pass",
+                     name, model.uncertain_entries));
+    ramp_background = 0;
+  endtask
+
+  // adc_rst_n at bin 71 of rotation 1
+  task automatic test_restart_rotation1();
+    run_unreached("restart_rotation1", ramp_settings(1, 4, 3000), {71}, LONG_ROTATION, 10, 6);
+  endtask
+
+  // adc_rst_n at bin 450 of rotation 1, with two learning rotations and slower learning
+  task automatic test_restart_rotation1_late();
+    run_unreached("restart_rotation1_late", ramp_settings(2, 6, 3000), {450}, LONG_ROTATION, 6, 5);
+  endtask
+
+  // adc_rst_n at bin 30 of rotation 1 and at bin 300 of the rotation 1 that repeats it
+  task automatic test_restart_rotation1_twice();
+    run_unreached("restart_rotation1_twice", ramp_settings(2, 6, 3000), {30, 300}, LONG_ROTATION, 5, 0);
+  endtask
+
+  // rotation 1 of 1,791 samples, bins 0 to 223
+  task automatic test_short_rotation1();
+    run_unreached("short_rotation1", ramp_settings(1, 4, 900), {}, 1791, 8, 6);
+  endtask
+
+  // rotation 1 of 602 samples, bins 0 to 75, and no defect
+  task automatic test_short_rotation1_blank();
+    run_unreached("short_rotation1_blank", ramp_settings(2, 5, 600), {}, 602, 5, 0);
   endtask
 
   // defect FIFO full, then out_stop at every phase of a record boundary
@@ -3388,7 +3555,19 @@ module sandfish_tb;
         finish_test(64);
       end
       "short_search": test_short_search();
-      "background": test_background();
+      "background": begin
+        test_background();
+        test_restart_rotation1();
+        test_restart_rotation1_late();
+        test_restart_rotation1_twice();
+        test_short_rotation1();
+        test_short_rotation1_blank();
+      end
+      "restart_rotation1": test_restart_rotation1();
+      "restart_rotation1_late": test_restart_rotation1_late();
+      "restart_rotation1_twice": test_restart_rotation1_twice();
+      "short_rotation1": test_short_rotation1();
+      "short_rotation1_blank": test_short_rotation1_blank();
       "output": test_output();
       "ring": test_ring();
       "overflow": begin
