@@ -185,7 +185,17 @@ merge-window-bad: sim-merge-window-bad
 # short rotations in a row: no wrong record at any index_holdoff (short-search), and wrong records on
 # release 3.1's RTL (short-search-bad), both in tools/sim.mk
 
-ci: function merge-window merge-window-bad short-search short-search-bad label-search label-search-bad proofs proofs-bad place placed-timing placed-timing-bad equivalence early floorplan-check
+# Run the rotation 1 cases that the background run leaves out to keep the bench short
+ROTATION1_CASES = restart_rotation1_late restart_rotation1_twice short_rotation1_blank
+
+.PHONY: rotation1-cases
+
+rotation1-cases:
+	@for name in $(ROTATION1_CASES); do \
+	  $(MAKE) --no-print-directory sim-bench-run BENCH_RUN="+test=$$name" || exit 1; \
+	done
+
+ci: function rotation1-cases merge-window merge-window-bad short-search short-search-bad label-search label-search-bad proofs proofs-bad place placed-timing placed-timing-bad equivalence early floorplan-check
 
 test: ci
 

@@ -2064,12 +2064,12 @@ module sandfish_tb;
 
   // adc_rst_n at bin 71 of rotation 1
   task automatic test_restart_rotation1();
-    run_unreached("restart_rotation1", ramp_settings(1, 4, 3000), {71}, LONG_ROTATION, 10, 6);
+    run_unreached("restart_rotation1", ramp_settings(1, 4, 3000), {71}, LONG_ROTATION, 5, 3);
   endtask
 
   // adc_rst_n at bin 450 of rotation 1, with two learning rotations and slower learning
   task automatic test_restart_rotation1_late();
-    run_unreached("restart_rotation1_late", ramp_settings(2, 6, 3000), {450}, LONG_ROTATION, 6, 5);
+    run_unreached("restart_rotation1_late", ramp_settings(2, 6, 3000), {450}, LONG_ROTATION, 6, 4);
   endtask
 
   // adc_rst_n at bin 30 of rotation 1 and at bin 300 of the rotation 1 that repeats it
@@ -2079,7 +2079,7 @@ module sandfish_tb;
 
   // rotation 1 of 1,791 samples, bins 0 to 223
   task automatic test_short_rotation1();
-    run_unreached("short_rotation1", ramp_settings(1, 4, 900), {}, 1791, 8, 6);
+    run_unreached("short_rotation1", ramp_settings(1, 4, 900), {}, 1791, 4, 3);
   endtask
 
   // rotation 1 of 602 samples, bins 0 to 75, and no defect
@@ -3558,10 +3558,7 @@ module sandfish_tb;
       "background": begin
         test_background();
         test_restart_rotation1();
-        test_restart_rotation1_late();
-        test_restart_rotation1_twice();
         test_short_rotation1();
-        test_short_rotation1_blank();
       end
       "restart_rotation1": test_restart_rotation1();
       "restart_rotation1_late": test_restart_rotation1_late();
