@@ -74,8 +74,9 @@ set async_inputs [get_ports {rst_n adc_rst_n ring_rst_n enc_index enc_step out_s
 # Reference the pins to clk at zero delay so that their paths are timed at all. The bound below replaces
 # the clk relation, so the choice of reference clock does not matter.
 set_input_delay 0.0 -clock clk $async_inputs
-# The resets assert asynchronously and release through reset synchronizers, and enc_index, enc_step and
-# out_stop enter two-flop synchronizers. Bound each pin-to-flop path to one core period.
+# rst_n and adc_rst_n assert asynchronously and release through reset synchronizers, and ring_rst_n,
+# enc_index, enc_step and out_stop enter two-flop synchronizers. Bound each pin-to-flop path to one core
+# period.
 set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 # An input without a clock has no hold relation to any edge.
 set_false_path -hold -from $async_inputs

@@ -96,9 +96,16 @@ reason = "the capture's mark of a dropped sample, a level held from the drop to 
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "adc_rst_n", "ring_rst_n"]
+from = ["rst_n", "adc_rst_n"]
 modes = ["func"]
 reason = "each reset pin enters its own reset synchronizer; other domains see it only through a two-flop synchronizer of the synchronized reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_core.u_ring_reset_sync.first"]
+modes = ["func"]
+reason = "the ring reset pin passes a two-flop synchronizer without a clear and acts on the ring only at ring_clk edges, because the ring keeps request, update_ignored and shadow through it and loads them at those edges"
 
 [[crossing]]
 scheme = "qualified"
