@@ -230,7 +230,7 @@ rotation1-cases:
 	  $(MAKE) --no-print-directory sim-bench-run BENCH_RUN="+test=$$name" || exit 1; \
 	done
 
-ci: function rotation1-cases merge-window merge-window-bad short-search short-search-bad label-search label-search-bad proofs proofs-bad place placed-timing placed-timing-bad equivalence early floorplan-check
+ci: function rotation1-cases reset-keep reset-keep-bad merge-window merge-window-bad short-search short-search-bad label-search label-search-bad proofs proofs-bad place placed-timing placed-timing-bad equivalence early floorplan-check
 
 test: ci
 
