@@ -43,6 +43,10 @@ rest of a rotation after a drop, and the third, which restarts the units
 behind the sample FIFO, is the one built. The specification was changed for
 each row before the RTL was written.
 
+Rows E1 and E2 come from two cases worked through release 3.2's RTL after
+its sign-off. Their tests failed on that RTL and were committed before the
+fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -632,6 +636,35 @@ each row before the RTL was written.
        the next rotations overflow, and each counter and the ring update
        are stated.
      - make short-search
+   * - E1
+     - A bin that rotation 1 did not reach, because an adc_rst_n restart cut
+       rotation 1 short or rotation 1 was shorter than later rotations,
+       takes the state of the last bin reached. Learning moves it only part
+       of the way to its own background, so with learn_rotations 1, or
+       avg_shift 5 or more, the difference between the two bins' backgrounds
+       is flagged once learning ends, and records of defects that are not on
+       the disk are written.
+     - serious
+     - Fixed: such a bin takes its state from its own first sample in the
+       rotation that first reaches it, which flags nothing in it, and an
+       adc_rst_n restart in rotation 1 repeats rotation 1 as a drop does.
+     - +test=background (cases restart_rotation1 and short_rotation1) and
+       make rotation1-cases, on a background that changes from bin to bin
+       (all five cases fail on release 3.2's RTL)
+   * - E2
+     - ring_rst_n falling a few hundred picoseconds before a ring_clk edge
+       that accepts an update clears the shift register, the settle count
+       and the acknowledge synchronizer asynchronously while accept still
+       stands. The shadow takes a word of frame bits and zeros and the
+       request toggles, or a pending update is lost, and update_ignored
+       stays 0.
+     - serious
+     - Fixed: ring_rst_n passes two flops without a clear and acts on the
+       ring only at ring_clk edges, so an update at the reset is ignored or
+       taken whole.
+     - make reset-keep, which lists every flop that a reset keeps whose
+       data or clock gate enable depends on a flop that the reset clears
+       asynchronously (make reset-keep-bad fails on release 3.2's RTL)
 
 The first review also recomputed the pads per edge, the DDR and output
 windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of

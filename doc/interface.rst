@@ -217,6 +217,10 @@ before the drop and of those that begin after it.
        index on a sample after the drop. ignored_indexes does not count the
        indexes passed over in that wait. In rotation 1 after rst_n,
        learning lasts one more rotation.
+   * - A rotation 1 shorter than the rotations after it
+     - A bin that rotation 1 did not reach learns its background in the
+       rotation that first reaches it and is inspected from the next
+       rotation on. No bin is judged against another bin's background.
    * - An index inside the holdoff
      - Ignored and counted in ignored_indexes, as before.
 
@@ -573,7 +577,12 @@ A sample taken after a reset is discarded until the tracker accepts an index,
 and the first index is accepted without holdoff. out_valid is low from the
 fall of rst_n and stays low until a record has been written after the reset.
 When rst_n falls, the ring keeps shifting and may accept an update for up to
-two more ring_clk edges, and that update is cancelled with the others.
+two more ring_clk edges, and that update is cancelled with the others. The
+status that it loads into the shift register is not defined. When
+ring_rst_n falls, the ring likewise keeps shifting and may accept an update
+for up to two more ring_clk edges, and that update is taken whole. A restart
+by adc_rst_n in rotation 1 repeats rotation 1, so learning lasts one
+rotation longer, as the status field learning shows.
 
 
 Where requests meet
@@ -635,10 +644,12 @@ Where requests meet
      - The ring is not affected. A pending update is taken at once, because
        no rotation is in progress after the restart.
    * - A ring update and ring_rst_n
-     - A pending update survives and is taken as usual. An update during
-       the reset, or on the first two ring_clk edges after it while the
-       acknowledge synchronizer refills, is ignored without a flag. The
-       snapshot in the shift register is lost.
+     - A pending update survives and is taken as usual. An update on the
+       first two ring_clk edges after ring_rst_n falls may be accepted, and
+       is then taken whole. An update after those edges during the reset,
+       or on the first two edges after the reset has passed its
+       synchronizer, is ignored without a flag. The snapshot in the shift
+       register is lost.
    * - A second update before the acknowledge
      - Ignored. The shift register, the shadow and the request keep their
        values, and update_ignored is set. It appears in the status loaded

@@ -331,11 +331,16 @@ None is cut by clock groups.
 Resets
 ------
 
-Every reset is asserted asynchronously in its own domain and released through
-a ``reset_sync`` (two flops) in that domain. Where a reset reaches a domain
-that keeps running on another reset, its assertion also passes two flops and
-clears that logic synchronously. A reset therefore does not clear a running
-flop of another domain asynchronously.
+rst_n and adc_rst_n are asserted asynchronously in their own domains and
+released through a ``reset_sync`` (two flops) in that domain. ring_rst_n
+passes two flops without a clear in ring_clk and acts on the ring only at
+ring_clk edges, because the ring keeps the request toggle, update_ignored
+and the shadow through it, and these load at the same edges from flops that
+the reset clears. Where a reset reaches a domain that keeps running on
+another reset, its assertion also passes two flops and clears that logic
+synchronously. A reset therefore does not clear a running flop of another
+domain asynchronously, and no flop that a reset keeps loads from a flop that
+the same reset clears asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -356,11 +361,12 @@ flop of another domain asynchronously.
        the FIFO read side (synchronously in clk), the current rotation in
        the core
      - learned background, settings, all other counters, the track counter,
-       the learning state
+       the learning state (a restart in rotation 1 repeats rotation 1)
    * - ring_rst_n
-     - ring shift register, the ring side's acknowledge synchronizer and
-       pending flag
-     - request toggle, update_ignored, shadow, active settings
+     - ring shift register and the hold-off of updates (synchronously in
+       ring_clk)
+     - request toggle, update_ignored, shadow, the acknowledge
+       synchronizer, active settings
 
 **rst_n alone** restarts the core. The tracker waits for the next index and
 relearns the background as described under `Tracker`_. The merge runs its
@@ -373,13 +379,19 @@ cancelled, and you must reload the ring after rst_n.
 unit, the segment queue and the merge drop the current rotation. The tracker
 waits for the next index, and the merge discards its open components and runs
 its initialization pass. The tracker writes back the bin in progress with
-every sample that it took before the restart. Learning does not start again.
+every sample that it took before the restart. Learning does not start
+again, except that a restart in rotation 1 repeats rotation 1, as after a
+drop (`Samples after a drop`_).
 
-**ring_rst_n alone** clears the shift register, so a status snapshot not yet
-shifted out is lost. An update that is pending survives and is taken by the
-core as usual, because the request toggle and the shadow are kept. On leaving
-reset the ring loads the synchronized acknowledge before it accepts an
-update, so a ring reset alone neither creates nor loses an update.
+**ring_rst_n alone** clears the shift register at a ring_clk edge, so a
+status snapshot not yet shifted out is lost. The reset reaches the ring
+through two flops, so the ring may still shift and accept an update on the
+two ring_clk edges after ring_rst_n falls, and such an update is taken
+whole. An update that is pending survives and is taken by the core as usual,
+because the request toggle, the acknowledge synchronizer and the shadow are
+kept. Updates are held off during the reset and for two edges after it, so
+a ring reset alone neither creates nor loses an update, and the shadow
+changes only by an accepted update of a whole frame.
 
 While a domain is in reset its port accepts nothing. No sample enters while
 the capture or the core is in reset, out_valid is low while the core is in
@@ -416,9 +428,9 @@ reaches, plus the handshake that it must clear.
        200 ns.
    * - ring_rst_n
      - 1.0 us
-     - It reaches only ring_clk. Four ring_clk cycles (400 ns) plus the
-       acknowledge synchronizer settling again (three ring_clk cycles,
-       300 ns) make 700 ns, rounded up to 1.0 us.
+     - It reaches only ring_clk, through two flops. Three ring_clk cycles
+       for those flops (300 ns) and four cycles of reset (400 ns) make
+       700 ns, rounded up to 1.0 us.
 
 
 Capture and sample FIFO
@@ -467,8 +479,9 @@ The track counter (16 bits, saturating) counts the step tags of all samples
 that reach the tracker since rst_n. A restart does not clear it. The index
 carries track[11:0] as it stands after the index sample.
 
-Rotation 1 is the one that follows the first accepted index after rst_n. The
-tracker is in learning from rst_n to the end of rotation learn_rotations.
+Rotation 1 is the one that follows the first accepted index after rst_n, and
+a restart in it repeats it (`Samples after a drop`_). The tracker is in
+learning from rst_n to the end of rotation learn_rotations.
 
 The index sample is the first sample of bin 0. The bin advances every
 samples_per_bin samples and stops at 511.
@@ -502,18 +515,16 @@ cleared.
   initialization pass, so that no segment of the new rotation is dropped by
   that pass. Indexes passed over in the wait are not counted in
   ignored_indexes.
-* A restart during rotation 1 after rst_n makes the next rotation rotation 1
-  again. Rotation 1 takes each bin's state from its first sample, so a bin
-  after the drop would otherwise start from the state that the fill at the
-  end of rotation 1 copies from the last bin reached. The repeated rotation 1
-  takes every bin that it reaches from its own samples, and its fill runs
-  again at its end. Learning lasts longer by the rest of the rotation, the
-  wait and one rotation, each time, and the status field learning shows it.
-  A drop in a later learning rotation needs no repeat, because that rotation
-  only averages into the state that rotation 1 set, and the restart stops it
-  before a shifted sample. Such a rotation still counts toward
-  learn_rotations, so the bins after the drop average one rotation less.
-  A restart by adc_rst_n does not repeat rotation 1.
+* A restart during rotation 1 after rst_n, by a drop or by adc_rst_n, makes
+  the next rotation rotation 1 again. The repeated rotation 1 takes every
+  bin that it reaches from its own samples, and marks at its end the bins
+  that it did not reach (`Background state`_). Learning lasts longer by the
+  rest of the rotation, the wait and one rotation, each time, and the status
+  field learning shows it. A drop in a later learning rotation needs no
+  repeat, because that rotation only averages into the state that rotation 1
+  set, and the restart stops it before a shifted sample. Such a rotation
+  still counts toward learn_rotations, so the bins after the drop average
+  one rotation less.
 
 The restart frees the segment queue, so the tracker no longer waits for room
 there, the sample FIFO drains, and a burst of drops lasts a few samples
@@ -576,9 +587,15 @@ a lasting step in the surface is learned instead of flagged for good.
 
 In rotation 1 after rst_n the first sample of each bin replaces the state
 with M = X and D = 0 and makes no other update. At the index that ends
-rotation 1, the bins that rotation 1 did not reach are written with the state
-of the last bin reached. The power-up contents of T0 and T1 therefore do not
-reach a flag.
+rotation 1, the bins that it did not reach are marked as having no state of
+their own. This happens when rotation 1 is shorter than 512 bins, also when
+it is a repeat after a restart. The rotation that first reaches a marked bin
+takes the bin's state from its first sample in the same way, and neither
+flags nor clamps the bin's samples, as in learning. The bin in progress at a
+restart counts as reached. From the next rotation on the bin is judged
+against its own state, once learning has ended, and rst_n clears the marks.
+No bin is therefore flagged against a state that did not come from its own
+samples, and the power-up contents of T0 and T1 do not reach a flag.
 
 For each sample the tracker passes on the bin, a first-of-bin flag, an
 index flag (first sample of a rotation), the flagged bit, the four raw
@@ -1620,11 +1637,10 @@ corrupt a copy.
 
 The request toggle is cleared by rst_n, through two flops in ring_clk, and
 is not touched by ring_rst_n. The acknowledge toggle is cleared by rst_n.
-After rst_n both toggles are zero, so no update is pending, and after
-ring_rst_n the request keeps its value and the pending state follows the
-acknowledge again once its synchronizer has settled. An update in the ring
-reset or on the two edges in which that synchronizer refills is ignored
-without setting update_ignored (review row B1).
+After rst_n both toggles are zero, so no update is pending. ring_rst_n
+clears neither toggle nor the acknowledge synchronizer, so the pending state
+is kept through it. An update in the ring reset or on the two edges after it
+is ignored without setting update_ignored (review row B1).
 
 The status loaded into the shift register at an update is the snapshot taken
 when the previous update was taken, so it trails the counters by one update.
@@ -2151,6 +2167,14 @@ dropped sample marks the next written one, restarts the units behind the
 sample FIFO and ends the inspection of its rotation (see `Samples after a
 drop`_). Its RTL is commit 28ad7c3, whose synthesis gives 31,690 cells, of
 which 30,810 are neither buffers nor ties, inside the same fixed outline.
+
+Release 3.3 changes the tracker, the ring and the core for two cases that
+failed on release 3.2's RTL (review rows E1 and E2). A bin that rotation 1
+did not reach learns from its own samples (see `Background state`_), a
+restart by adc_rst_n in rotation 1 repeats rotation 1, and ring_rst_n acts
+on the ring only at ring_clk edges (see `Resets`_). Its RTL is commit
+202a97c, whose synthesis gives 31,611 cells, of which 30,442 are neither
+buffers nor ties, inside the same fixed outline.
 
 Any later RTL change needs a reason from a sign-off report, a review finding
 or a failing test, and is listed with that reason in the run records.
