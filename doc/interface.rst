@@ -303,7 +303,11 @@ default after rst_n is 104'h01_0200_0102_0400_e001_018c_4208. A field
 takes effect at the accepted index after the core takes the update, for the
 whole rotation that starts there, or at once when the update is taken while
 no rotation is in progress. Values outside a range act as given in
-*Sandfish-SSA specification*, section Operating range.
+*Sandfish-SSA specification*, section Operating range. samples_per_bin sets
+the angles that each bin holds, and the chip does not learn again when it
+changes, so a change after rotation 1 judges every bin against the
+background of other angles and gives records of defects that are not on the
+disk. Load it after rst_n, before the first index.
 
 .. list-table::
    :header-rows: 1
@@ -565,9 +569,14 @@ takes, either outcome is allowed.
      - edge 4
      - ring_clk
    * - Ring update
-     - rst_n or ring_rst_n
+     - rst_n
      - edges 1 and 2
      - edge 8
+     - ring_clk
+   * - Ring update
+     - ring_rst_n
+     - edges 1 to 4
+     - edge 6
      - ring_clk
 
 An update ignored between those edges sets update_ignored only while another
@@ -577,10 +586,11 @@ A sample taken after a reset is discarded until the tracker accepts an index,
 and the first index is accepted without holdoff. out_valid is low from the
 fall of rst_n and stays low until a record has been written after the reset.
 When rst_n falls, the ring keeps shifting and may accept an update for up to
-two more ring_clk edges, and that update is cancelled with the others. The
-status that it loads into the shift register is not defined. When
-ring_rst_n falls, the ring likewise keeps shifting and may accept an update
-for up to two more ring_clk edges, and that update is taken whole. A restart
+two more ring_clk edges, or three when rst_n falls within the setup window of
+the first, and that update is cancelled with the others. The status that it
+loads into the shift register is not defined. When ring_rst_n falls, the
+ring keeps shifting for the same two or three edges and may accept an
+update for one edge more, and that update is taken whole. A restart
 by adc_rst_n in rotation 1 repeats rotation 1, so learning lasts one
 rotation longer, as the status field learning shows.
 
@@ -645,11 +655,11 @@ Where requests meet
        no rotation is in progress after the restart.
    * - A ring update and ring_rst_n
      - A pending update survives and is taken as usual. An update on the
-       first two ring_clk edges after ring_rst_n falls may be accepted, and
-       is then taken whole. An update after those edges during the reset,
-       or on the first two edges after the reset has passed its
-       synchronizer, is ignored without a flag. The snapshot in the shift
-       register is lost.
+       first three ring_clk edges after ring_rst_n falls (four when it falls
+       within the setup window of the first) may be accepted, and is then
+       taken whole. A later update during the reset, or one on the edges
+       that Resets at the ports gives as ignored after it, is ignored
+       without a flag. The snapshot in the shift register is lost.
    * - A second update before the acknowledge
      - Ignored. The shift register, the shadow and the request keep their
        values, and update_ignored is set. It appears in the status loaded

@@ -360,8 +360,9 @@ the same reset clears asynchronously.
      - capture, the FIFO write side and dropped_samples (asynchronously),
        the FIFO read side (synchronously in clk), the current rotation in
        the core
-     - learned background, settings, all other counters, the track counter,
-       the learning state (a restart in rotation 1 repeats rotation 1)
+     - learned background and the marks of bins without a state, settings,
+       all other counters, the track counter, the learning state (a restart
+       in rotation 1 repeats rotation 1)
    * - ring_rst_n
      - ring shift register and the hold-off of updates (synchronously in
        ring_clk)
@@ -386,12 +387,14 @@ drop (`Samples after a drop`_).
 **ring_rst_n alone** clears the shift register at a ring_clk edge, so a
 status snapshot not yet shifted out is lost. The reset reaches the ring
 through two flops, so the ring may still shift and accept an update on the
-two ring_clk edges after ring_rst_n falls, and such an update is taken
-whole. An update that is pending survives and is taken by the core as usual,
-because the request toggle, the acknowledge synchronizer and the shadow are
-kept. Updates are held off during the reset and for two edges after it, so
-a ring reset alone neither creates nor loses an update, and the shadow
-changes only by an accepted update of a whole frame.
+ring_clk edges after ring_rst_n falls that *Sandfish-SSA interface*, section
+Where requests meet, gives, and such an update is taken whole. An update
+that is pending survives and is taken by the core as usual, because the
+request toggle, the acknowledge synchronizer and the shadow are kept.
+Updates are held off during the reset and for two edges after it, so a ring
+reset alone neither creates nor loses an update. The shadow loads only from
+the shift register as it stood before an update edge, never from one that
+is being cleared.
 
 While a domain is in reset its port accepts nothing. No sample enters while
 the capture or the core is in reset, out_valid is low while the core is in
@@ -586,13 +589,16 @@ The clamp lets a flagged sample move the background toward the threshold, so
 a lasting step in the surface is learned instead of flagged for good.
 
 In rotation 1 after rst_n the first sample of each bin replaces the state
-with M = X and D = 0 and makes no other update. At the index that ends
+with M = X and D = 0 instead of updating it, and the bin's later samples
+update it as above. At the index that ends
 rotation 1, the bins that it did not reach are marked as having no state of
 their own. This happens when rotation 1 is shorter than 512 bins, also when
 it is a repeat after a restart. The rotation that first reaches a marked bin
 takes the bin's state from its first sample in the same way, and neither
-flags nor clamps the bin's samples, as in learning. The bin in progress at a
-restart counts as reached. From the next rotation on the bin is judged
+flags nor clamps the bin's samples, as in learning. A bin counts as reached
+once one of its samples has entered the tracker, also when a restart
+follows, because the tracker writes the bin back with that sample. From the
+next rotation on the bin is judged
 against its own state, once learning has ended, and rst_n clears the marks.
 No bin is therefore flagged against a state that did not come from its own
 samples, and the power-up contents of T0 and T1 do not reach a flag.
