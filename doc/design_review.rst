@@ -45,7 +45,9 @@ each row before the RTL was written.
 
 Rows E1 and E2 come from two cases worked through release 3.2's RTL after
 its sign-off. Their tests failed on that RTL and were committed before the
-fix.
+fix. Rows E3 to E6 come from a review of the changed sections of the
+specification and interface, after the RTL was written, by a reviewer who
+had no part in the change and got only the requirements and the sections.
 
 .. list-table::
    :header-rows: 1
@@ -665,6 +667,39 @@ fix.
      - make reset-keep, which lists every flop that a reset keeps whose
        data or clock gate enable depends on a flop that the reset clears
        asynchronously (make reset-keep-bad fails on release 3.2's RTL)
+   * - E3
+     - The ring keeps running for up to three ring_clk edges after
+       ring_rst_n falls, not two, and the hold-off lets an update through
+       on one edge more. After ring_rst_n rises, updates are ignored on
+       edges 1 to 4, which the shared row for rst_n and ring_rst_n did not
+       show.
+     - minor
+     - Fixed in the wording: the edges of each reset are given apart.
+     - None (wording)
+   * - E4
+     - A change of samples_per_bin after rotation 1 judges every bin against
+       the background of other angles, and nothing relearns.
+     - serious
+     - Not fixed in the RTL, since release 3.3 takes no new function. The
+       interface tells you to load samples_per_bin after rst_n, before the
+       first index, and the README lists it as open.
+     - None
+   * - E5
+     - After an adc_rst_n restart the first index is accepted during the
+       merge's initialization pass, so a defect that starts near angle 0
+       in that rotation loses its first track.
+     - minor
+     - No change: the segments are counted in dropped_segments, as the
+       interface gives for a segment during the initialization pass.
+     - +test=resets_adc
+   * - E6
+     - When a bin counts as reached at a restart, whether the first sample's
+       replacement leaves the bin's later samples to update the state, what
+       adc_rst_n does with the marks, and "a whole frame" were open to two
+       readings.
+     - minor
+     - Fixed in the wording.
+     - None (wording)
 
 The first review also recomputed the pads per edge, the DDR and output
 windows, the clk insertion, the floorplan at a 2.0 mm core, the insertion of
