@@ -691,7 +691,7 @@ had no part in the change and got only the requirements and the sections.
      - minor
      - No change: the segments are counted in dropped_segments, as the
        interface gives for a segment during the initialization pass.
-     - +test=resets_adc
+     - None
    * - E6
      - When a bin counts as reached at a restart, whether the first sample's
        replacement leaves the bin's later samples to update the state, what
