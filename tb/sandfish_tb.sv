@@ -2079,12 +2079,14 @@ module sandfish_tb;
 
   // rotation 1 of 1,791 samples, bins 0 to 223
   task automatic test_short_rotation1();
-    run_unreached("short_rotation1", ramp_settings(1, 4, 900), {}, 1791, 4, 3);
+    int no_cuts[$];
+    run_unreached("short_rotation1", ramp_settings(1, 4, 900), no_cuts, 1791, 4, 3);
   endtask
 
   // rotation 1 of 602 samples, bins 0 to 75, and no defect
   task automatic test_short_rotation1_blank();
-    run_unreached("short_rotation1_blank", ramp_settings(2, 5, 600), {}, 602, 5, 0);
+    int no_cuts[$];
+    run_unreached("short_rotation1_blank", ramp_settings(2, 5, 600), no_cuts, 602, 5, 0);
   endtask
 
   // defect FIFO full, then out_stop at every phase of a record boundary
