@@ -3208,6 +3208,26 @@ module sandfish_tb;
     if (seen.learning !== 1'b1)
       fail("capture mode: learning is not set after rst_n");
 
+    // In test mode ring_rst_n clears the ring at the next clk edge, past its synchronizer
+    ring_din = 1;
+    repeat (RING_BITS) begin
+      @(posedge clk);
+      #2;
+    end
+    if (ring_dout !== 1'b1)
+      fail("capture mode: ring_dout is not 1 after a frame of ones");
+    ring_rst_n = 0;
+    @(posedge clk);
+    #2;
+    ring_rst_n = 1;
+    ring_din = 0;
+    repeat (4) begin
+      if (ring_dout !== 1'b0)
+        fail("capture mode: ring_rst_n did not clear the ring at the next clk edge");
+      @(posedge clk);
+      #2;
+    end
+
     test_mode = 0;
     clk_half = clk_period / 2.0;
     adc_on_clk = 0;
