@@ -452,7 +452,8 @@ pads on a shallow tree.
 
 enc_index and enc_step pass two-flop synchronizers in adc_clk, and their
 rising edges are detected. Each detected edge becomes a tag bit (``index``,
-``step``) on the next valid sample. A tag waits for a valid sample and is not
+``step``) on the valid sample that *Sandfish-SSA interface*, section Encoder
+inputs, gives. A tag waits for a valid sample and is not
 lost, also when its sample is dropped.
 
 The sample FIFO holds 16 entries of ``sample_t`` (51 bits). A valid sample
