@@ -78,7 +78,7 @@ check-routing-layers:
 
 # Drop and current density maps at 1.25 times peak, from the grid check, with a copy for the documents
 MAPS_DIR ?= $(BUILD)/maps
-MAPS_RUN ?= run 020
+MAPS_RUN ?= run 022
 # The maps are drawn also where the grid check fails, so that they show the miss, and the target then fails.
 power-maps:
 	@$(MAKE) --no-print-directory check-grid-density; status=$$?; \

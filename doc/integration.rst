@@ -194,7 +194,7 @@ density of the two rails, all at 1.25 times peak power. On the drop maps
 the scale is in mV, and on the density map in percent of the allowed
 density. Dark grey marks places without a cell pin or a grid wire.
 
-.. |maps-run| replace:: 020 (release 3.2), from the window solve
+.. |maps-run| replace:: 022 (release 3.3), from the window solve
 
 The maps come from run |maps-run|.
 
@@ -544,7 +544,7 @@ Each figure is given with the run that measured it. The run records are in
 
    * - Figure
      - Limit
-     - Run 020 (release 3.2), or the run named
+     - Run 022 (release 3.3), or the run named
      - Measured by
    * - Sign-off verdict
      - pass
@@ -552,13 +552,13 @@ Each figure is given with the run that measured it. The run records are in
      - sign-off
    * - Worst setup slack, all modes and corners
      - 0 ns or more
-     - +0.201 ns in func at the slow corner, adc_data[19] to its capture
+     - +0.246 ns in func at the slow corner, adc_data[20] to its capture
        flop
      - sign-off
    * - Worst hold slack, all modes and corners
      - 0 ns or more
-     - +0.067 ns in shift and capture at the fast corner, the sample FIFO's
-       read pointer into its synchronizer (+0.068 ns in func)
+     - +0.065 ns in shift and capture at the fast corner, the ring's shadow
+       to the active settings (+0.066 ns in func)
      - sign-off
    * - Output setup slack, out_data and out_valid against out_clk
      - 0 ns or more
@@ -570,49 +570,49 @@ Each figure is given with the run that measured it. The run records are in
      - sign-off
    * - clk insertion and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.40 ns, 0.40 ns
+     - 2.56 ns, 0.25 ns
      - clock tree check on sign-off's extraction
    * - adc_clk insertion (rising, falling edge) and skew, slow corner
      - 3.5 ns, 0.6 ns
-     - 2.15 ns, 2.26 ns, skew 0.28 ns
+     - 2.20 ns, 2.34 ns, skew 0.27 ns
      - clock tree check on sign-off's extraction
    * - Mean clock arrival at the port registers, slow, typical, fast
      - none
-     - clk 2.13, 1.35, 0.90 ns, adc_clk 1.91, 1.22, 0.81 ns, ring_clk 2.12,
-       1.35, 0.91 ns
+     - clk 2.33, 1.48, 1.00 ns, adc_clk 2.02, 1.27, 0.85 ns, ring_clk 2.16,
+       1.39, 0.95 ns
      - sign-off
    * - Power with pads, workload
      - none
-     - 26.37 mW at typical (pads 7.50, clock network 6.52, flops 10.69,
-       logic 1.32, SRAMs 0.34 mW); by corner 21.6 mW (slow), 32.3 mW (fast)
+     - 26.50 mW at typical (pads 7.51, clock network 6.74, flops 10.65,
+       logic 1.26, SRAMs 0.34 mW); by corner 21.6 mW (slow), 32.3 mW (fast)
        in run 018
      - sign-off; grid check for the corners
    * - Core supply current, workload average, fast corner
      - none
-     - 17.7 mA
+     - 17.6 mA
      - grid check
    * - Static drop at peak power, typical corner
      - 1.6%
-     - VDD 0.19% (2.29 mV), VSS 0.17% (1.98 mV)
+     - VDD 0.20% (2.38 mV), VSS 0.16% (1.93 mV)
      - sign-off
    * - Core current in the busiest microsecond, fast corner
      - none
-     - 32.8 mA (43.30 mW), of which the memories draw 14.03 mW
+     - 33.2 mA (43.80 mW), of which the memories draw 14.03 mW
      - grid check in the busiest window (``make check-grid-density``)
    * - Static drop at 1.25 times peak, busiest window, fast corner
      - 2%
-     - VDD 0.85% (11.20 mV), VSS 0.61% (8.10 mV)
+     - VDD 0.85% (11.28 mV), VSS 0.61% (8.03 mV)
      - grid check in the busiest window
    * - Grid current density at 1.25 times peak, busiest window
      - the allowed density, 60% of the derated LEF limit
-     - 82.8% of the allowed density on the VDD Metal1 rails, 80.7% on VSS
+     - 93.3% of the allowed density on the VDD Metal1 rails, 85.0% on VSS
      - grid check in the busiest window
    * - Static drop and worst density at 1.25 times peak, scaled average
        map, fast corner
      - 2%, the allowed density
-     - VDD 0.41% (5.39 mV), VSS 0.35% (4.67 mV), 71.8% (VSS Metal1)
+     - VDD 0.42% (5.55 mV), VSS 0.34% (4.49 mV), 75.1% (VDD Metal1)
      - grid check with sign-off's average map scaled by the busiest-window
-       factor 1.69 (``make check-grid-scaled``)
+       factor 1.67 (``make check-grid-scaled``)
    * - Signal pads' current from IOVDD at 1.25 times peak
      - none
      - 26.4 mA, of which out_clk 2.76 mA and each out_data bit 1.38 mA
@@ -632,11 +632,11 @@ Each figure is given with the run that measured it. The run records are in
      - pad ring check
    * - Decoupling cells
      - none
-     - 2,364 ``sg13g2_decap_8`` and 261 ``sg13g2_decap_4``
+     - 2,358 ``sg13g2_decap_8`` and 277 ``sg13g2_decap_4``
      - final layout
    * - Scan chains
      - eight, balanced
-     - one chain of 956 flops and seven of 955, all eight shift
+     - three chains of 943 flops and five of 942, all eight shift
      - scan shift simulation
    * - Cycles to load the longest chain at 25 MHz
      - none

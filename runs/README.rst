@@ -224,6 +224,27 @@ the figure was not measured.
      - 0 (router), pass (deck), 0 antenna nets
      - 30,810
      - `020 <020-release-3.2.rst>`_
+   * - 021
+     - 202a97c (RTL of release 3.3, bench of 3.2)
+     - make signoff from a clean checkout, stopped by hand before drc,
+       gatesim, mutants and the own checks; views written
+     - +0.246 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (router), not run (deck), 0 antenna nets
+     - 30,442
+     - `021 <021-release-3.3-first-pass.rst>`_
+   * - 022
+     - 9e6d84f (release 3.3)
+     - make signoff from a clean checkout
+     - +0.246 (sign-off)
+     - 0
+     - +0.065 (fast)
+     - 0
+     - 0 (router), pass (deck), 0 antenna nets
+     - 30,442
+     - `022 <022-release-3.3.rst>`_
 
 Releases
 --------
@@ -272,7 +293,30 @@ own, give that folder an empty ``build/`` and run ``make signoff`` there.
      - revision 3 with the ring fix and the dropped-sample restart of
        review row B2 (28ad7c3)
      - `020 <020-release-3.2.rst>`_
+     - OPEN, routing top layer ('tool:'); not rebuilt since run 020
+   * - 3.3
+     - 9e6d84f
+     - revision 3 with the mends of review rows E1 and E2 (202a97c)
+     - `022 <022-release-3.3.rst>`_
      - OPEN, routing top layer ('tool:')
+
+Release 3.3
+~~~~~~~~~~~
+
+Release 3.3 mends two faults of release 3.2's RTL, each with bench cases or
+a check that failed on that RTL and landed first.
+
+- A bin that rotation 1 did not reach learns from its own samples in the
+  rotation that first reaches it, and an adc_rst_n restart in rotation 1
+  repeats rotation 1 (review row E1). Before, it took the state of the last
+  bin reached and could give records of defects that are not on the disk.
+- ring_rst_n acts on the ring only at ring_clk edges, so it can no longer
+  load a partial word into the shadow or lose a pending update (review row
+  E2). ``make reset-keep`` checks the structure on the synthesized netlist.
+- A bench check in capture mode catches the mutant that holds the ring
+  reset's test bypass in functional mode, which survived CI's first draw.
+- The documents state seven outcomes at the ports that were open, and
+  release 1.1's ECO scripts are back in the tree for its commit f736170.
 
 Release 3.2
 ~~~~~~~~~~~
@@ -363,10 +407,12 @@ Release 1.1 and before
   register is proved against the RTL, the grid is judged at the fast corner
   and in the workload's busiest microsecond with maps, and the hand-off
   views, pinout and integration notes were added.
+- The ECO's scripts (``eco/``, ``tools/eco.mk``) stay in the tree outside
+  the build and CI, and run at commit f736170.
 
 ``signoff.csv`` holds the main figures of the level as the sign-off
-command wrote them with ``--record``, now from run 020 (release 3.2). Run
-018 wrote those of release 3.1, run 016 those of release 3.0 and run 011 those of release 2.0. Runs 007
+command wrote them with ``--record``, now from run 022 (release 3.3). Run
+020 wrote those of release 3.2, run 018 those of release 3.1, run 016 those of release 3.0 and run 011 those of release 2.0. Runs 007
 to 009 wrote release 1.x's figures, and run 009 those of release 1.1's ECO
 level ``sandfish_eco1``, which has left main with its configuration. The
 record check compares later runs with it.

@@ -18,17 +18,17 @@ sandfish,bench_staircase_falling_dropped_samples,0
 sandfish,bench_staircase_falling_dropped_segments,0
 sandfish,bench_staircase_rising_dropped_samples,0
 sandfish,bench_staircase_rising_dropped_segments,0
-sandfish,cell_area_um2,828667
+sandfish,cell_area_um2,816253
 sandfish,core_area_um2,3.84862e+06
 sandfish,die_area_um2,7.246e+06
-sandfish,excepted_endpoints,698
+sandfish,excepted_endpoints,700
 sandfish,exceptions,18
-sandfish,hold_slack_ns,0.066892
+sandfish,hold_slack_ns,0.065459
 sandfish,max_delays_ns,8.51
 sandfish,multicycles,3
 sandfish,period_ns,8.51
-sandfish,power_mw,26.3674
-sandfish,setup_slack_ns,0.200777
-sandfish,synth_cells,31662
-sandfish,timed_endpoints,51771
-sandfish,wire_length_um,2.76328e+06
+sandfish,power_mw,26.4993
+sandfish,setup_slack_ns,0.24554
+sandfish,synth_cells,31583
+sandfish,timed_endpoints,50229
+sandfish,wire_length_um,2.70444e+06
