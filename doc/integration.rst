@@ -371,12 +371,12 @@ you shift in the next frame. ring_dout is bit 0 of the register, so devices
 can be chained.
 
 The core takes the new settings at the next accepted index, or at once while
-no rotation is in progress. Leave at least one index period plus 400 ns
-between updates, because an update sent while another is pending is ignored
-and sets update_ignored. The snapshot that an update loads was taken at the
-previous update, so you send two updates to read the current status. The
-fields, their defaults and the status counters are given in *Sandfish-SSA
-interface*, section Ring.
+no rotation is in progress. An update sent while another is pending is
+ignored and sets update_ignored, so leave the spacing between updates that
+*Sandfish-SSA interface*, section Ring, gives. The snapshot that an update
+loads was taken at the previous update, so you send two updates to read the
+current status. The fields, their defaults and the status counters are
+given there too.
 
 
 Test mode and scan

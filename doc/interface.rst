@@ -286,8 +286,12 @@ ring_dout, bit 0 first, while you shift in the next frame.
 An update is pending from the edge that accepts it until its acknowledge has
 returned into ring_clk. The core takes it at the next accepted index, or at
 once while no rotation is in progress (before the first index after rst_n or
-after a restart). Leave at least one index period plus 400 ns between
-updates, or the second is ignored.
+after a restart). Leave at least one index period plus 18 valid sample
+periods plus 450 ns between updates, or the second is ignored. The index
+period is the longest time between the enc_index edges of two accepted
+indexes in a row, and the 18 valid sample periods are the 18 in a row that
+last longest (Where requests meet defines a valid sample period). At
+50 MS/s this is one index period plus 810 ns.
 
 An update loads the snapshot that the core took at the previous update (see
 *Sandfish-SSA specification*, section Ring and settings). To read the current
@@ -643,9 +647,12 @@ Where requests meet
        first label that the pass frees. It is dropped and counted in
        dropped_segments only when no pass runs or waits.
    * - A ring update and an index
-     - An update that the ring accepts less than 400 ns after the index
-       sample is launched at the pins may be taken at that index or at the
-       next.
+     - An update that the ring accepts less than 17 valid sample periods
+       plus 60 ns after the index sample is launched at the pins may be
+       taken at that index or at the next, or at once when a drop restarts
+       the units first. A valid sample period is the time from one valid
+       sample's launch to the next: 20 ns at 50 MS/s, which gives 400 ns,
+       and longer while adc_frame is low between them.
    * - A ring update and rst_n
      - A pending update is cancelled and the settings return to their
        defaults. Updates are ignored while the core is in reset, and

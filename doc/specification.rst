@@ -1654,6 +1654,76 @@ when the previous update was taken, so it trails the counters by one update.
 The fields and the way to read the current status are given in
 *Sandfish-SSA interface*, section Ring.
 
+Update timing against an index
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface's window for an update against an index (section Where
+requests meet) and its spacing between updates (section Ring) follow from
+the terms below, by reasoning on the RTL. P is a valid sample period, the
+time from one valid sample's launch to the next, at least 20 ns. T is the
+clk period, 8.51 ns. Each flop that meets an asynchronous edge adds 0.5 ns
+for its setup window and clock-to-output, and 4 ns are allowed for the
+adc_clk tree from its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Term
+     - Bound
+     - Derivation
+   * - Latest take of an index sample
+     - 17P + 69.0 ns after its launch
+     - With the tracker stalled the index sample can wait in the sample
+       FIFO's output register while the 16 entries behind it fill. Then the
+       17th valid sample after it finds the FIFO full and is dropped at the
+       second adc_clk rising edge after its own launch edge, at most 17P +
+       39 ns after the index sample's launch (launches come 1.0 to 4.5 ns
+       after the edge), plus 4 ns of tree. The drop mark passes two flops
+       into clk and starts the restart at the third clk edge after the drop
+       (3T + 0.5 ns), and the tracker can take the sample up to that edge.
+       An earlier drop restarts earlier, and without a drop the sample is
+       taken before the 17th is written.
+   * - Shortest request crossing
+     - 2T, 17.0 ns
+     - The request passes two flops in clk, and the take can act at the
+       clk edge after the second.
+   * - Take at once after a restart
+     - 13 clk edges, 110.6 ns
+     - No sample enters the tracker after the restart. Stages 2 and 3
+       retire in two cycles, a pending prefetch reads in two more, a refetch
+       of stage 1's bin takes five (drain, write back, read, read in flight,
+       stored), stage 1 then leaves stage 3 three cycles later, and the take
+       acts at the next edge.
+   * - Earliest take of an index sample
+     - 89.5 ns after its launch
+     - It is written at the second adc_clk rising edge after its launch
+       edge, and the write pointer's Gray register loads at the third
+       (60 ns). Three clk flops, the output register and the take add four
+       clk periods (34.0 ns), less the latest launch (4.5 ns).
+   * - Index tag
+     - 1.0 ns to P + 5.0 ns after the enc_index edge
+     - An edge tags the first valid sample launched after the next
+       adc_clk rising edge, or after the one after it when the edge falls
+       in the first one's setup window (*Sandfish-SSA interface*, section
+       Encoder inputs).
+   * - Acknowledge into ring_clk
+     - 300.5 ns
+     - An update on any ring_clk edge more than 300.5 ns after the take
+       sees the acknowledge through its two flops.
+
+An update accepted less than 17P + 69.0 - 17.0 = 17P + 52.0 ns after the
+index sample's launch can reach the take in time for that index, and the
+interface states 17P + 60 ns. An update that misses an index was accepted
+no earlier than 2T + 0.5 ns before that index's take. It is taken at the next
+accepted index or at once after a drop's restart, whichever comes first, at
+most 17P + 39 + 4 + 16T + 0.5 = 17P + 179.7 ns after the next index
+sample's launch. With the index tags, the two launches lie at most one index period
+plus P + 4.0 ns apart, so the next update is accepted when it comes one
+index period plus (P + 4.0) + (17P + 179.7) - 89.5 + 17.5 + 300.5 =
+18P + 412.2 ns or more after the first, and the interface states
+18P + 450 ns.
+
 
 Memories
 --------

@@ -170,11 +170,6 @@ never committed.
   and allows rst_n's findings module by module with one reason each
   (`scripts/reset_keep_allow.txt`), not flop by flop. No simulation with
   delays shows the ring reset race; the check shows its structure.
-- The interface's 400 ns for a ring update against an index holds at
-  50 MS/s (396 ns by derivation). At lower sample rates with the tracker
-  stalled, which needs index_holdoff below 3,107, an index sample can wait
-  longer, and the spacing of one index period plus 400 ns between updates
-  can need up to about 660 ns beyond the index period (by reasoning).
 - The cover `rank_clear_dropped` prints its count only in the merge window
   bench, since the sign-off's Verilator builds leave covers out. The label
   wait with an empty pool is derived below an index_holdoff of 3,107
