@@ -170,6 +170,10 @@ never committed.
   and allows rst_n's findings module by module with one reason each
   (`scripts/reset_keep_allow.txt`), not flop by flop. No simulation with
   delays shows the ring reset race; the check shows its structure.
+- The interface's window for a ring update against an index and its
+  spacing between updates are derived by reasoning (specification, Update
+  timing against an index). No bench run measures them at a low sample
+  rate.
 - The cover `rank_clear_dropped` prints its count only in the merge window
   bench, since the sign-off's Verilator builds leave covers out. The label
   wait with an empty pool is derived below an index_holdoff of 3,107
